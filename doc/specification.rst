@@ -1,0 +1,315 @@
+Eppingen-JTR specification
+==========================
+
+Eppingen-JTR is the pilot-aided timing-jitter tracker of one subcarrier of a
+1.6T coherent DSP. It takes 32 dual-polarization symbols per cycle on
+``clk_sym`` (35.2 GBd / 32 = 1.1 GHz, period 909 ps), estimates the sampling
+time error of each 1,024-symbol block from its pilots, and resamples every
+symbol by its own fractional delay. It is built in ASAP7 as eight hardened
+slices (``jtr_slice``) and a top (``jtr_top``).
+
+The ports and registers are given in the interface description
+(``doc/interface.rst``). This document gives the function, the number
+formats, the pipeline and the physical plan. The Python model in ``model/``
+implements every formula below bit for bit.
+
+Data format
+-----------
+
+Symbol k of a cycle (k = 0 is the earliest) occupies
+``sym_in_data[32k+31:32k]`` as X I, X Q, Y I, Y Q, each an 8-bit two's
+complement sample, with X I in the low byte. The output uses the same
+packing. Slice s handles symbols 4s to 4s+3, its lanes 0 to 3.
+
+We index the stream continuously: symbol n = 32r + k is symbol k of row r,
+where a row is the 32 symbols of one cycle.
+
+Framing
+-------
+
+A block is 32 rows (1,024 symbols per polarization). Its first row, the pilot
+row, holds 32 QPSK pilots per polarization and is marked by
+``sym_in_strobe``. The clock is locked to the symbol rate, so positions are
+counted in cycles, not in valid cycles.
+
+* A strobe counts only when ``sym_in_valid`` is high in the same cycle.
+* While the datapath is disabled, nothing is framed and no output is valid.
+* After enable, the first counted strobe starts block 0. We call this the
+  framing start.
+* While framed, a phase counter runs from 0 to 31 and wraps. Phase 0 is the
+  expected pilot row.
+* A counted strobe at any phase other than 0 restarts framing: it becomes
+  the pilot row of a new block 0, the restart counter and sticky bit are
+  set, and all work in flight from before it is discarded (see below).
+* At phase 0 with ``sym_in_valid`` high and no strobe, the block's pilots are
+  missing. The phase counter keeps running, the block repeats the previous
+  block's knot, and the missing-strobe counter and sticky bit are set.
+* At phase 0 with ``sym_in_valid`` low, the row carries no usable pilot,
+  whether or not the strobe is high. The block repeats the previous knot,
+  and the invalid-pilot counter and sticky bit are set.
+
+Output timing
+~~~~~~~~~~~~~
+
+The latency is L = 111 cycles: the result for input row r leaves on
+``sym_out_data`` exactly L cycles after the row was on ``sym_in_data``.
+
+``sym_out_valid`` in cycle t + L equals ``sym_in_valid`` in cycle t when
+input cycle t lies at or after the latest framing start, and the datapath
+stayed enabled and out of reset from that framing start through cycle t + L.
+Otherwise it is low. ``sym_out_strobe`` is high, with ``sym_out_valid``, on
+the output of each counted strobe that framing accepts (the framing start
+and each later strobe at phase 0).
+
+A restart discards the valid flags of all earlier rows still in the delay
+line, so no output from before the restart leaves after it. Disabling the
+datapath, or a reset of either domain, clears the delay line within two
+cycles of ``clk_sym``. Data on ``sym_out_data`` is specified only in cycles
+with ``sym_out_valid`` high.
+
+Estimator
+---------
+
+Pilot symbols
+~~~~~~~~~~~~~
+
+Pilot n (0 to 31) of polarization p is a[n] = (1 - 2 b0) + j (1 - 2 b1),
+where b0 and b1 are bits 2(n mod 16) and 2(n mod 16)+1 of register
+``PILOT_p0`` (n < 16) or ``PILOT_p1`` (n >= 16). The received pilot row gives
+x[n] = xi + j xq for symbol n of the row.
+
+For a pilot a, the product x a* = (xi ai + xq aq) + j (xq ai - xi aq) needs
+only sign changes, since ai and aq are +1 or -1.
+
+Detector
+~~~~~~~~
+
+The Mueller-Muller timing term of each pair of neighbouring pilots is taken
+in complex form, because the carrier phase is removed only after this block:
+
+* z[n] = x[n] a*[n-1] - x[n-1] a*[n], for n = 1 to 31, with each part in
+  [-512, 512].
+* The phase reference is the pilot correlation c = sum over n = 0 to 31 of
+  x[n] a*[n], each part in [-8192, 8192].
+* S0 = sum of z[n] and S1 = sum of (2n - 32) z[n], over n = 1 to 31. The
+  weight 2n - 32 is twice the distance of the pair's centre n - 1/2 from the
+  mean pair position 15.5.
+
+Multiplying by c* removes the carrier phase (and weights by the pilot
+amplitude), and the real part then carries the timing error:
+
+* R0 = sum over X and Y of (Re S0 Re c + Im S0 Im c), in 31 bits.
+* R1 = sum over X and Y of (Re S1 Re c + Im S1 Im c), in 34 bits.
+
+A carrier phase theta turns z, S0, S1 and c by the same angle, so R0 and R1
+do not depend on theta. Each polarization is derotated by its own c before
+the sum, so polarizations with different phases add and never cancel.
+
+Least-squares fit and knot
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fit of e[n] = alpha + beta (n - 1/2 - 15.5) over the 31 pairs gives
+alpha = R0 / 31 and beta = 2 R1 / 9920, since the weights' squares sum to
+9,920. The knot is the fitted line at the block's first symbol (position 0),
+alpha - 15.5 beta = R0 / 31 - R1 / 320. Scaled by 9,920 this is an integer:
+
+* V = 320 R0 - 31 R1, in 40 bits.
+* W = V >>> 16 (arithmetic shift, rounding towards minus infinity), in 24
+  bits.
+* K = sat14((W G + 2^15) >>> 16), where G is the signed 16-bit detector gain
+  in register ``GAIN`` and sat14 saturates to [-8192, 8191].
+
+K is the block's knot: the timing offset tau at the block's first symbol, in
+units of 2^-12 symbol. The gain absorbs the pilot amplitude and the
+detector's slope, and its sign sets the direction of correction. With the
+reset value G = 0 every knot is 0 and the block passes symbols unchanged.
+
+Knot history
+~~~~~~~~~~~~
+
+Segment m covers block m and is the Catmull-Rom cubic through knots m-1, m,
+m+1 and m+2. Knot m comes from block m's pilot row, or is a copy of knot m-1
+when that row's pilots are missing or invalid. Knot -1, which does not exist
+after a framing start, is a copy of knot 0.
+
+Spline
+------
+
+Coefficients
+~~~~~~~~~~~~
+
+With P0 to P3 the knots m-1 to m+2, the top computes twice the cubic's
+coefficients, each a signed 20-bit word in units of 2^-12 symbol:
+
+* A0 = 2 P1
+* A1 = P2 - P0
+* A2 = 2 P0 - 5 P1 + 4 P2 - P3
+* A3 = -P0 + 3 P1 - 3 P2 + P3
+
+Below four evaluations per slice the top also sends the step
+B = P2 - P1 (signed, 15 bits).
+
+Evaluation
+~~~~~~~~~~
+
+Symbol k of row c of block m (c = 0 to 31) sits at t = 32c + k, so
+u = t / 1024. The slice evaluates, with >>> an arithmetic shift:
+
+* g3 = A3
+* g2 = A2 + ((g3 t + 512) >>> 10)
+* g1 = A1 + ((g2 t + 512) >>> 10)
+* g0 = A0 + ((g1 t + 512) >>> 10)
+
+so g0 is 2 tau in units of 2^-12 symbol. The magnitudes of A0 to A3 add to
+at most 24 times 8,192, so every g fits 20 bits.
+
+The fractional delay is mu = (g0 + 4096 + 16) >>> 5, in units of 2^-8
+symbol, clamped to [0, 255]. A clamped value sets the clamp sticky bit.
+The Farrow filter takes v = mu - 128, a signed 8-bit value, so v / 256 is
+tau rounded to 2^-8 symbol and limited to [-1/2, 127/256].
+
+Evaluations per slice
+~~~~~~~~~~~~~~~~~~~~~
+
+The sizing parameter ``SPLINE_EVALS`` (E, 1 to 4) sets how many lanes of a
+slice are evaluated in each cycle. Lane floor(4j / E), for j = 0 to E-1, is
+evaluated as above. Every other lane l takes the evaluated lane l0 below it
+and steps along the segment's chord:
+
+* g0(l) = g0(l0) + (((l - l0) 2 B + 512) >>> 10)
+
+The chord slope differs from the spline's own slope by at most the spread of
+the four knots, so the step error over at most three symbols is below
+3 / 1024 of that spread, far below the 2^-8 resolution of mu for knots within
+one symbol of each other.
+
+Farrow interpolator
+-------------------
+
+Every real stream (X I, X Q, Y I, Y Q of each lane, 16 per slice) has a cubic
+Lagrange interpolator on the taps a = x[n-2], b = x[n-1], c = x[n] and
+d = x[n+1]. The sub-filters are derived on the nodes mu = -3/2, -1/2, 1/2 and
+3/2, which put tap n at mu = 1/2. We evaluate the polynomial in v = mu - 1/2,
+in which the nodes are -2, -1, 0 and 1, so that v = 0 (tau = 0) returns tap
+n exactly and the output sits at n + tau. Coefficients are in units of 2^-4
+of a sample:
+
+* C0 = 16 c
+* C3 = ((d - a + 3 (b - c)) 10923 + 2048) >>> 12, which is 16/6 of the
+  bracket rounded
+* C1 = 8 (d - b) - C3
+* C2 = 8 (d + b) - 16 c
+
+Horner's form in v then gives, with v the signed 8-bit value above:
+
+* H2 = C2 + ((C3 v + 128) >>> 8)
+* H1 = C1 + ((H2 v + 128) >>> 8)
+* Y = C0 + ((H1 v + 128) >>> 8)
+* out = sat8((Y + 8) >>> 4), saturated to [-128, 127]
+
+C3 lies within 2,720 and C1, C2, H2, H1 and Y within 8,191 in magnitude, so
+15-bit signed words never overflow.
+
+Symbols n-2 and n-1 of lanes 0 and 1 come from the previous lanes in the
+stream: from the left neighbour slice, and for slice 0 from row r-1 of slice
+7. Symbol n+1 of lane 3 comes from the right neighbour, and for slice 7 from
+row r+1 of slice 0.
+
+Interpolation error
+~~~~~~~~~~~~~~~~~~~
+
+For a band-limited signal the cubic Lagrange error grows with |v| and is
+largest at v = -1/2, half-way between taps n-1 and n. The model's tests
+report the measured error against exact resampling over the whole range of
+v; the fixed-point rounding adds at most one output LSB.
+
+Pipeline
+--------
+
+All cycle numbers below count from the cycle P in which a row is at the
+slice's ``in_data`` pins. The row was on ``sym_in_data`` in cycle P - 1.
+
+.. list-table:: Data path
+   :header-rows: 1
+
+   * - stage
+     - cycle of the row
+   * - west port register (top)
+     - P
+   * - slice input register
+     - P + 1
+   * - SRAM write register, at the SRAM's write pins
+     - P + 2
+   * - SRAM read data (D = 96 cycles after the write pins)
+     - P + 2 + D
+   * - read register (also drives ``nbr_*_out``)
+     - P + 3 + D
+   * - exchange register (``nbr_*_in`` pins, own data alongside)
+     - P + 4 + D
+   * - alignment register
+     - P + 5 + D
+   * - Farrow sub-filter register
+     - P + 6 + D
+   * - Horner, three steps of two stages
+     - P + 7 + D to P + 12 + D
+   * - round, saturate, slice output register (``out_data``)
+     - P + 13 + D
+   * - east port register (``sym_out_data``)
+     - P + 14 + D
+
+So L = D + 15 = 111 cycles from ``sym_in_data`` to ``sym_out_data``, within
+the limit of 112.
+
+The mu of a row must reach the first Horner multiply in cycle P + 6 + D. The
+spline evaluator needs seven cycles (three Horner steps of two stages, then
+the clamp), so it starts row c = 0 of segment m in cycle P + D - 1.
+
+Coefficient timing at the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``coef_load`` is high at the slice pins, with segment m's words on
+``coef_data``, in cycle P_m + 93 (``COEF_LOAD_OFFSET`` = D - 3), where P_m
+is the cycle in which block m's pilot row is on the slice's ``in_data``
+pins. The slice registers the words at its pins, takes c = 0 for the row
+that starts its evaluation in the next cycle, counts c up to 31 and holds
+the segment until the next ``coef_load``.
+
+Coefficient path budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Segment m needs knot m+2, whose pilot row is on ``sym_in_data`` in cycle
+P_m - 1 + 64. Its coefficients must be at the slice pins in cycle P_m + 93,
+so the top has 30 cycles from that pilot row at its port to ``coef_load``
+at the slices. The top's estimator pipeline is counted in the top's design
+notes below, and a bench assertion checks the load time.
+
+Pilot tap-off
+~~~~~~~~~~~~~
+
+A slice sends its lanes of a pilot row to the top in four beats: lane b of
+the row, as a 32-bit symbol, is on ``tap_data`` with ``tap_valid`` high in
+cycle P + 2 + b, where ``in_pilot`` was high in cycle P. An ``in_pilot``
+during the beats restarts them with the new row.
+
+Neighbour exchange
+~~~~~~~~~~~~~~~~~~
+
+All slices read the same buffer row in the same cycle. Slice s drives its
+read register's lanes 2 and 3 on ``nbr_right_out`` and lane 0 on
+``nbr_left_out``. The top wires ``nbr_right_out`` of slice s to
+``nbr_left_in`` of slice s+1, and ``nbr_left_out`` of slice s+1 to
+``nbr_right_in`` of slice s. Two links differ at the ring's wrap:
+
+* Slice 7 to slice 0 passes one top register, so slice 0's left symbols are
+  those of row r-1.
+* Slice 7 (``ctl_slice_index`` = 7) bypasses its alignment register on
+  ``nbr_right_in``, so its right symbol is that of row r+1.
+
+Workloads and power
+-------------------
+
+The power-virus run drives a full-scale random payload, a timing trajectory
+that swings mu across its range in every block, and keeps both SRAMs of every
+slice reading and writing in every cycle, which the buffer does whenever the
+datapath is enabled. The idle run holds the datapath disabled with
+``clk_sym`` running and the register port live.
