@@ -313,3 +313,96 @@ that swings mu across its range in every block, and keeps both SRAMs of every
 slice reading and writing in every cycle, which the buffer does whenever the
 datapath is enabled. The idle run holds the datapath disabled with
 ``clk_sym`` running and the register port live.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty (setup, hold)
+     - drives
+   * - ``clk_sym``
+     - 909 ps (1.1 GHz)
+     - 27 ps, 8 ps
+     - the symbol datapath, framing, the slices, the symbol side of the
+       crossings
+   * - ``clk_fab``
+     - 2,000 ps (500 MHz)
+     - 60 ps, 60 ps
+     - the register port and the fabric side of the crossings
+   * - both, in ``shift``
+     - 10 ns (100 MHz)
+     - as above
+     - scan shift
+
+The two clocks are asynchronous. Timing is signed off at SS (0.63 V,
+100 C) for setup and at SS and FF for hold, with 5% on-chip variation on
+cells and nets, early and late, and 10% on the SRAM, which has a typical
+view only.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each slice has one integrated clock gate at its clock root. Its enable is
+``ctl_enable`` or reset active or BIST busy, so a reset reaches every flop
+behind it and the memory test has a clock with the datapath disabled. The
+registers that make this enable (the ``ctl_`` pin registers, the reset
+register and the BIST busy state) form a small ungated group at the slice
+clock root.
+
+The top's symbol datapath (data port registers, capture, estimator,
+coefficients and the ring register) sits behind one more gate, enabled by
+the datapath enable or reset active. The valid and strobe path, framing
+control, the enable, reset and BIST control and the crossings are ungated.
+In test mode every gate's test enable passes the clock.
+
+Crossings
+~~~~~~~~~
+
+Configuration crosses from ``clk_fab`` to ``clk_sym`` by a four-phase
+request and acknowledge handshake on held data, and status crosses back by a
+second handshake of the same kind that runs continuously. Each request and
+acknowledge passes a two-stage synchronizer. The held data is stable from
+before its request rises until the acknowledge has been seen, so the data
+paths are bounded by one ``clk_sym`` period with ``set_max_delay
+-ignore_clock_latency`` and have no hold check. No clock groups are used.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own domain. Each side also sees the other's
+reset through a synchronizer.
+
+* ``rst_sym_n`` alone clears the whole symbol side and the slices, and
+  through its synchronizer on the fabric side also the fabric copy of the
+  symbol registers. ``RESET_CAUSE.SYM_RESET`` records it.
+* ``rst_fab_n`` alone clears the register port. Through its synchronizer on
+  the symbol side it also clears the symbol configuration, so the datapath
+  is disabled and the two copies agree. ``RESET_CAUSE.FAB_RESET`` records
+  it.
+
+While the symbol side is in reset, ``sym_in_valid`` is ignored,
+``sym_out_valid`` is low and a transfer to a symbol register ends with
+ERROR. After either reset software programs the registers again and sets
+``ENABLE``.
+
+Test
+----
+
+Scan flops are ASAP7 SDFH cells, swapped in after synthesis by the project's
+own script, since the flow's scan replacement fails on this kit. Datapath
+flops have no asynchronous reset, because no ASAP7 scan flop has one. Reset
+synchronizers and clock-domain synchronizers stay out of the chains, and no
+chain ends on a synchronizer's first stage.
+
+Each slice has eight chains. The top has eight chains of its own: chain k
+runs through the top segment, grouped by clock with a lock-up latch at the
+change from ``clk_fab`` to ``clk_sym``, and then through slices 0 to 7 in
+ring order, with a lock-up latch at each slice entry, to ``scan_out[k]``.
+
+The memory test is one March C- controller per slice that tests both SRAMs
+at once. It runs on the final netlist as one bench run.
