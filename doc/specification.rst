@@ -48,6 +48,9 @@ counted in cycles, not in valid cycles.
   whether or not the strobe is high. The block repeats the previous knot,
   and the invalid-pilot counter and sticky bit are set.
 
+Every row enters the payload buffer whether or not ``sym_in_valid`` is
+high, and serves as the neighbour taps of the rows beside it.
+
 Output timing
 ~~~~~~~~~~~~~
 
@@ -62,7 +65,10 @@ the output of each counted strobe that framing accepts (the framing start
 and each later strobe at phase 0).
 
 A restart discards the valid flags of all earlier rows still in the delay
-line, so no output from before the restart leaves after it. Disabling the
+line, so no output from before the restart leaves after it: the output of
+row t is discarded when a framing start falls in the cycles t + 1 to t + L.
+Within two cycles of that boundary the order is free, and the tests keep
+those rows without valid. Disabling the
 datapath, or a reset of either domain, clears the delay line within two
 cycles of ``clk_sym``. Data on ``sym_out_data`` is specified only in cycles
 with ``sym_out_valid`` high.
@@ -164,7 +170,10 @@ so g0 is 2 tau in units of 2^-12 symbol. The magnitudes of A0 to A3 add to
 at most 24 times 8,192, so every g fits 20 bits.
 
 The fractional delay is mu = (g0 + 4096 + 16) >>> 5, in units of 2^-8
-symbol, clamped to [0, 255]. A clamped value sets the clamp sticky bit.
+symbol, clamped to [0, 255]. A clamped value sets the clamp sticky bit. The
+slices evaluate every lane of every row, valid or not, so ``CLAMP`` is set by
+any evaluation of a segment loaded after the framing start and before a
+later restart or disable.
 The Farrow filter takes v = mu - 128, a signed 8-bit value, so v / 256 is
 tau rounded to 2^-8 symbol and limited to [-1/2, 127/256].
 
@@ -218,10 +227,47 @@ row r+1 of slice 0.
 Interpolation error
 ~~~~~~~~~~~~~~~~~~~
 
-For a band-limited signal the cubic Lagrange error grows with |v| and is
-largest at v = -1/2, half-way between taps n-1 and n. The model's tests
-report the measured error against exact resampling over the whole range of
-v; the fixed-point rounding adds at most one output LSB.
+The cubic Lagrange error grows with |v| and is larger for positive v, where
+the point lies in the window's last interval. The model's tests measure it
+against exact resampling for QPSK with a raised-cosine roll-off of 0.2 at a
+pilot amplitude of 48, one sample per symbol:
+
+.. list-table::
+   :header-rows: 1
+
+   * - v (units of 2^-8 symbol)
+     - -128
+     - -64
+     - -32
+     - 0
+     - 32
+     - 64
+     - 96
+     - 127
+   * - RMS error (LSB)
+     - 12.7
+     - 9.4
+     - 5.4
+     - 0
+     - 6.3
+     - 13.2
+     - 19.5
+     - 23.8
+   * - largest error (LSB)
+     - 38.3
+     - 27.4
+     - 15.3
+     - 0
+     - 17.3
+     - 35.6
+     - 51.6
+     - 61.5
+
+The fixed-point rounding adds at most 0.55 LSB to the floating-point filter.
+At one sample per symbol the cubic interpolator itself limits the result: on
+the tracking case of the model's tests the error against the ideal samples
+falls from 13.3 LSB RMS before tracking to 9.1 LSB after it, against 8.8 LSB
+for the same interpolator given the true delay.
 
 Pipeline
 --------
