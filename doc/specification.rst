@@ -130,6 +130,23 @@ units of 2^-12 symbol. The gain absorbs the pilot amplitude and the
 detector's slope, and its sign sets the direction of correction. With the
 reset value G = 0 every knot is 0 and the block passes symbols unchanged.
 
+Gain calibration
+~~~~~~~~~~~~~~~~
+
+For pilots of amplitude A sampled at n + delta, V grows as A^2 S delta,
+where S is the slope dV/d(delta) of a unit-amplitude pilot row, which depends
+on the pulse shape and on the programmed pilot pattern. Since K = V G / 2^32
+in units of 2^-12 symbol, the gain that corrects the offset (K = -4096 delta)
+is G = -2^44 / (A^2 S). Software computes S once for each pilot pattern. For
+QPSK with a raised-cosine roll-off of 0.2 at A = 48, G lay between 1,222 and
+2,177 over 20 random pilot patterns, so the gain must follow the pattern as
+well as the amplitude.
+
+Two limits of the detector remain. Its response and |c| both fall off for
+large offsets, so an offset of 0.4 symbol reads about 0.27 with the
+small-offset gain. The knot error on the model's tracking case is 0.027
+symbol RMS.
+
 Knot history
 ~~~~~~~~~~~~
 
