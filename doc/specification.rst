@@ -346,6 +346,15 @@ so the top has 30 cycles from that pilot row at its port to ``coef_load``
 at the slices. The top's estimator pipeline is counted in the top's design
 notes below, and a bench assertion checks the load time.
 
+Rows after row 31, until the next ``coef_load``, are evaluated with c = 31
+and report no clamp. ``ctl_clamp`` is high in cycle P + 7 + D when any lane
+of row P was clamped.
+
+C3 is computed over two stages, with no effect at the pins. In the exchange
+stage lanes 0 to 2 form d - a + 3 (b - c), and lane 3 forms the partial
+product without d, because slice 7 receives x[n+1] of lane 3 only in the
+alignment stage. C1 is formed one stage after C3.
+
 Pilot tap-off
 ~~~~~~~~~~~~~
 
@@ -414,7 +423,12 @@ Each slice has one integrated clock gate at its clock root. Its enable is
 behind it and the memory test has a clock with the datapath disabled. The
 registers that make this enable (the ``ctl_`` pin registers, the reset
 register and the BIST busy state) form a small ungated group at the slice
-clock root.
+clock root. The ``in_pilot`` and ``coef_load`` pin registers, the tap-off
+beat control, the spline's block counter and row flags, ``ctl_clamp`` and
+the BIST result also run on the root clock and clear while ``ctl_enable`` is
+low, so ``tap_valid`` and ``ctl_clamp`` are low while the datapath is
+disabled or under test, and no beat or segment from before a disable goes on
+after the next enable.
 
 The top's symbol datapath (data port registers, capture, estimator,
 coefficients and the ring register) sits behind one more gate, enabled by
@@ -468,4 +482,8 @@ change from ``clk_fab`` to ``clk_sym``, and then through slices 0 to 7 in
 ring order, with a lock-up latch at each slice entry, to ``scan_out[k]``.
 
 The memory test is one March C- controller per slice that tests both SRAMs
-at once. It runs on the final netlist as one bench run.
+at once, with seven data backgrounds (solid, then stripes of 1, 2, 4, 8, 16
+and 32 bits), each run true and inverted. It takes 5,422 ``clk_sym`` cycles
+from start to done. Step i reads word i and writes word i - 1, so the two
+SRAM ports never address the same word. It runs on the final netlist as one
+bench run.
