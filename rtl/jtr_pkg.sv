@@ -10,7 +10,7 @@ package jtr_pkg;
   localparam int SYMBOL_BITS = 4 * SAMPLE_BITS;
 
   // SIZING
-  localparam int SPLINE_EVALS = 4;  // spline evaluations per slice per cycle, 1 to 4
+  localparam int SPLINE_EVALS = 1;  // spline evaluations per slice per cycle, 1 to 4
 
   // PIPELINE
   localparam int BUFFER_DELAY = 96;  // SRAM write pins to read data, in cycles
@@ -24,5 +24,22 @@ package jtr_pkg;
   localparam int COEF_BITS = 4 * COEF_WORD_BITS + (SPLINE_EVALS < 4 ? STEP_BITS : 0);
   localparam int MU_BITS = 8;
   localparam int GAIN_BITS = 16;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_GAIN = 12'h008;
+  localparam logic [11:0] ADDR_BIST = 12'h00C;
+  localparam logic [11:0] ADDR_PILOT_X0 = 12'h010;
+  localparam logic [11:0] ADDR_PILOT_X1 = 12'h014;
+  localparam logic [11:0] ADDR_PILOT_Y0 = 12'h018;
+  localparam logic [11:0] ADDR_PILOT_Y1 = 12'h01C;
+  localparam logic [11:0] ADDR_STATUS = 12'h020;
+  localparam logic [11:0] ADDR_RESTART_COUNT = 12'h024;
+  localparam logic [11:0] ADDR_MISSING_COUNT = 12'h028;
+  localparam logic [11:0] ADDR_INVALID_PILOT_COUNT = 12'h02C;
+  localparam logic [11:0] ADDR_BIST_RESULT = 12'h030;
+  localparam logic [11:0] ADDR_RESET_CAUSE = 12'h040;
+  localparam logic [31:0] BLOCK_ID = 32'h4A54_5201;
 
 endpackage
