@@ -193,17 +193,24 @@ module jtr_regs_fab
   assign ahb_hresp = hresp_q && rst_fab_n;
 
   // RESET CAUSE
-  // Both causes stay set while their reset lasts, over a clearing write.
-  logic [1:0] reset_cause;
+  // SYM_RESET follows the symbol side alone, so it has no reset of its own and a fabric reset leaves it as it was.
+  // Each cause stays set while its reset lasts, over a clearing write.
+  logic       sym_cause;
+  logic       fab_cause;
   logic [1:0] reset_cause_next;
 
-  assign reset_cause_next = (fabric_write ? reset_cause & ~ahb_hwdata[1:0] : reset_cause) | {1'b0, !sym_alive};
+  assign reset_cause_next[0] = !sym_alive || (sym_cause && !(fabric_write && ahb_hwdata[0]));
+  assign reset_cause_next[1] = fab_cause && !(fabric_write && ahb_hwdata[1]);
+
+  always_ff @(posedge clk) begin
+    sym_cause <= reset_cause_next[0];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_cause <= 2'b11;
+      fab_cause <= 1'b1;
     end else begin
-      reset_cause <= reset_cause_next;
+      fab_cause <= reset_cause_next[1];
     end
   end
 

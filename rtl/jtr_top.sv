@@ -76,9 +76,10 @@ module jtr_top
     .rst_out_n (fab_reset_sync_n)
   );
 
+  // The fabric side's view of the symbol reset has no reset of its own, so it stays true through a fabric reset.
   jtr_sync u_sym_ready_sync (
     .clk      (clk_fab),
-    .rst_n    (rst_fab_n),
+    .rst_n    (1'b1),
     .async_in (sym_ready),
     .sync_out (sym_alive)
   );
