@@ -209,11 +209,14 @@ and reads return that copy.
      - RO, W1C
      - 0x3
      - [0] ``SYM_RESET``: the symbol side was reset; [1] ``FAB_RESET``: the
-       fabric side was reset
+       fabric side was reset. The reset value holds after power-on;
+       ``rst_fab_n`` alone sets ``FAB_RESET`` and leaves ``SYM_RESET`` as it
+       was
 
 Any other address, any size but a word (``ahb_hsize`` = 2) and any write to
 ``ID`` or ``BIST_RESULT`` end with an ERROR response and change nothing.
-``htrans`` IDLE and BUSY get a zero-wait OKAY.
+``htrans`` IDLE and BUSY, and a transfer with ``ahb_hsel`` low, get a
+zero-wait OKAY and change nothing. Bits not listed read 0 and ignore writes.
 
 Transfers
 ---------
@@ -228,7 +231,7 @@ acknowledge carries the outcome: OKAY when applied, ERROR when refused.
 
 The status fields (``STATUS``, counters, ``BIST_RESULT``) cross from
 ``clk_sym`` to the fabric copy by a second four-phase handshake that runs
-continuously, so a read sees the symbol side's state of at most about 30
+continuously, so a read sees the symbol side's state of at most 40
 ``clk_fab`` cycles before.
 
 ERROR is the AHB-Lite two-cycle response: ``ahb_hresp`` high with
@@ -252,8 +255,8 @@ Where requests meet
    * - write ``BIST.START`` = 1 while the test runs
      - ERROR, the running test goes on
    * - write ``CTRL.ENABLE`` = 0 in mid-traffic
-     - outputs stop within two ``clk_sym`` cycles of the write being applied;
-       no stale valid leaves later
+     - ``sym_out_valid`` is low from the second rising edge of ``clk_sym``
+       after the write completes; no stale valid leaves later
    * - write ``CTRL.ENABLE`` = 1 again
      - framing waits for the next counted strobe; no output from before the
        disable leaves; no estimate from before it enters a knot
@@ -264,10 +267,15 @@ Where requests meet
      - the bit stays set (setting wins)
    * - write to a counter in the cycle it counts
      - the counter reads 0 afterwards (clearing wins)
-   * - any transfer to a symbol register while the symbol side is in reset
-     - ERROR, nothing changes
+   * - any transfer to a symbol register whose address phase is taken three
+       or more ``clk_fab`` cycles after ``rst_sym_n`` falls, until the fabric
+       side has seen the symbol side leave reset
+     - ERROR, nothing changes; a read taken earlier may return the copy's old
+       value
    * - ``rst_sym_n`` asserted during a symbol write's wait states
-     - ERROR, the write is dropped whole; it is never applied after the reset
+     - ERROR if the symbol side had not applied the write when the reset
+       reached it, OKAY if it had; either way the reset leaves the register
+       at its reset value and the write is never applied after the reset
    * - ``rst_fab_n`` asserted during a write's wait states
      - the transfer is abandoned by the bus; the symbol side drops or has
        applied it whole, and either reset clears the configuration anyway
@@ -303,8 +311,9 @@ synchronizer.
        ``RESET_CAUSE.FAB_RESET``
 
 While the symbol side is in reset, ``sym_in_valid`` is ignored,
-``sym_out_valid`` is low, and every transfer to a symbol register ends with
-ERROR. While ``rst_fab_n`` is low, ``ahb_hreadyout`` is high and
+``sym_out_valid`` is low (from the second rising edge of ``clk_sym`` after
+``rst_sym_n`` falls, and from the fifth after ``rst_fab_n`` falls), and
+transfers to a symbol register end with ERROR as the table above says. While ``rst_fab_n`` is low, ``ahb_hreadyout`` is high and
 ``ahb_hresp`` low. After either reset software programs the registers again
 and sets ``ENABLE``.
 
