@@ -1,0 +1,150 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+# Each tool runs on at most eight threads, pinned to a fixed set of cores, so runs repeat.
+THREADS := 8
+FLOW_CPUS ?= 0-7
+PINNED := taskset -c $(FLOW_CPUS)
+OPENROAD := $(PINNED) openroad -no_init -threads $(THREADS) -exit
+
+# A stage runs again only when the content of its inputs changes.
+STAGE := python3 scripts/stage.py
+
+RTL := $(sort $(wildcard rtl/*.sv))
+COMMON_TCL := flow/libraries.tcl flow/settings.tcl
+
+.PHONY: all synth-slice slice-floorplan slice-pdn slice-global-place slice-repair slice-detail-place
+.PHONY: slice-timing views-slice place-slice synth-top top-floorplan top-pdn top-global-place top-repair
+.PHONY: top-detail-place top-timing place-top bench model-test ci-flow check-floorplan-slice
+.PHONY: check-floorplan-top check-floorplan early-slice early-top early check
+
+all: place-slice place-top
+
+# SLICE
+SLICE := build/jtr_slice
+SLICE_SDC := flow/jtr_slice/constraints.sdc flow/jtr_slice/func.sdc
+
+synth-slice:
+	$(STAGE) synth-slice --log $(SLICE)/logs/1_synth.log --outputs $(SLICE)/synth.v \
+	    --inputs $(RTL) flow/synthesize.sh flow/jtr_slice/config.mk $(SLICE_SDC) scripts/cell_report.py \
+	    -- $(PINNED) flow/synthesize.sh jtr_slice $(THREADS)
+
+slice-floorplan: synth-slice
+	$(STAGE) slice-floorplan --log $(SLICE)/logs/2_floorplan.log --outputs $(SLICE)/2_floorplan.odb \
+	    --inputs $(SLICE)/synth.v flow/jtr_slice/floorplan.tcl flow/pins.tcl $(COMMON_TCL) $(SLICE_SDC) \
+	    -- env LEVEL=jtr_slice $(OPENROAD) flow/jtr_slice/floorplan.tcl
+
+slice-pdn: slice-floorplan
+	$(STAGE) slice-pdn --log $(SLICE)/logs/3_pdn.log --outputs $(SLICE)/3_pdn.odb \
+	    --inputs $(SLICE)/2_floorplan.odb flow/jtr_slice/pdn.tcl $(COMMON_TCL) \
+	    -- env LEVEL=jtr_slice $(OPENROAD) flow/jtr_slice/pdn.tcl
+
+slice-global-place: slice-pdn
+	$(STAGE) slice-global-place --log $(SLICE)/logs/4_global_place.log --outputs $(SLICE)/4_global_place.odb \
+	    --inputs $(SLICE)/3_pdn.odb flow/global_place.tcl flow/scan.tcl $(COMMON_TCL) $(SLICE_SDC) \
+	    -- env LEVEL=jtr_slice $(OPENROAD) flow/global_place.tcl
+
+slice-repair: slice-global-place
+	$(STAGE) slice-repair --log $(SLICE)/logs/5_repair.log --outputs $(SLICE)/5_repair.odb \
+	    --inputs $(SLICE)/4_global_place.odb flow/repair.tcl $(COMMON_TCL) $(SLICE_SDC) \
+	    -- env LEVEL=jtr_slice $(OPENROAD) flow/repair.tcl
+
+slice-detail-place: slice-repair
+	$(STAGE) slice-detail-place --log $(SLICE)/logs/6_detail_place.log --outputs $(SLICE)/placed.odb \
+	    --inputs $(SLICE)/5_repair.odb flow/detail_place.tcl $(COMMON_TCL) $(SLICE_SDC) \
+	    -- env LEVEL=jtr_slice $(OPENROAD) flow/detail_place.tcl
+
+slice-timing: slice-detail-place
+	$(STAGE) slice-timing --log $(SLICE)/logs/7_timing.log --outputs $(SLICE)/reports/placed_timing.txt \
+	    --inputs $(SLICE)/placed.odb flow/report_timing.tcl $(COMMON_TCL) flow/jtr_slice/constraints.sdc flow/jtr_slice/func.sdc \
+	    -- env LEVEL=jtr_slice $(OPENROAD) flow/report_timing.tcl
+
+# The top reads the placed slice through an abstract and one timing view per corner, each written
+# in a session of its own.
+SLICE_VIEWS := $(SLICE)/jtr_slice.lef $(foreach corner,slow typical fast,$(SLICE)/jtr_slice_$(corner).lib)
+
+views-slice: slice-detail-place
+	$(STAGE) slice-abstract --log $(SLICE)/logs/8_abstract.log --outputs $(SLICE)/jtr_slice.lef \
+	    --inputs $(SLICE)/placed.odb flow/abstract.tcl \
+	    -- $(OPENROAD) flow/abstract.tcl
+	for corner in slow typical fast; do \
+	    $(STAGE) slice-view-$$corner --log $(SLICE)/logs/8_view_$$corner.log --outputs $(SLICE)/jtr_slice_$$corner.lib \
+	        --inputs $(SLICE)/placed.odb flow/timing_view.tcl flow/libraries.tcl flow/settings.tcl flow/jtr_slice/constraints.sdc flow/jtr_slice/views.sdc \
+	        -- env LEVEL=jtr_slice VIEW_CORNER=$$corner $(OPENROAD) flow/timing_view.tcl; \
+	done
+
+place-slice: slice-timing views-slice check-floorplan-slice
+
+# TOP
+TOP := build/jtr_top
+TOP_SDC := flow/jtr_top/constraints.sdc flow/jtr_top/func.sdc
+
+synth-top:
+	$(STAGE) synth-top --log $(TOP)/logs/1_synth.log --outputs $(TOP)/synth.v \
+	    --inputs $(RTL) flow/synthesize.sh flow/jtr_top/config.mk $(TOP_SDC) scripts/cell_report.py \
+	    -- $(PINNED) flow/synthesize.sh jtr_top $(THREADS)
+
+top-floorplan: synth-top views-slice
+	$(STAGE) top-floorplan --log $(TOP)/logs/2_floorplan.log --outputs $(TOP)/2_floorplan.odb \
+	    --inputs $(TOP)/synth.v $(SLICE_VIEWS) flow/jtr_top/floorplan.tcl flow/pins.tcl flow/slices.tcl $(COMMON_TCL) $(TOP_SDC) \
+	    -- env LEVEL=jtr_top $(OPENROAD) flow/jtr_top/floorplan.tcl
+
+top-pdn: top-floorplan
+	$(STAGE) top-pdn --log $(TOP)/logs/3_pdn.log --outputs $(TOP)/3_pdn.odb \
+	    --inputs $(TOP)/2_floorplan.odb flow/jtr_top/pdn.tcl $(COMMON_TCL) $(SLICE_VIEWS) \
+	    -- env LEVEL=jtr_top $(OPENROAD) flow/jtr_top/pdn.tcl
+
+top-global-place: top-pdn
+	$(STAGE) top-global-place --log $(TOP)/logs/4_global_place.log --outputs $(TOP)/4_global_place.odb \
+	    --inputs $(TOP)/3_pdn.odb flow/global_place.tcl flow/scan.tcl flow/slices.tcl flow/jtr_top/port_registers.tcl $(COMMON_TCL) $(TOP_SDC) $(SLICE_VIEWS) \
+	    -- env LEVEL=jtr_top $(OPENROAD) flow/global_place.tcl
+
+top-repair: top-global-place
+	$(STAGE) top-repair --log $(TOP)/logs/5_repair.log --outputs $(TOP)/5_repair.odb \
+	    --inputs $(TOP)/4_global_place.odb flow/repair.tcl $(COMMON_TCL) $(TOP_SDC) $(SLICE_VIEWS) \
+	    -- env LEVEL=jtr_top $(OPENROAD) flow/repair.tcl
+
+top-detail-place: top-repair
+	$(STAGE) top-detail-place --log $(TOP)/logs/6_detail_place.log --outputs $(TOP)/placed.odb \
+	    --inputs $(TOP)/5_repair.odb flow/detail_place.tcl $(COMMON_TCL) $(TOP_SDC) $(SLICE_VIEWS) \
+	    -- env LEVEL=jtr_top $(OPENROAD) flow/detail_place.tcl
+
+top-timing: top-detail-place
+	$(STAGE) top-timing --log $(TOP)/logs/7_timing.log --outputs $(TOP)/reports/placed_timing.txt \
+	    --inputs $(TOP)/placed.odb flow/report_timing.tcl $(COMMON_TCL) flow/jtr_top/constraints.sdc flow/jtr_top/func.sdc $(SLICE_VIEWS) \
+	    -- env LEVEL=jtr_top $(OPENROAD) flow/report_timing.tcl
+
+place-top: top-timing check-floorplan-top
+
+# CHECKS
+bench:
+	signoff run signoff/jtr_top.toml --only design,bench --out build/signoff-bench
+
+model-test:
+	python3 -m pytest -q tests
+
+# The slice through global placement, held to its constraints, macros and supplies.
+ci-flow: slice-global-place
+	env LEVEL=jtr_slice DATABASE=4_global_place.odb $(OPENROAD) scripts/check_flow.tcl
+
+check-floorplan-slice: slice-detail-place
+	env LEVEL=jtr_slice DATABASE=placed.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-top: top-detail-place
+	env LEVEL=jtr_top DATABASE=placed.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan: check-floorplan-slice check-floorplan-top
+
+# Each level's constraints and taps, on what CI places of it: the slice after global placement,
+# the top as synthesized.
+early-slice: slice-global-place
+	signoff run signoff/jtr_slice.toml --early $(SLICE)/4_global_place.odb -j $(THREADS)
+
+early-top: synth-top
+	signoff run signoff/jtr_top.toml --early $(TOP)/synth.v -j $(THREADS)
+
+early: early-slice early-top
+
+check: model-test ci-flow early
+	signoff run signoff/jtr_top.toml --only lock,design,bench --out build/signoff-ci -j $(THREADS)
+	signoff run signoff/jtr_slice.toml --only lock,design --out build/signoff-ci-slice -j $(THREADS)

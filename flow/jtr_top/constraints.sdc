@@ -1,0 +1,97 @@
+# CLOCKS
+# In shift both clock ports carry the tester's 100 MHz clock, so the two clocks are timed together.
+if {$jtr_mode eq "shift"} {
+    set symbol_period 10000
+    set fabric_period 10000
+} else {
+    set symbol_period 909
+    set fabric_period 2000
+}
+create_clock -name clk_sym -period $symbol_period [get_ports clk_sym]
+set_clock_uncertainty -setup 27 [get_clocks clk_sym]
+set_clock_uncertainty -hold 8 [get_clocks clk_sym]
+create_clock -name clk_fab -period $fabric_period [get_ports clk_fab]
+set_clock_uncertainty 60 [get_clocks clk_fab]
+
+# VARIATION
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# TEST CONTROLS
+# The flow works in the functional mode. Its repair still sees the shift paths, because the scan
+# flop's checks on its scan input hold whatever the enable.
+if {$jtr_mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# LOADS AND DRIVERS
+set_load 5 [all_outputs]
+set_load 10 [get_ports sym_out_*]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+# PORT BUDGETS
+# The equalizer abuts the west edge and carrier recovery sits across a channel to the east. Scan
+# inputs count from the fabric clock, whose registers start every chain.
+source /opt/signoff/sdc.tcl
+set symbol_reference [at_mean_arrival clk_sym]
+set fabric_reference [at_mean_arrival clk_fab]
+set symbol_inputs [get_ports {sym_in_* rst_sym_n scan_en test_mode}]
+set symbol_outputs [get_ports {sym_out_* scan_out*}]
+set fabric_inputs [get_ports {ahb_* rst_fab_n scan_in*} -filter "direction == input"]
+set fabric_outputs [get_ports ahb_* -filter "direction == output"]
+if {$jtr_mode eq "shift"} {
+    set_input_delay {*}$symbol_reference -max 3000 $symbol_inputs
+    set_output_delay {*}$symbol_reference -max 3000 $symbol_outputs
+    set_input_delay {*}$fabric_reference -max 3000 $fabric_inputs
+    set_output_delay {*}$fabric_reference -max 3000 $fabric_outputs
+} else {
+    set_input_delay {*}$symbol_reference -max 360 $symbol_inputs
+    set_output_delay {*}$symbol_reference -max 410 $symbol_outputs
+    set_input_delay {*}$fabric_reference -max 1000 [get_ports ahb_* -filter "direction == input"]
+    set_input_delay {*}$fabric_reference -max 360 [get_ports {rst_fab_n scan_in*}]
+    set_output_delay {*}$fabric_reference -max 1000 $fabric_outputs
+}
+set_input_delay {*}$symbol_reference -min 0 $symbol_inputs
+set_output_delay {*}$symbol_reference -min 0 $symbol_outputs
+set_input_delay {*}$fabric_reference -min 0 $fabric_inputs
+set_output_delay {*}$fabric_reference -min 0 $fabric_outputs
+
+# CROSSINGS
+# Shift runs both clocks from one source and scan paths take no exception. In the other modes the
+# clocks are asynchronous, and every path between them is bounded by one symbol period, with no
+# hold check, on the structures below.
+if {$jtr_mode ne "shift"} {
+    # A synchronizer's first stage samples the other clock's request, acknowledge or reset state.
+    set first_stages [get_pins -hierarchical {*_sync/first_stage*/D}]
+    set_max_delay 909 -ignore_clock_latency -to $first_stages
+    set_false_path -hold -to $first_stages
+
+    # The configuration word is held from before its request rises until the acknowledge returns.
+    set configuration_word [get_cells {u_regs_fab/config_index* u_regs_fab/config_data*}]
+    set_max_delay 909 -ignore_clock_latency -from $configuration_word -to [get_clocks clk_sym]
+    set_false_path -hold -from $configuration_word -to [get_clocks clk_sym]
+
+    # The status snapshot and the refusal flag hold still from the acknowledge until the next
+    # request.
+    set status_word [get_cells {u_regs_sym/status_* u_regs_sym/config_refused*}]
+    set_max_delay 909 -ignore_clock_latency -from $status_word -to [get_clocks clk_fab]
+    set_false_path -hold -from $status_word -to [get_clocks clk_fab]
+
+    # The fabric reset clears the symbol side's copy of it asynchronously, and its release is
+    # synchronized.
+    set fabric_reset_copy [get_cells u_fab_reset_sym_sync/*_stage*]
+    set_max_delay 909 -ignore_clock_latency -from [get_ports rst_fab_n] -to $fabric_reset_copy
+    set_false_path -hold -from [get_ports rst_fab_n] -to $fabric_reset_copy
+
+    # The lock-up latch at a chain's change of clock passes scan data only in shift, where the
+    # clocks are one.
+    set lockup_latches [get_cells -quiet scan_lockup_*_clk_fab]
+    if {[llength $lockup_latches]} {
+        set_max_delay 909 -ignore_clock_latency -from $lockup_latches -to [get_clocks clk_sym]
+        set_false_path -hold -from $lockup_latches -to [get_clocks clk_sym]
+    }
+}

@@ -1,0 +1,2 @@
+set jtr_mode shift
+source [file join [file dirname [info script]] constraints.sdc]
