@@ -35,7 +35,9 @@ counted in cycles, not in valid cycles.
 * A strobe counts only when ``sym_in_valid`` is high in the same cycle.
 * While the datapath is disabled, nothing is framed and no output is valid.
 * After enable, the first counted strobe starts block 0. We call this the
-  framing start.
+  framing start. A strobe counts from the fourth ``clk_sym`` cycle after
+  ``ENABLE`` is applied, once every slice gate is open for the row ahead of
+  the pilot row.
 * While framed, a phase counter runs from 0 to 31 and wraps. Phase 0 is the
   expected pilot row.
 * A counted strobe at any phase other than 0 restarts framing: it becomes
@@ -343,8 +345,45 @@ Coefficient path budget
 Segment m needs knot m+2, whose pilot row is on ``sym_in_data`` in cycle
 P_m - 1 + 64. Its coefficients must be at the slice pins in cycle P_m + 93,
 so the top has 30 cycles from that pilot row at its port to ``coef_load``
-at the slices. The top's estimator pipeline is counted in the top's design
-notes below, and a bench assertion checks the load time.
+at the slices. The top's pipeline uses 29 of them, and one cycle of slack
+holds the knot history:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - P
+     - west registers, ``in_pilot``, framing decision
+   * - P+1
+     - slice input register
+   * - P+2 to P+5
+     - tap beats 0 to 3, each captured at the end of its cycle
+   * - P+6 to P+9
+     - derotation by the pilots, one pass a cycle (X and Y, two half rows each)
+   * - P+10 to P+13
+     - pair terms, group and half-row sums, correlation
+   * - P+14 to P+16
+     - S0, S1 and c of each polarization, then U = 320 S0 - 31 S1
+   * - P+17 to P+20
+     - Re(U c*) in partial products, V over X and Y, W
+   * - P+21 to P+24
+     - gain products, sums, rounding, saturation: the knot K
+   * - P+25, P+26
+     - knot pushed into the history, one cycle of slack
+   * - P+27, P+28
+     - Catmull-Rom differences, words into the broadcast register
+   * - P+29
+     - ``coef_load`` at the slice pins (P + 29 after the pilot row's own
+       P, which is P_m + 93 of the segment two blocks earlier)
+
+One estimator pipeline serves both polarizations, over four consecutive
+cycles. It forms V as the sum over X and Y of Re(U c*) with
+U = 320 S0 - 31 S1, which equals 320 R0 - 31 R1 exactly, so R0 and R1 are
+never formed apart. The pair terms are taken from the samples already
+multiplied by their pilots' conjugates, which is the same integer algebra.
+The top's bench checks the load time through the outputs only, since it
+does not look inside the design.
 
 Rows after row 31, until the next ``coef_load``, are evaluated with c = 31
 and report no clamp. ``ctl_clamp`` is high in cycle P + 7 + D when any lane
@@ -466,6 +505,22 @@ While the symbol side is in reset, ``sym_in_valid`` is ignored,
 ``sym_out_valid`` is low and a transfer to a symbol register ends with
 ERROR. After either reset software programs the registers again and sets
 ``ENABLE``.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+* ``rst_sym_n``: the synchronizer asserts at once and releases two edges
+  after the rise, and the slice chain (top register, slice reset register,
+  clock-gate latch) gives every gated flop a reset edge for any length. The
+  binding term is the fabric side, which must sample the symbol side's ready
+  flop low: (N + 1) 0.909 ns must exceed about 2.2 ns, so N = 2 cycles
+  suffices. The interface states 8 cycles, which leaves margin for the
+  crossing.
+* ``rst_fab_n``: the register port uses it as a synchronous reset, and the
+  first edge after an asynchronous fall may go either way, so 2 ``clk_fab``
+  cycles are needed. The symbol side sees it through an asynchronously
+  asserting synchronizer, so any length reaches it. The interface states 4
+  cycles.
 
 Test
 ----

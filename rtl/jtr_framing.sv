@@ -53,7 +53,7 @@ module jtr_framing
   end
 
   // ENABLE SETTLING
-  // Strobes count from the third cycle of enable on, when every slice gate is open for the row ahead of the pilot row.
+  // A strobe counts from the fourth cycle of enable on, once every slice gate is open for the row ahead of it.
   logic [2:0] enable_age;
   logic       armed;
 

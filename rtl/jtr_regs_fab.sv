@@ -56,7 +56,8 @@ module jtr_regs_fab
   logic        held_write;
   logic        held_word_size;
 
-  assign accept = ahb_hsel && ahb_hready && (ahb_htrans == TRANS_NONSEQ || ahb_htrans == TRANS_SEQ) && (state == PORT_READY || state == PORT_ERROR_LAST);
+  assign accept = ahb_hsel && ahb_hready && (ahb_htrans == TRANS_NONSEQ || ahb_htrans == TRANS_SEQ)
+               && (state == PORT_READY || state == PORT_ERROR_LAST);
 
   always_ff @(posedge clk) begin
     if (accept) begin

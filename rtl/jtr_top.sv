@@ -212,7 +212,7 @@ module jtr_top
 
   jtr_valid_delay u_valid_delay (
     .clk            (clk_sym),
-    .clear          (sym_reset || config_clear || !enable),
+    .clear          (config_clear || !enable),
     .restart        (restart),
     .row_valid      (row_valid),
     .row_strobe     (row_strobe),
