@@ -10,7 +10,9 @@ OPENROAD := $(PINNED) openroad -no_init -threads $(THREADS) -exit
 # A stage runs again only when the content of its inputs changes.
 STAGE := python3 scripts/stage.py
 
-RTL := $(sort $(wildcard rtl/*.sv))
+# Each level's sources, as its design description lists them.
+SLICE_RTL := $(shell python3 -c "import json; print(*json.load(open('designs/jtr_slice.json'))['files'])")
+TOP_RTL := $(shell python3 -c "import json; print(*json.load(open('design.json'))['files'])")
 COMMON_TCL := flow/libraries.tcl flow/settings.tcl
 
 .PHONY: all synth-slice slice-floorplan slice-pdn slice-global-place slice-repair slice-detail-place
@@ -26,7 +28,7 @@ SLICE_SDC := flow/jtr_slice/constraints.sdc flow/jtr_slice/func.sdc
 
 synth-slice:
 	$(STAGE) synth-slice --log $(SLICE)/logs/1_synth.log --outputs $(SLICE)/synth.v \
-	    --inputs $(RTL) flow/synthesize.sh flow/jtr_slice/config.mk $(SLICE_SDC) scripts/cell_report.py \
+	    --inputs $(SLICE_RTL) flow/synthesize.sh flow/jtr_slice/config.mk $(SLICE_SDC) scripts/cell_report.py \
 	    -- $(PINNED) flow/synthesize.sh jtr_slice $(THREADS)
 
 slice-floorplan: synth-slice
@@ -81,7 +83,7 @@ TOP_SDC := flow/jtr_top/constraints.sdc flow/jtr_top/func.sdc
 
 synth-top:
 	$(STAGE) synth-top --log $(TOP)/logs/1_synth.log --outputs $(TOP)/synth.v \
-	    --inputs $(RTL) flow/synthesize.sh flow/jtr_top/config.mk $(TOP_SDC) scripts/cell_report.py \
+	    --inputs $(TOP_RTL) flow/synthesize.sh flow/jtr_top/config.mk $(TOP_SDC) scripts/cell_report.py \
 	    -- $(PINNED) flow/synthesize.sh jtr_top $(THREADS)
 
 top-floorplan: synth-top views-slice
@@ -145,6 +147,26 @@ early-top: synth-top
 
 early: early-slice early-top
 
-check: model-test ci-flow early
-	signoff run signoff/jtr_top.toml --only lock,design,bench --out build/signoff-ci -j $(THREADS)
-	signoff run signoff/jtr_slice.toml --only lock,design --out build/signoff-ci-slice -j $(THREADS)
+# CONTINUOUS INTEGRATION
+# Function checks run beside the slice flow, so CI keeps to one flow of eight threads and two
+# sign-off runs of three.
+.PHONY: check check-model check-fourstate check-bench-top check-bench-slice check-floorplan-ci
+
+check-model:
+	python3 -m pytest -q tests
+	python3 model/make_vectors.py --check
+
+check-fourstate:
+	scripts/fourstate.sh
+
+check-bench-top:
+	signoff run signoff/jtr_top.toml --only lock,design,bench,mutants --out build/signoff-ci-top -j 3
+
+check-bench-slice:
+	signoff run signoff/jtr_slice.toml --only lock,design,bench --out build/signoff-ci-slice -j 3
+
+check-floorplan-ci: slice-global-place
+	env LEVEL=jtr_slice DATABASE=4_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+check: check-model check-fourstate check-bench-top check-bench-slice ci-flow early check-floorplan-ci
+	@echo "check: 7 passed, 0 failed"

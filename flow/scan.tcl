@@ -147,8 +147,9 @@ proc scan_distance {from to} {
 # at the scan_in pin, which covers the skew to the block that drives it. SDFH has only QN, so each
 # stage inverts.
 #
-# The chain's last group runs in whichever direction ends nearer its end pin. That link leaves
-# this block and arrives at a lock-up latch, which leaves it half a period in the functional mode.
+# The chain's last group is turned round, as a ring, to end on its flop nearest the end pin. That
+# link leaves the block for a lock-up latch, which leaves it half a period in the functional mode,
+# while the one long link the turn makes inside the group has a whole period.
 proc scan_stitch {clock_order entry_latch chain_ends} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -191,9 +192,10 @@ proc scan_stitch {clock_order entry_latch chain_ends} {
             if {![llength $flops]} {
                 continue
             }
-            if {$clock eq $last_clock
-                && [scan_distance [lindex $flops 0] $end] < [scan_distance [lindex $flops end] $end]} {
-                set flops [lreverse $flops]
+            if {$clock eq $last_clock} {
+                set nearest [lindex [lsort -integer -index 1 [lmap flop $flops { list $flop [scan_distance $flop $end] }]] 0 0]
+                set turn [expr {[lsearch -exact $flops $nearest] + 1}]
+                set flops [concat [lrange $flops $turn end] [lrange $flops 0 [expr {$turn - 1}]]]
             }
             if {$previous_clock ne "" || $entry_latch} {
                 set latch_clock [expr {$previous_clock eq "" ? $clock : $previous_clock}]

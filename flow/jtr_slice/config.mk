@@ -3,7 +3,7 @@ export DESIGN_NICKNAME = jtr_slice
 export PLATFORM = asap7
 
 # SOURCES
-export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
+export VERILOG_FILES = $(shell python3 -c "import json; print(*json.load(open('designs/jtr_slice.json'))['files'])")
 export SDC_FILE = flow/jtr_slice/func.sdc
 export SYNTH_HDL_FRONTEND = slang
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef

@@ -37,6 +37,8 @@ if {$jtr_mode ne "views"} {
 }
 
 # PORT BUDGETS
+# Every port meets a register on each side. Of the period, the top keeps 500 ps for its own
+# register and the wire across a channel, and the slice the rest for a few microns to its own.
 if {$jtr_mode eq "shift"} {
     set outside_delay 3000
 } else {

@@ -5,7 +5,7 @@ export PLATFORM = asap7
 # SOURCES
 # The slice is hardened on its own and stays a black box here. The register file's view is read
 # only because the front end checks the slice's sources too.
-export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
+export VERILOG_FILES = $(shell python3 -c "import json; print(*json.load(open('design.json'))['files'])")
 export SDC_FILE = flow/jtr_top/func.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = jtr_slice

@@ -1,6 +1,7 @@
 # Fixed places in a side margin for registers that serve pins there. Each register takes the free
 # slot of the row nearest its pin, so rows fill outwards from the pin's height. Taps and endcaps
-# already in the margin keep their places.
+# already in the margin keep their places, and every register keeps one free site on each side,
+# the placement padding of the other cells.
 proc place_in_margin {registers left right} {
     set block [ord::get_db_block]
     set left [ord::microns_to_dbu $left]
@@ -56,14 +57,14 @@ proc place_in_margin {registers left right} {
             set row_spans [dict get $spans $y]
             for {set span 0} {$span < [llength $row_spans]} {incr span} {
                 lassign [lindex $row_spans $span] from to orient origin site
-                set x [expr {$origin + (($from - $origin + $site - 1) / $site) * $site}]
-                if {$x + $width > $to} {
+                set x [expr {$origin + (($from - $origin + $site - 1) / $site + 1) * $site}]
+                if {$x + $width + $site > $to} {
                     continue
                 }
                 $inst setOrient $orient
                 $inst setLocation $x $y
                 $inst setPlacementStatus FIRM
-                lset row_spans $span [list [expr {$x + $width}] $to $orient $origin $site]
+                lset row_spans $span [list [expr {$x + $width + $site}] $to $orient $origin $site]
                 dict set spans $y $row_spans
                 set placed 1
                 break
