@@ -149,3 +149,11 @@ reason = "the chains and their lock-up latches are stitched after global placeme
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches where a chain changes clock and ahead of each slice"
+
+# OWN CHECKS
+# The four-state reset run must catch a valid line that keeps its power-up state through reset.
+[[fault]]
+name = "valid_without_reset"
+patch = "tests/cases/valid_without_reset.patch"
+command = "scripts/fourstate.sh"
+says = "FOURSTATE FAIL"
