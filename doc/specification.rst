@@ -542,3 +542,95 @@ and 32 bits), each run true and inverted. It takes 5,422 ``clk_sym`` cycles
 from start to done. Step i reads word i and writes word i - 1, so the two
 SRAM ports never address the same word. It runs on the final netlist as one
 bench run.
+
+Floorplan
+---------
+
+The top outline is a 2:1 rectangle. The slices stand in two rows of four as
+a ring: the north row holds slices 0 to 3 west to east at R0, the south row
+slices 7, 6, 5 and 4 west to east at R180, so that every pair of neighbours
+in lane order, 7 and 0 included, is adjacent. Symbols enter on the west edge
+and leave on the east edge, the register port sits on the north edge and the
+scan ports on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+     - reason
+   * - slice die
+     - 153.336 x 132.312
+     - sized from the first placement, see below
+   * - data channel, north and south
+     - 24.96
+     - about 513 bus wires at the worst cut
+   * - spine between the rows
+     - 20.016
+     - estimator, coefficients, register port
+   * - plain channel between slice columns
+     - 11.976
+     - the requirements' limit of 12 um
+   * - side margin
+     - 9.936
+     - port registers and the wrap-around links 3-4 and 7-0
+   * - top die
+     - 669.144 x 334.560
+     - four slices, three channels and two margins across; two slices, two
+       data channels and the spine up
+
+Every slice corner lies on the 48 nm pitch of M4 and M5, so the slices'
+pins meet the top's tracks.
+
+Slice size
+~~~~~~~~~~
+
+The first synthesis with one spline evaluation gave 8,234 um2 of standard
+cells and 550 um2 of SRAM. With the scan flops, taps and placement repair
+the placed slice fills 47.7% of its 151.1 x 130.1 um core (cells, taps and
+macros, as sign-off counts). The clock tree, hold buffers and timing repair
+typically add 5 to 10 points on this kit, which brings the final layout to
+the 53% target. The final figure is measured on the routed slice.
+
+In each slice the two SRAMs stand at the north corners with their pins
+facing inward, towards the Farrow array, which holds most of the cells. The
+``in_`` and ``out_`` pins are interleaved bit by bit along the outer (north)
+edge, the ``tap_``, ``coef_``, ``ctl_`` and scan pins and the clock and reset
+stand on the inner (south) edge, and the ``nbr_`` pins stand on the west and
+east edges near the spine.
+
+Channel tracks
+~~~~~~~~~~~~~~
+
+A data channel carries the input buses of the slices further east and the
+output buses of the slices further west. At the worst cut, and at mid-slice
+because the pins are interleaved, that is about 513 wires. A 24.96 um
+channel holds 520 tracks on M4 (48 nm pitch) and 390 on M6 (64 nm), 910
+horizontal tracks in all before the straps, so the buses need about 56% of
+them and leave M2 to local wiring.
+
+Power grid and IR drop
+----------------------
+
+The limit is 3% static drop per rail at 1.25 times the power-virus power.
+Static drop scales with current, so at the measured power the limit is
+3 / 1.25 = 2.4%. Because the drops of the two levels add, it is shared as
+1.9% for the top (bumps to slice pins) and 0.5% for a slice (its pins to its
+cells).
+
+* Slice: M1 and M2 followpins, M5 and M6 straps, the SRAMs joined by M5
+  straps across their M4 supply pins, supply pins on M6.
+* Top: followpins and M5 and M6 straps in the channels, M7 straps over the
+  whole die reaching the slices' M6 pins, and an M8 and M9 mesh fed from
+  bumps. VDD and VSS bumps alternate on a 50 um array, and each bump feeds
+  the grid at the points of the M9 straps under its 16 um pad.
+* Each SRAM counts 1.5 mW. Sign-off adds this to the macro's own Liberty
+  power, so power analysis reads a copy of the SRAM view without its
+  internal power.
+* In the top's IR run every slice instance draws the slice's own
+  power-virus power at its M6 pins, so the top's grid carries the current of
+  all eight slices and their SRAMs. The run's total current must equal the
+  sum of the levels.
+
+The base grids are set at floorplan and never thinned. Hot spots found in
+the first IR map are repaired with local straps and vias only.

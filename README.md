@@ -20,20 +20,21 @@ clock trees, routing and the full sign-off come next.
 
 | target | limit | result | run, commit |
 |---|---|---|---|
-| throughput | 32 symbols per cycle | 32.000 | bench `test=workload`, 571228d+ |
-| latency, `sym_in` to `sym_out` | at most 112 cycles | 111 | bench `test=workload` |
-| symbol clock, SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps uncertainty | slice placed WNS -26 ps, top placed WNS -119 ps (ideal clocks) | `runs/first_placement.rst` |
+| throughput | 32 symbols per cycle | 32.000 | bench `test=workload`, 7f1cb2c |
+| latency, `sym_in` to `sym_out` | at most 112 cycles | 111 | bench `test=workload`, 7f1cb2c |
+| symbol clock, SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps uncertainty | slice placed WNS -26 ps (a39633e), top placed WNS -51 ps on a scan-only path (eeecb33), ideal clocks | `runs/first_placement.rst` |
 | hold at FF | 8 ps uncertainty | not yet timed at FF | open |
-| SLVT share | at most 32% of cells | slice 17.9%, top 15.5% (synthesis) | `runs/first_placement.rst` |
+| SLVT share | at most 32% of cells | slice 17.9%, top 15.5% (synthesis, a39633e) | `runs/first_placement.rst` |
 | slice utilization | 53% | not yet measured on the final layout | open |
 | plain channels between slices | at most 12 um | 11.98 um (floorplan) | `flow/jtr_top/floorplan.tcl` |
 | static IR drop at 1.25 times power-virus power | 3% per rail | not yet run | open |
 | idle standard-cell power | at most 15% of full load | not yet run | open |
-| slice size | about 26,000 cells (estimate) | 66,654 cells with one spline evaluation | `runs/slice_size.rst` |
-| top size | about 15,000 cells (estimate) | 41,736 cells | `runs/first_placement.rst` |
+| slice size | about 26,000 cells (estimate) | 66,654 cells with one spline evaluation (8dab328) | `runs/slice_size.rst` |
+| top size | about 15,000 cells (estimate) | 41,736 cells (8dab328) | `runs/first_placement.rst` |
 
-What is closed: the bench runs, mutants (27 of 30, 15 of 20 in control
-logic), the model's own tests and the lock check. What is open stands in
+What is closed: the twelve bench runs on the RTL, mutants (27 of 30, 15 of
+20 in control logic), the model's 98 tests, the four-state reset run, the
+lock check and the early constraint runs of both levels (7f1cb2c). What is open stands in
 `signoff/pending` and `tb/pending`, and in the table above.
 
 ## Layout of the repository
