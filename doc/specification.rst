@@ -416,6 +416,19 @@ read register's lanes 2 and 3 on ``nbr_right_out`` and lane 0 on
 * Slice 7 (``ctl_slice_index`` = 7) bypasses its alignment register on
   ``nbr_right_in``, so its right symbol is that of row r+1.
 
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Every slice port meets a register a few microns inside the slice, and every
+top net into a slice leaves a top register, so each boundary path is
+register to register within one period. Of the 909 ps, the top keeps 500 ps
+for its register's clock-to-output and the wire across up to a channel and a
+half, and the slice keeps the remaining 409 ps less uncertainty for its pin
+to its port register. The slice's constraints therefore set 500 ps of input
+and output delay on every port (``-min`` 0), from the mean clock arrival at
+its registers, which is harder than the top's own 360 and 410 ps port
+figures. In ``shift`` every port gets 3 ns at 10 ns.
+
 Workloads and power
 -------------------
 
