@@ -149,8 +149,9 @@ early: early-slice early-top
 
 # CONTINUOUS INTEGRATION
 # Function checks run beside the slice flow, so CI keeps to one flow of eight threads and two
-# sign-off runs of three.
-.PHONY: check check-model check-fourstate check-bench-top check-bench-slice check-floorplan-ci
+# sign-off runs of three. The floorplan check reads the legalized slice, since global placement
+# still lets cells overlap the SRAM keep-outs.
+.PHONY: check check-model check-fourstate check-bench-top check-bench-slice
 
 check-model:
 	python3 -m pytest -q tests
@@ -165,8 +166,5 @@ check-bench-top:
 check-bench-slice:
 	signoff run signoff/jtr_slice.toml --only lock,design,bench --out build/signoff-ci-slice -j 3
 
-check-floorplan-ci: slice-global-place
-	env LEVEL=jtr_slice DATABASE=4_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl
-
-check: check-model check-fourstate check-bench-top check-bench-slice ci-flow early check-floorplan-ci
+check: check-model check-fourstate check-bench-top check-bench-slice ci-flow early check-floorplan-slice
 	@echo "check: 7 passed, 0 failed"
