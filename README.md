@@ -66,9 +66,11 @@ The test command, which CI runs, is
     make check
 
 It runs the model's tests, the vector check, the four-state reset run,
-`signoff run --only lock,design,bench,mutants` on both levels, the slice
-through global placement with its constraint and supply checks,
-`signoff run --early` on both levels and the floorplan check.
+`signoff run --only lock,design,bench,mutants` on the top and
+`--only lock,design,bench` on the slice, the slice through global placement
+with its constraint, macro and supply checks, `signoff run --early` on both
+levels, and the floorplan and scan check on the legalized slice. From a
+clean clone it took 22 minutes with `make -j 3 check` (commit f531b88).
 
 `make` builds both levels to placement; `make bench` runs the bench alone.
 Build products go to `build/`.
