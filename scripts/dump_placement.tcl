@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$master isBlock]} {
     set group macro
-  } elseif {[string match "TAPCELL*" [$master getName]] || [string match "*TAP*" [$master getName]]} {
+  } elseif {[string match "*TAP*" [$master getName]]} {
     continue
   } elseif {[regexp {^(u_\w+|gen_\w+\[\d+\])} $name match]} {
     set group [lindex [split $match {[}] 0]
