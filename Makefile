@@ -17,7 +17,7 @@ COMMON_TCL := flow/libraries.tcl flow/settings.tcl
 
 .PHONY: all synth-slice slice-floorplan slice-pdn slice-global-place slice-repair slice-detail-place
 .PHONY: slice-timing views-slice place-slice synth-top top-floorplan top-pdn top-global-place top-repair
-.PHONY: top-detail-place top-timing place-top bench model-test ci-flow check-floorplan-slice
+.PHONY: top-detail-place top-timing place-top top-bumps bench model-test ci-flow check-floorplan-slice
 .PHONY: check-floorplan-top check-floorplan early-slice early-top early check
 
 all: place-slice place-top
@@ -117,6 +117,10 @@ top-timing: top-detail-place
 	    -- env LEVEL=jtr_top $(OPENROAD) flow/report_timing.tcl
 
 place-top: top-timing check-floorplan-top
+
+# The bump feed points for the top's power table, read from the M9 straps of its grid.
+top-bumps: top-pdn
+	$(OPENROAD) flow/jtr_top/bumps.tcl
 
 # CHECKS
 bench:

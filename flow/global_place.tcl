@@ -21,11 +21,12 @@ global_placement -density 0.62 -routability_driven -timing_driven -pad_left 1 -p
 
 # SCAN CHAINS
 # Chains follow the placed flops. A slice's chains each start with a lock-up latch and end at its
-# scan outputs. The top's chains change from the fabric clock to the symbol clock through a latch
-# and end at slice 0, whose chains continue through the ring to the top's scan outputs.
+# scan outputs, on the south edge, so they run in columns. The top's chains change from the fabric
+# clock to the symbol clock through a latch and end at slice 0, whose chains continue through the
+# ring to the top's scan outputs. Slice 0 stands at the west end, so they run in rows.
 if {$level eq "jtr_slice"} {
     set chain_ends [lmap chain {0 1 2 3 4 5 6 7} { scan_output_pin "scan_out\[$chain\]" }]
-    scan_stitch {clk_sym} 1 $chain_ends
+    scan_stitch {clk_sym} 1 $chain_ends columns
 } else {
     set first_slice [dict get [slice_instances] 0]
     set chain_ends {}
@@ -34,7 +35,7 @@ if {$level eq "jtr_slice"} {
         $pin disconnect
         lappend chain_ends $pin
     }
-    scan_stitch {clk_fab clk_sym} 0 $chain_ends
+    scan_stitch {clk_fab clk_sym} 0 $chain_ends rows
 }
 
 # PORT BUFFERS

@@ -1,6 +1,3 @@
-# Scan insertion by database edits: flop swap before placement, stitching by location after it.
-# The flow's own scan replacement fails on this kit, and its stitcher adds no lock-up latches.
-
 # The clock port that a clock pin hangs from, through buffers, inverters and clock gates.
 proc scan_clock_of {iterm} {
     set net [$iterm getNet]
@@ -37,8 +34,9 @@ proc scan_clock_of {iterm} {
 }
 
 # SWAP
-# Every DFFHQN becomes the SDFH of the same drive and Vt, under the same name. Flops with an
-# asynchronous reset map to other cells, so the synchronizers stay out of the chains.
+# Every DFFHQN becomes the SDFH of the same drive and Vt, under the same name, by database edits,
+# because the flow's own scan replacement fails on this kit. Flops with an asynchronous reset map
+# to other cells, so the synchronizers stay out of the chains.
 proc scan_swap {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -70,16 +68,20 @@ proc scan_swap {} {
 }
 
 # CHAIN ORDER
-# The flops of one group are dealt into the given number of chains by location: chain k takes the
-# k-th vertical stripe of equal count, runs north on the stripe's west half and back south on its
-# east half, so both ends lie at the south edge with the scan pins.
-proc scan_order {flops chains} {
+# The flops of one group are dealt into the given number of chains by location. With stripes of
+# columns, chain k takes the k-th vertical stripe of equal count, runs north on its west half and
+# back south on its east half, so both ends lie at the south edge. With stripes of rows it takes
+# the k-th horizontal stripe, runs east on its south half and back west on its north half, so both
+# ends lie at the west edge.
+proc scan_order {flops chains stripes} {
+    set across [expr {$stripes eq "columns" ? 1 : 2}]
+    set along [expr {$stripes eq "columns" ? 2 : 1}]
     set placed {}
     foreach flop $flops {
         lassign [$flop getLocation] x y
         lappend placed [list $flop $x $y]
     }
-    set placed [lsort -integer -index 1 $placed]
+    set placed [lsort -integer -index $across $placed]
     set count [llength $placed]
     set order {}
     for {set chain 0} {$chain < $chains} {incr chain} {
@@ -87,9 +89,9 @@ proc scan_order {flops chains} {
         set last [expr {($chain + 1) * $count / $chains - 1}]
         set stripe [lrange $placed $first $last]
         set middle [expr {[llength $stripe] / 2}]
-        set north [lsort -integer -index 2 [lrange $stripe 0 [expr {$middle - 1}]]]
-        set south [lsort -integer -decreasing -index 2 [lrange $stripe $middle end]]
-        lappend order [lmap entry [concat $north $south] { lindex $entry 0 }]
+        set outward [lsort -integer -index $along [lrange $stripe 0 [expr {$middle - 1}]]]
+        set back [lsort -integer -decreasing -index $along [lrange $stripe $middle end]]
+        lappend order [lmap entry [concat $outward $back] { lindex $entry 0 }]
     }
     return $order
 }
@@ -141,16 +143,16 @@ proc scan_distance {from to} {
 }
 
 # STITCH
-# Chain k starts at scan_in[k] and ends on the k-th pin of chain_ends. It takes the groups of its
-# clocks in the order given, with a lock-up latch on the clock of the group before it at every
-# change of clock. With entry_latch, the chain also starts with a latch on the first group's clock
-# at the scan_in pin, which covers the skew to the block that drives it. SDFH has only QN, so each
-# stage inverts.
+# Chain k starts at scan_in[k] and ends on the k-th pin of chain_ends, with its flops dealt into
+# stripes of columns or rows as scan_order describes. It takes the groups of its clocks in the
+# order given, with a lock-up latch on the clock of the group before it at every change of clock.
+# With entry_latch, the chain also starts with a latch on the first group's clock at the scan_in
+# pin, which covers the skew to the block that drives it. SDFH has only QN, so each stage inverts.
 #
 # The chain's last group is turned round, as a ring, to end on its flop nearest the end pin. That
 # link leaves the block for a lock-up latch, which leaves it half a period in the functional mode,
 # while the one long link the turn makes inside the group has a whole period.
-proc scan_stitch {clock_order entry_latch chain_ends} {
+proc scan_stitch {clock_order entry_latch chain_ends stripes} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
@@ -176,7 +178,7 @@ proc scan_stitch {clock_order entry_latch chain_ends} {
     set orders {}
     set last_clock ""
     dict for {clock flops} $groups {
-        dict set orders $clock [scan_order $flops $chains]
+        dict set orders $clock [scan_order $flops $chains $stripes]
         if {[llength $flops]} {
             set last_clock $clock
         }

@@ -138,6 +138,29 @@ sources.VSS = [
     ["M9", 655.480, 311.947], ["M9", 655.480, 317.280], ["M9", 655.480, 322.613], ["M9", 661.880, 311.947], ["M9", 661.880, 317.280], ["M9", 661.880, 322.613],
 ]
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_sym_n", "rst_fab_n"]
+modes = ["func", "idle"]
+reason = "asynchronous resets, released through a two-stage synchronizer in each domain they clear"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_sym_n", "rst_fab_n"]
+modes = ["shift"]
+reason = "test mode passes both resets straight from their ports"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs_fab/u_config_initiator/request*", "u_regs_fab/u_status_initiator/request*", "u_regs_sym/u_config_responder/acknowledge*", "u_regs_sym/u_status_responder/acknowledge*", "slice_reset_n"]
+reason = "four-phase request and acknowledge of each handshake, and the symbol side's ready flag, which synthesis merges with the equal slice reset register"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs_fab/config_index*", "u_regs_fab/config_data*", "u_regs_sym/status_*", "u_regs_sym/config_refused*"]
+reason = "held data, taken only under the synchronized request or acknowledge of its handshake"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
