@@ -14,7 +14,6 @@ module jtr_exchange (
   logic [31:0]  right_exchange;
   logic [127:0] own_aligned;
   logic [31:0]  left_aligned;
-  logic [31:0]  right_aligned;
   logic [31:0]  right_symbol;
 
   // EXCHANGE REGISTER
@@ -30,12 +29,14 @@ module jtr_exchange (
   always_ff @(posedge clk) begin
     own_aligned <= own_exchange;
     left_aligned <= left_exchange[63:32];
-    right_aligned <= right_exchange;
   end
 
   // Slice 7 needs lane 0 of the next row, which slice 0 reads one cycle later. It takes that symbol
-  // from the exchange register instead.
-  assign right_symbol = last_slice ? right_exchange : right_aligned;
+  // a register early, straight from the port. The select sits ahead of the alignment register
+  // because after it the wide fanout of last_slice lay on lane 3's C3 path.
+  always_ff @(posedge clk) begin
+    right_symbol <= last_slice ? right_in : right_exchange;
+  end
 
   assign exchange_window = {own_exchange, left_exchange};
   assign window = {right_symbol, own_aligned, left_aligned};
