@@ -20,7 +20,7 @@ COMMON_TCL := flow/libraries.tcl flow/settings.tcl
 .PHONY: top-detail-place top-timing place-top top-bumps bench model-test ci-flow check-floorplan-slice
 .PHONY: check-floorplan-top check-floorplan early-slice early-top early check
 
-all: place-slice place-top
+all: slice top
 
 # SLICE
 SLICE := build/jtr_slice
@@ -61,21 +61,21 @@ slice-timing: slice-detail-place
 	    --inputs $(SLICE)/placed.odb flow/report_timing.tcl $(COMMON_TCL) flow/jtr_slice/constraints.sdc flow/jtr_slice/func.sdc \
 	    -- env LEVEL=jtr_slice $(OPENROAD) flow/report_timing.tcl
 
-# The top reads the placed slice through an abstract and one timing view per corner, each written
+# The top reads the routed slice through an abstract and one timing view per corner, each written
 # in a session of its own.
 SLICE_VIEWS := $(SLICE)/jtr_slice.lef $(foreach corner,slow typical fast,$(SLICE)/jtr_slice_$(corner).lib)
 
-views-slice: slice-detail-place
-	$(STAGE) slice-abstract --log $(SLICE)/logs/8_abstract.log --outputs $(SLICE)/jtr_slice.lef \
-	    --inputs $(SLICE)/placed.odb flow/abstract.tcl \
+views-slice: slice-finish
+	$(STAGE) slice-abstract --log $(SLICE)/logs/14_abstract.log --outputs $(SLICE)/jtr_slice.lef \
+	    --inputs $(SLICE)/final.odb flow/abstract.tcl \
 	    -- $(OPENROAD) flow/abstract.tcl
 	for corner in slow typical fast; do \
-	    $(STAGE) slice-view-$$corner --log $(SLICE)/logs/8_view_$$corner.log --outputs $(SLICE)/jtr_slice_$$corner.lib \
-	        --inputs $(SLICE)/placed.odb flow/timing_view.tcl flow/libraries.tcl flow/settings.tcl flow/jtr_slice/constraints.sdc flow/jtr_slice/views.sdc \
+	    $(STAGE) slice-view-$$corner --log $(SLICE)/logs/14_view_$$corner.log --outputs $(SLICE)/jtr_slice_$$corner.lib \
+	        --inputs $(SLICE)/final.odb $(SLICE)/final.spef flow/timing_view.tcl flow/libraries.tcl flow/settings.tcl flow/jtr_slice/constraints.sdc flow/jtr_slice/views.sdc \
 	        -- env LEVEL=jtr_slice VIEW_CORNER=$$corner $(OPENROAD) flow/timing_view.tcl; \
 	done
 
-place-slice: slice-timing views-slice check-floorplan-slice
+place-slice: slice-timing check-floorplan-slice
 
 # TOP
 TOP := build/jtr_top
@@ -121,6 +121,62 @@ place-top: top-timing check-floorplan-top
 # The bump feed points for the top's power table, read from the M9 straps of its grid.
 top-bumps: top-pdn
 	$(OPENROAD) flow/jtr_top/bumps.tcl
+
+
+# LAYOUT AFTER PLACEMENT
+# Clock tree, global route with repair, detailed route with fill, and the hand-off files. Each
+# stage saves its database and runs again only when its inputs change.
+define layout_stages
+$(1)-clock-tree: $(1)-detail-place
+	$$(STAGE) $(1)-clock-tree --log $(2)/logs/9_clock_tree.log --outputs $(2)/clock_tree.odb \
+	    --inputs $(2)/placed.odb flow/clock_tree.tcl $$(COMMON_TCL) $(3) \
+	    -- env LEVEL=$(4) $$(OPENROAD) flow/clock_tree.tcl
+
+$(1)-global-route: $(1)-clock-tree
+	$$(STAGE) $(1)-global-route --log $(2)/logs/10_global_route.log --outputs $(2)/global_route.odb \
+	    --inputs $(2)/clock_tree.odb flow/global_route.tcl $$(COMMON_TCL) $(3) \
+	    -- env LEVEL=$(4) $$(OPENROAD) flow/global_route.tcl
+
+$(1)-detail-route: $(1)-global-route
+	$$(STAGE) $(1)-detail-route --log $(2)/logs/11_detail_route.log --outputs $(2)/route.odb \
+	    --inputs $(2)/global_route.odb flow/detail_route.tcl $$(COMMON_TCL) \
+	    -- env LEVEL=$(4) $$(OPENROAD) flow/detail_route.tcl
+
+$(1)-eco: $(1)-detail-route
+	$$(STAGE) $(1)-eco --log $(2)/logs/12_eco.log --outputs $(2)/eco.odb \
+	    --inputs $(2)/route.odb flow/eco.tcl $$(COMMON_TCL) $(3) \
+	    -- env LEVEL=$(4) $$(OPENROAD) flow/eco.tcl
+
+$(1)-finish: $(1)-eco
+	$$(STAGE) $(1)-finish --log $(2)/logs/13_finish.log \
+	    --outputs $(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.spef $(2)/reports/final_timing.txt \
+	    --inputs $(2)/eco.odb flow/finish.tcl $$(COMMON_TCL) $(3) \
+	    -- env LEVEL=$(4) FINISH_SOURCE=eco.odb $$(OPENROAD) flow/finish.tcl
+	$$(STAGE) $(1)-gds --log $(2)/logs/13_gds.log --outputs $(2)/final.gds \
+	    --inputs $(2)/final.def flow/gds.sh $(5) \
+	    -- flow/gds.sh $(4)
+endef
+
+$(eval $(call layout_stages,slice,$(SLICE),$(SLICE_SDC),jtr_slice,))
+$(eval $(call layout_stages,top,$(TOP),$(TOP_SDC) $(SLICE_VIEWS),jtr_top,$(SLICE)/final.gds $(SLICE)/jtr_slice.lef))
+
+slice: slice-finish views-slice
+top: top-finish
+.PHONY: slice top slice-clock-tree slice-global-route slice-detail-route slice-eco slice-finish
+.PHONY: top-clock-tree top-global-route top-detail-route top-eco top-finish
+
+# SIGN-OFF
+# Both levels from their committed sources to GDS, then the whole sign-off of each level with its
+# figures recorded, then the project's own checks on the final databases. Every step runs, and
+# the target fails if any of them failed.
+signoff: slice top
+	status=0; \
+	signoff run signoff/jtr_slice.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/jtr_top.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+.PHONY: signoff own-checks
 
 # CHECKS
 bench:

@@ -1,6 +1,6 @@
-read_db build/jtr_slice/placed.odb
+read_db build/jtr_slice/final.odb
 
-# The slice routes M1 to M6, so its abstract blocks those layers whole, also before its own routing.
+# The slice routes M1 to M6, so its abstract blocks those layers whole.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set die [$block getDieArea]

@@ -81,4 +81,11 @@ $gate setPlacementStatus FIRM
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 2 -halo_width_y 2
 
+# SIGNAL LAYERS
+# M8 is named as a routing layer only for the global router (flow/settings.tcl). This keeps it free
+# of signal wires until the hand-off removes the obstruction.
+set die [[ord::get_db_block] getDieArea]
+odb::dbObstruction_create [ord::get_db_block] [[[ord::get_db] getTech] findLayer M8] \
+    [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+
 write_db build/jtr_top/2_floorplan.odb

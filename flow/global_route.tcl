@@ -1,0 +1,44 @@
+source flow/libraries.tcl
+read_db build/$level/clock_tree.odb
+source flow/settings.tcl
+set ::clock_tree_built 1
+read_sdc flow/$level/func.sdc
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+# The kit's adjustment on the lower layers leaves detailed routing room beside the pins.
+set max_layer [dict get {jtr_slice M6 jtr_top M7} $level]
+set_global_routing_layer_adjustment M2-$max_layer 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+file mkdir build/$level/reports
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file build/$level/reports/congestion.rpt -verbose
+
+# REPAIR ON ROUTED WIRES
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/$level/reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -setup -hold -setup_margin 5 -hold_margin 8 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/$level/reports/congestion_repair_timing.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+set report build/$level/reports/global_route_timing.txt
+report_worst_slack -max -digits 1 > $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_clock_skew -digits 1 >> $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -digits 1 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -digits 1 >> $report
+report_design_area >> $report
+
+global_connect
+write_db build/$level/global_route.odb
