@@ -134,8 +134,8 @@ $(1)-clock-tree: $(1)-detail-place
 
 $(1)-global-route: $(1)-clock-tree
 	$$(STAGE) $(1)-global-route --log $(2)/logs/10_global_route.log --outputs $(2)/global_route.odb \
-	    --inputs $(2)/clock_tree.odb flow/global_route.tcl $$(COMMON_TCL) $(3) \
-	    -- env LEVEL=$(4) $$(OPENROAD) flow/global_route.tcl
+	    --inputs $(2)/clock_tree.odb flow/global_route.tcl $(6) $$(COMMON_TCL) $(3) \
+	    -- env LEVEL=$(4) $$(OPENROAD) $(if $(6),$(6),flow/global_route.tcl)
 
 $(1)-detail-route: $(1)-global-route
 	$$(STAGE) $(1)-detail-route --log $(2)/logs/11_detail_route.log --outputs $(2)/route.odb \
@@ -144,7 +144,7 @@ $(1)-detail-route: $(1)-global-route
 
 $(1)-eco: $(1)-detail-route
 	$$(STAGE) $(1)-eco --log $(2)/logs/12_eco.log --outputs $(2)/eco.odb \
-	    --inputs $(2)/route.odb flow/eco.tcl $$(COMMON_TCL) $(3) \
+	    --inputs $(2)/route.odb flow/eco.tcl flow/hold_cells.tcl $$(COMMON_TCL) $(3) \
 	    -- env LEVEL=$(4) $$(OPENROAD) flow/eco.tcl
 
 $(1)-finish: $(1)-eco
@@ -158,7 +158,7 @@ $(1)-finish: $(1)-eco
 endef
 
 $(eval $(call layout_stages,slice,$(SLICE),$(SLICE_SDC),jtr_slice,))
-$(eval $(call layout_stages,top,$(TOP),$(TOP_SDC) $(SLICE_VIEWS),jtr_top,$(SLICE)/final.gds $(SLICE)/jtr_slice.lef))
+$(eval $(call layout_stages,top,$(TOP),$(TOP_SDC) $(SLICE_VIEWS),jtr_top,$(SLICE)/final.gds $(SLICE)/jtr_slice.lef,flow/jtr_top/global_route.tcl flow/hold_cells.tcl))
 
 slice: slice-finish views-slice
 top: top-finish
@@ -176,7 +176,20 @@ signoff: slice top
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# The own checks read one SPEF a corner. The kit has one set of extraction rules, so every corner
+# reads the level's one file.
+own-checks:
+	for level in jtr_slice jtr_top; do \
+	    for corner in slow typical fast; do ln -sf final.spef build/$$level/final_$$corner.spef; done; \
+	done
+	status=0; \
+	$(MAKE) check-own || status=1; \
+	$(MAKE) scan-shift-slice scan-shift-top || status=1; \
+	exit $$status
+
 .PHONY: signoff own-checks
+
+include mk/checks.mk mk/scan.mk
 
 # CHECKS
 bench:

@@ -9,9 +9,17 @@ if {![design_is_routed]} {
     error "nets remain unrouted"
 }
 
+
 # FILL
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# The routed database is kept ahead of fill. Each threshold flavour takes fill of its own implant.
+write_db build/$level/route_unfilled.odb
+set fillers {}
+foreach vt {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 write_db build/$level/route.odb

@@ -81,11 +81,18 @@ $gate setPlacementStatus FIRM
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 2 -halo_width_y 2
 
-# SIGNAL LAYERS
-# M8 is named as a routing layer only for the global router (flow/settings.tcl). This keeps it free
-# of signal wires until the hand-off removes the obstruction.
-set die [[ord::get_db_block] getDieArea]
-odb::dbObstruction_create [ord::get_db_block] [[[ord::get_db] getTech] findLayer M8] \
-    [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+# COLUMN CHANNELS
+# Over a slice the top has no horizontal layer. A cell in a column channel beside a slice reaches
+# its neighbours only by way of the spine or a data channel, so the outer channels hold no cells
+# there. The neighbour links cross them as plain wires. The middle channel stays open for the
+# buffers between the register port and the spine.
+foreach column {0 2} {
+    set channel_left [expr {$side_margin + ($column + 1) * $slice_width + $column * $column_channel}]
+    set channel_right [expr {$channel_left + $column_channel}]
+    foreach row_bottom [list $south_row $north_row] {
+        odb::dbBlockage_create $block [ord::microns_to_dbu $channel_left] [ord::microns_to_dbu $row_bottom] \
+            [ord::microns_to_dbu $channel_right] [ord::microns_to_dbu [expr {$row_bottom + $slice_height}]]
+    }
+}
 
 write_db build/jtr_top/2_floorplan.odb

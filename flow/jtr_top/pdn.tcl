@@ -40,4 +40,12 @@ pdngen
 check_power_grid -net VDD -dont_require_terminals
 check_power_grid -net VSS -dont_require_terminals
 
+# SIGNAL LAYERS
+# M8 is named as a routing layer only for the global router (flow/settings.tcl). An obstruction
+# keeps it free of signal wires until the hand-off removes it. It follows the grid, which would
+# otherwise find no room for its M8 straps.
+set die [[ord::get_db_block] getDieArea]
+odb::dbObstruction_create [ord::get_db_block] [[[ord::get_db] getTech] findLayer M8] \
+    [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+
 write_db build/jtr_top/3_pdn.odb

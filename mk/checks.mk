@@ -1,0 +1,107 @@
+# FINAL VIEWS
+# The own checks read each level's final database, netlist and parasitics (one SPEF per corner,
+# STEM_slow.spef, STEM_typical.spef and STEM_fast.spef), the slice's timing views, and the bench's
+# workload run as the bench target writes it. Any of them can be given on make's command line.
+SLICE_FINAL_ODB ?= build/jtr_slice/final.odb
+TOP_FINAL_ODB ?= build/jtr_top/final.odb
+SLICE_FINAL_NETLIST ?= build/jtr_slice/final.v
+TOP_FINAL_NETLIST ?= build/jtr_top/final.v
+SLICE_FINAL_SPEF ?= build/jtr_slice/final
+TOP_FINAL_SPEF ?= build/jtr_top/final
+SLICE_VIEW_STEM ?= build/jtr_slice/jtr_slice
+BENCH_WORKLOAD_LOG ?= build/signoff-bench/bench/run.test=workload.log
+
+# LIMITS
+# Limits that the specification does not yet state as rules of its own. The utilization target and
+# the latency are read from the specification itself.
+SLVT_LIMIT_PCT := 32
+CHANNEL_LIMIT_UM := 12
+IDLE_LIMIT_PCT := 15
+
+# SESSIONS
+# Each check runs one tool at a time on at most four threads.
+CHECK_THREADS := 4
+CHECK_SCRATCH := build/checks
+CHECK_OPENROAD := openroad -no_init -threads $(CHECK_THREADS) -exit
+CHECK_LIBERTY := $(CHECK_SCRATCH)/liberty
+EXPECT_FAILURE := scripts/own_expect_failure.sh
+
+.PHONY: check-slvt check-utilization check-channels check-clock-slew check-latency check-idle-power
+.PHONY: check-flat-timing check-own check-own-bad
+
+# LAYOUT
+check-slvt:
+	env SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) SLICE_ODB=$(SLICE_FINAL_ODB) TOP_ODB=$(TOP_FINAL_ODB) \
+	    $(CHECK_OPENROAD) scripts/own_slvt.tcl
+
+check-utilization:
+	env SPEC=doc/specification.rst SLICE_ODB=$(SLICE_FINAL_ODB) $(CHECK_OPENROAD) scripts/own_utilization.tcl
+
+check-channels:
+	env CHANNEL_LIMIT_UM=$(CHANNEL_LIMIT_UM) SLICE_MASTER=jtr_slice TOP_ODB=$(TOP_FINAL_ODB) \
+	    $(CHECK_OPENROAD) scripts/own_channels.tcl
+
+# TIMING
+CLOCK_SLEW_ENV = THREADS=$(CHECK_THREADS) LIBERTY_SCRATCH=$(CHECK_LIBERTY) SLICE_DESIGN=jtr_slice \
+    SLICE_NETLIST=$(SLICE_FINAL_NETLIST) SLICE_SPEF_STEM=$(SLICE_FINAL_SPEF) \
+    TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF_STEM=$(TOP_FINAL_SPEF) SLICE_LIBERTY_STEM=$(SLICE_VIEW_STEM)
+
+check-clock-slew:
+	env $(CLOCK_SLEW_ENV) LEVELS="jtr_slice jtr_top" CONSTRAINTS_ROOT=flow MODES="func idle shift" \
+	    CORNERS="slow typical fast" REPORT_DIR=$(CHECK_SCRATCH)/clock_slew scripts/own_clock_slew.sh
+
+FLAT_TIMING_ENV = THREADS=$(CHECK_THREADS) LIBERTY_SCRATCH=$(CHECK_LIBERTY) TOP_DESIGN=jtr_top \
+    SLICE_DESIGN=jtr_slice TOP_NETLIST=$(TOP_FINAL_NETLIST) SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
+    TOP_SPEF_STEM=$(TOP_FINAL_SPEF) SLICE_SPEF_STEM=$(SLICE_FINAL_SPEF)
+
+check-flat-timing:
+	env $(FLAT_TIMING_ENV) TOP_SDC_DIR=flow/jtr_top REPORT_DIR=$(CHECK_SCRATCH)/flat_timing \
+	    scripts/own_flat_timing.sh "func idle shift" "slow fast"
+
+check-latency: bench
+	python3 scripts/own_latency.py --bench-log "$(BENCH_WORKLOAD_LOG)" --package rtl/jtr_pkg.sv \
+	    --spec doc/specification.rst
+
+# POWER
+# The idle window starts after the power-on reset of the idle run.
+IDLE_POWER_ENV = THREADS=$(CHECK_THREADS) LIBERTY_SCRATCH=$(CHECK_LIBERTY) TOP_DESIGN=jtr_top \
+    SLICE_DESIGN=jtr_slice TOP_NETLIST=$(TOP_FINAL_NETLIST) SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
+    TOP_SPEF=$(TOP_FINAL_SPEF)_typical.spef SLICE_SPEF=$(SLICE_FINAL_SPEF)_typical.spef \
+    SLICE_LIBERTY=$(SLICE_VIEW_STEM)_typical.lib TOP_SDC_DIR=flow/jtr_top SLICE_SDC_DIR=flow/jtr_slice \
+    PERIOD_NS=0.909 WORKLOAD_PLUSARGS=+test=workload IDLE_FROM_NS=100 IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) \
+    ANNOTATION_MIN_PCT=90 BENCH_DIR=$(CHECK_SCRATCH)/activity_bench
+
+check-idle-power:
+	env $(IDLE_POWER_ENV) IDLE_PLUSARGS=+test=idle SCRATCH=$(CHECK_SCRATCH)/idle_power scripts/own_idle_power.sh
+
+check-own: check-slvt check-utilization check-channels check-clock-slew check-latency check-idle-power check-flat-timing
+
+# BAD CASES
+# Each check runs once on a case built to break it, and must fail with its own verdict line.
+CHECK_BAD := $(CHECK_SCRATCH)/bad
+
+check-own-bad:
+	env SLICE_ODB=$(SLICE_FINAL_ODB) BAD_ODB=$(CHECK_BAD)/slvt_slice.odb $(CHECK_OPENROAD) tests/cases/own_slvt_swapped.tcl
+	$(EXPECT_FAILURE) "^SLVT FAIL: jtr_slice is [0-9.]+% SLVT" \
+	    env SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) SLICE_ODB=$(CHECK_BAD)/slvt_slice.odb TOP_ODB=$(TOP_FINAL_ODB) \
+	    $(CHECK_OPENROAD) scripts/own_slvt.tcl
+	env SLICE_ODB=$(SLICE_FINAL_ODB) BAD_ODB=$(CHECK_BAD)/utilization_slice.odb $(CHECK_OPENROAD) tests/cases/own_utilization_narrow_core.tcl
+	$(EXPECT_FAILURE) "^UTILIZATION FAIL: [0-9.]+% is [0-9.]+ points over" \
+	    env SPEC=doc/specification.rst SLICE_ODB=$(CHECK_BAD)/utilization_slice.odb $(CHECK_OPENROAD) scripts/own_utilization.tcl
+	env TOP_ODB=$(TOP_FINAL_ODB) BAD_ODB=$(CHECK_BAD)/channels_top.odb $(CHECK_OPENROAD) tests/cases/own_channels_wide.tcl
+	$(EXPECT_FAILURE) "^CHANNELS FAIL: [0-9]+ of [0-9]+ plain channels are wider" \
+	    env CHANNEL_LIMIT_UM=$(CHANNEL_LIMIT_UM) SLICE_MASTER=jtr_slice TOP_ODB=$(CHECK_BAD)/channels_top.odb \
+	    $(CHECK_OPENROAD) scripts/own_channels.tcl
+	$(EXPECT_FAILURE) "^CLOCK SLEW FAIL: clock pins over" \
+	    env $(CLOCK_SLEW_ENV) LEVELS=jtr_slice CONSTRAINTS_ROOT=tests/cases/own_clock_slew_limit MODES=func \
+	    CORNERS=slow REPORT_DIR=$(CHECK_BAD)/clock_slew scripts/own_clock_slew.sh
+	$(EXPECT_FAILURE) "^LATENCY FAIL: the bench measures" \
+	    python3 scripts/own_latency.py --bench-log tests/cases/own_latency_one_late.txt --package rtl/jtr_pkg.sv \
+	    --spec doc/specification.rst
+	$(EXPECT_FAILURE) "^IDLE POWER FAIL: idle standard-cell power is [0-9.]+% of full load" \
+	    env $(IDLE_POWER_ENV) IDLE_PLUSARGS="$$(grep -v '^#' tests/cases/own_idle_power_enabled.txt)" \
+	    SCRATCH=$(CHECK_BAD)/idle_power scripts/own_idle_power.sh
+	$(EXPECT_FAILURE) "^FLAT TIMING FAIL: negative slack" \
+	    env $(FLAT_TIMING_ENV) TOP_SDC_DIR=tests/cases/own_flat_timing_uncertain REPORT_DIR=$(CHECK_BAD)/flat_timing \
+	    scripts/own_flat_timing.sh func slow
+	@echo "check-own-bad: every own check failed on its bad case"
