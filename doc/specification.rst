@@ -549,6 +549,14 @@ runs through the top segment, grouped by clock with a lock-up latch at the
 change from ``clk_fab`` to ``clk_sym``, and then through slices 0 to 7 in
 ring order, with a lock-up latch at each slice entry, to ``scan_out[k]``.
 
+In shift, ``test_mode`` and ``scan_en`` are high, both resets are held
+released, and ``clk_sym`` and ``clk_fab`` run in phase at 100 MHz. Every
+stage is an SDFH flop, which has only an inverting output, so a chain of n
+flops returns its input n cycles later, inverted when n is odd. The lock-up
+latches are transparent while their clock is low and add no cycle. Every
+scan flop lies on exactly one chain, and every change of clock along a chain
+passes a lock-up latch on the launching clock.
+
 The memory test is one March C- controller per slice that tests both SRAMs
 at once, with seven data backgrounds (solid, then stripes of 1, 2, 4, 8, 16
 and 32 bits), each run true and inverted. It takes 5,422 ``clk_sym`` cycles
@@ -594,6 +602,14 @@ scan ports on the south edge.
 
 Every slice corner lies on the 48 nm pitch of M4 and M5, so the slices'
 pins meet the top's tracks.
+
+The slices take M1 to M6, so over a slice the top has only M7, which runs
+north to south. A top cell in a column channel beside a slice could reach
+cells to its east or west only by way of the spine or a data channel. The
+two outer column channels therefore hold no cells beside the slices, and
+the neighbour links cross them as plain wires. The middle channel stays
+open, because it carries the buffers between the register port and the
+spine.
 
 Slice size
 ~~~~~~~~~~

@@ -14,6 +14,8 @@ module jtr_tb;
   localparam int STATUS_DELAY_CYCLES = 40;
   localparam real FAB_PERIOD = 2.0;
   localparam int FAB_PERIOD_PS = 2000;
+  localparam int PILOT_TO_LOAD = 30;
+  localparam int COUNT_LIMIT = 65535;
 
   // REGISTER MAP
   localparam logic [11:0] ID_ADDRESS = 12'h000;
@@ -34,6 +36,8 @@ module jtr_tb;
 
   // REGISTER FIELDS
   localparam logic [31:0] STICKY_BITS = 32'h0000_000F;
+  localparam logic [31:0] RESTART_BIT = 32'h0000_0001;
+  localparam logic [31:0] CLAMP_BIT = 32'h0000_0008;
   localparam logic [31:0] ENABLED_BIT = 32'h0000_0100;
   localparam logic [31:0] BIST_BUSY_BIT = 32'h0000_0200;
   localparam logic [31:0] FRAMED_BIT = 32'h0000_0400;
@@ -52,12 +56,17 @@ module jtr_tb;
   localparam int SRC_QUIET = 0;
   localparam int SRC_RANDOM = 1;
   localparam int SRC_CASE = 2;
+  localparam int SRC_SCRIPTED = 3;
   localparam int MON_OFF = 0;
   localparam int MON_ANY = 1;
   localparam int MON_NONE = 2;
   localparam int MON_CASE = 3;
+  localparam int KNOT_MODEL = 0;
+  localparam int KNOT_FREE = 1;
+  localparam int KNOT_ZERO = 2;
   localparam int MAX_ROWS = 16384;
   localparam int HISTORY = 1024;
+  localparam int MAX_BLOCKS = 1024;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
   // DUT PORTS
@@ -148,12 +157,15 @@ module jtr_tb;
   longint first_strobe_cycle = -1;
   int random_phase = 0;
   longint cycle = 0;
+  bit strobe_every_row = 1'b0;
+  bit strobe_plan [longint];
 
   // FRAMING MODEL
   bit history_valid [HISTORY];
   bit history_accepted [HISTORY];
   int history_row [HISTORY];
   int history_discard [HISTORY];  // 0 kept, 1 either, 2 discarded by a later restart
+  int history_block [HISTORY];
   bit frame_tracking = 1'b0;
   bit framed = 1'b0;
   int frame_phase = 0;
@@ -164,6 +176,9 @@ module jtr_tb;
   int discarded_sure = 0;
   int discarded_maybe = 0;
   bit first_strobe_kept = 1'b1;
+  int block_count = 0;
+  int block_first [MAX_BLOCKS];  // first block of the framing
+  longint block_knot_cycle [MAX_BLOCKS];  // input cycle of the pilot row that gives the block's knot
 
   // OUTPUT MONITOR
   int monitor_mode = MON_OFF;
@@ -178,11 +193,24 @@ module jtr_tb;
   int lanes_rows_checked = 0;
   bit lane_figures_seen = 1'b0;
 
+  // GAIN CHANGE IN MID-TRAFFIC
+  bit gain_switch = 1'b0;
+  longint switch_first = NEVER;
+  longint switch_last = NEVER;
+  int segment_rows [3];  // checked against the model, not checked, checked as unchanged
+
   // BUS AND RESET STATE
   real sym_reset_time = 0.0;
   bit data_phase = 1'b0;
   real address_time = 0.0;
   real complete_time = 0.0;
+
+  // ALIGNED WRITES
+  real align_time = 0.0;
+  real align_ns = 0.0;  // least common multiple of the clock periods
+  longint align_cycle = 0;
+  int align_cycles = 0;
+  int race_trials = 0;
 
   // REPORTING
 
@@ -586,15 +614,51 @@ module jtr_tb;
     lane_figures_seen = 1'b1;
   endtask
 
+  // A knot whose pilot row was in flight while GAIN changed may use either gain. Later knots are 0, because the
+  // change is to GAIN 0.
+  function automatic int knot_kind(input int block);
+    longint pilot_cycle;
+    if (block >= block_count) return KNOT_FREE;
+    pilot_cycle = block_knot_cycle[block % MAX_BLOCKS];
+    if (pilot_cycle + PILOT_TO_LOAD < switch_first) return KNOT_MODEL;
+    if (pilot_cycle > switch_last) return KNOT_ZERO;
+    return KNOT_FREE;
+  endfunction
+
+  // Segment m runs through knots m-1 to m+2, and knot m-1 of a framing start is a copy of knot m.
+  function automatic int segment_kind(input int block);
+    int first;
+    int kinds [3];
+    if (!gain_switch) return KNOT_MODEL;
+    if (block < 0) return KNOT_FREE;
+    first = block > block_first[block % MAX_BLOCKS] ? block - 1 : block;
+    kinds = '{0, 0, 0};
+    for (int knot = first; knot <= block + 2; knot++) kinds[knot_kind(knot)]++;
+    if (kinds[KNOT_MODEL] == block + 3 - first) return KNOT_MODEL;
+    if (kinds[KNOT_ZERO] == block + 3 - first) return KNOT_ZERO;
+    return KNOT_FREE;
+  endfunction
+
+  task automatic check_identity(input longint row_cycle);
+    int row;
+    row = history_row[history_index(row_cycle)];
+    if (row < 0) fail($sformatf("valid output in cycle %0d for an input row that was not valid", cycle));
+    if (in_rows[row][1023:0] !== sym_out_data)
+      fail($sformatf("output %0d differs from its input row %0d with GAIN 0", out_count, row));
+  endtask
+
   task automatic compare_output(input longint row_cycle);
     logic [1027:0] expected;
-    int row;
+    int kind;
     if (out_count >= out_expected)
       fail($sformatf("valid output %0d in cycle %0d, but the model expects %0d", out_count + 1, cycle, out_expected));
     expected = out_rows[out_count];
-    if (expected[1023:0] !== sym_out_data || expected[1024] !== sym_out_strobe) begin
+    kind = segment_kind(history_block[history_index(row_cycle)]);
+    segment_rows[kind]++;
+    if (kind == KNOT_ZERO) check_identity(row_cycle);
+    if ((kind == KNOT_MODEL && expected[1023:0] !== sym_out_data) || expected[1024] !== sym_out_strobe) begin
       for (int lane = 0; lane < LANES; lane++)
-        if (expected[32 * lane +: 32] !== sym_out_data[32 * lane +: 32]) begin
+        if (kind == KNOT_MODEL && expected[32 * lane +: 32] !== sym_out_data[32 * lane +: 32]) begin
           $display("mismatch at output %0d (cycle %0d) lane %0d: expected %s, got %s", out_count, cycle, lane,
                    hex32(expected[32 * lane +: 32]), hex32(sym_out_data[32 * lane +: 32]));
           break;
@@ -604,12 +668,7 @@ module jtr_tb;
                  sym_out_strobe);
       fail($sformatf("output %0d of case %s differs from the model", out_count, case_name));
     end
-    if (identity_check) begin
-      row = history_row[history_index(row_cycle)];
-      if (row < 0) fail($sformatf("valid output in cycle %0d for an input row that was not valid", cycle));
-      if (in_rows[row][1023:0] !== sym_out_data)
-        fail($sformatf("output %0d differs from its input row %0d with GAIN 0", out_count, row));
-    end
+    if (identity_check) check_identity(row_cycle);
     if (lanes_check) begin
       check_lanes(row_cycle);
       check_lane_figures(history_row[history_index(row_cycle)]);
@@ -682,6 +741,16 @@ module jtr_tb;
     end
   endtask
 
+  function automatic void start_block(input bit first, input bit pilot_kept);
+    int block;
+    int previous;
+    block = block_count % MAX_BLOCKS;
+    previous = (block_count + MAX_BLOCKS - 1) % MAX_BLOCKS;
+    block_first[block] = first ? block_count : block_first[previous];
+    block_knot_cycle[block] = pilot_kept ? cycle : block_knot_cycle[previous];
+    block_count++;
+  endfunction
+
   task automatic update_framing(input bit valid, input bit strobe, output bit expect_valid, output bit accepted);
     bit counted;
     counted = valid && strobe;
@@ -692,6 +761,7 @@ module jtr_tb;
           framed = 1'b1;
           frame_phase = 0;
           accepted = 1'b1;
+          start_block(1'b1, 1'b1);
         end
       end else begin
         frame_phase = (frame_phase + 1) % BLOCK_CYCLES;
@@ -700,10 +770,12 @@ module jtr_tb;
           accepted = 1'b1;
           model_restarts++;
           discard_in_flight();
+          start_block(1'b1, 1'b1);
         end else if (frame_phase == 0) begin
           if (!valid) model_invalid++;
           else if (!strobe) model_missing++;
           else accepted = 1'b1;
+          start_block(1'b0, accepted);
         end
       end
     end
@@ -729,6 +801,10 @@ module jtr_tb;
         strobe = random_phase == 0 ? $urandom_range(0, 15) != 0 : $urandom_range(0, 63) == 0;
         for (int word = 0; word < LANES; word++) data[32 * word +: 32] = $urandom();
       end
+      SRC_SCRIPTED: begin
+        valid = 1'b1;
+        strobe = strobe_every_row || strobe_plan.exists(cycle);
+      end
       SRC_CASE: begin
         row = case_index;
         {strobe, valid, data} = in_rows[row][1025:0];
@@ -752,6 +828,7 @@ module jtr_tb;
     history_accepted[history_index(cycle)] = accepted;
     history_row[history_index(cycle)] = row;
     history_discard[history_index(cycle)] = 0;
+    history_block[history_index(cycle)] = framed && frame_tracking ? block_count - 1 : -1;
   endtask
 
   // Outputs are read and inputs driven on the falling edge, half a cycle from the edges the block uses.
@@ -847,6 +924,11 @@ module jtr_tb;
     model_outputs = 0;
     framed = 1'b0;
     frame_phase = 0;
+    block_count = 0;
+    gain_switch = 1'b0;
+    switch_first = NEVER;
+    switch_last = NEVER;
+    segment_rows = '{0, 0, 0};
     identity_check = identity;
     lanes_check = lanes;
     lanes_rows_checked = 0;
@@ -940,6 +1022,24 @@ module jtr_tb;
     #($urandom_range(1, 899) / 1000.0);
   endtask
 
+  // From the end of rst_sym_n, reads of STATUS are refused until the fabric side sees the symbol side again, and
+  // then return the cleared status, never a snapshot from before the reset.
+  task automatic watch_status_after_reset(input string what);
+    int response;
+    int waits;
+    int answered;
+    logic [31:0] value;
+    answered = 0;
+    for (int read = 0; read < 24; read++) begin
+      ahb_transfer(1'b0, STATUS_ADDRESS, '0, WORD, 1'b0, response, value, waits);
+      if (response == OKAY && value != '0)
+        fail($sformatf("%s: STATUS reads %s in the read %0d after the reset", what, hex32(value), read));
+      if (response == ABORTED) fail($sformatf("%s: read of STATUS abandoned", what));
+      if (response == OKAY) answered++;
+    end
+    if (answered == 0) fail($sformatf("%s: STATUS still refused 24 reads after the reset", what));
+  endtask
+
   task automatic check_cleared(input logic [31:0] cause, input bit symbol_side, input bit gain_cleared, input string what);
     wait_fab(12);
     reg_poll(RESET_CAUSE_ADDRESS, cause, cause, {what, ": RESET_CAUSE"});
@@ -1006,6 +1106,8 @@ module jtr_tb;
     // identification and reset causes
     reg_expect(ID_ADDRESS, ALL_BITS, ID_VALUE, "ID");
     reg_expect(RESET_CAUSE_ADDRESS, ALL_BITS, 32'h3, "RESET_CAUSE after power-on");
+    reg_write(RESET_CAUSE_ADDRESS, 32'hFFFF_FFFC, OKAY, "RESET_CAUSE with the causes low");
+    reg_expect(RESET_CAUSE_ADDRESS, ALL_BITS, 32'h3, "RESET_CAUSE after a write with the causes low");
     reg_write(RESET_CAUSE_ADDRESS, 32'h1, OKAY, "RESET_CAUSE clear of SYM_RESET");
     reg_expect(RESET_CAUSE_ADDRESS, ALL_BITS, 32'h2, "RESET_CAUSE after clearing SYM_RESET");
     reg_write(RESET_CAUSE_ADDRESS, 32'h2, OKAY, "RESET_CAUSE clear of FAB_RESET");
@@ -1035,6 +1137,17 @@ module jtr_tb;
     end
     reg_write(GAIN_ADDRESS, 32'h0000_A5C3, OKAY, "GAIN");
     reg_expect(GAIN_ADDRESS, GAIN_FIELD, 32'h0000_A5C3, "GAIN read-back");
+
+    // bits outside the fields read 0
+    reg_write(GAIN_ADDRESS, 32'h9E37_8001, OKAY, "GAIN with upper bits");
+    reg_expect(GAIN_ADDRESS, ALL_BITS, 32'h0000_8001, "GAIN read-back of a write with upper bits");
+    reg_write(CTRL_ADDRESS, 32'hFFFF_FFFE, OKAY, "CTRL with ENABLE low and the other bits high");
+    reg_expect(CTRL_ADDRESS, ALL_BITS, '0, "CTRL read-back of a write with ENABLE low");
+    reg_write(STATUS_ADDRESS, ~STICKY_BITS, OKAY, "STATUS with the read-only bits high");
+    reg_write(BIST_ADDRESS, 32'hFFFF_FFFE, OKAY, "BIST with START low");
+    reg_hold(STATUS_ADDRESS, ALL_BITS, '0, 4, "STATUS after writes that change nothing");
+    reg_expect(BIST_RESULT_ADDRESS, ALL_BITS, '0, "BIST_RESULT after a write of START low");
+
     reg_write(GAIN_ADDRESS, 32'h0000_5A3C, OKAY, "GAIN");
     reg_expect(GAIN_ADDRESS, GAIN_FIELD, 32'h0000_5A3C, "GAIN read-back");
 
@@ -1135,7 +1248,8 @@ module jtr_tb;
 
   // FRAMING RUN
 
-  // Sticky bits clear one at a time and counters clear on any write, each leaving the others.
+  // Sticky bits clear one at a time and counters clear on any write, each leaving the others. The datapath is
+  // disabled, so nothing sets them again, and a read right behind a clearing write returns its effect.
   task automatic test_framing();
     logic [31:0] sticky;
     logic [31:0] counts [3];
@@ -1149,7 +1263,8 @@ module jtr_tb;
       if (sticky[bit_index]) begin
         reg_write(STATUS_ADDRESS, 32'h1 << bit_index, OKAY, "STATUS W1C");
         sticky[bit_index] = 1'b0;
-        reg_poll(STATUS_ADDRESS, STICKY_BITS, sticky, "STATUS after W1C");
+        reg_expect(STATUS_ADDRESS, STICKY_BITS, sticky, "STATUS right after W1C");
+        reg_hold(STATUS_ADDRESS, STICKY_BITS, sticky, 12, "STATUS after W1C");
       end
     end
     foreach (counters[i]) begin
@@ -1159,9 +1274,133 @@ module jtr_tb;
     foreach (counters[i]) begin
       reg_write(counters[i], 32'hFFFF_FFFF, OKAY, "counter clear");
       counts[i] = '0;
-      reg_poll(counters[i], COUNT_FIELD, '0, "counter after clearing");
+      reg_expect(counters[i], ALL_BITS, '0, "counter right after clearing");
+      reg_hold(counters[i], ALL_BITS, '0, 12, "counter after clearing");
       foreach (counters[j]) reg_expect(counters[j], COUNT_FIELD, counts[j], "other counters after clearing one");
     end
+    test_races();
+    test_saturation();
+  endtask
+
+  // Both clocks come back to the same relative phase after the least common multiple of their periods, so writes
+  // issued at the same point of that span are applied in the same clk_sym cycle relative to it.
+  task automatic align_clocks();
+    int sym_ps;
+    int divisor;
+    int other;
+    int remainder;
+    real since;
+    real rise;
+    sym_ps = int'(sym_period * 1000.0);
+    divisor = sym_ps;
+    other = FAB_PERIOD_PS;
+    while (other != 0) begin
+      remainder = divisor % other;
+      divisor = other;
+      other = remainder;
+    end
+    align_cycles = FAB_PERIOD_PS / divisor;
+    align_ns = sym_ps * align_cycles / 1000.0;
+
+    // start on a falling clk_fab edge well clear of both clk_sym edges
+    rise = $floor(sym_period * 500.0) / 1000.0;
+    forever begin
+      @(negedge clk_fab);
+      since = now_ns();
+      since = since - sym_period * $floor(since / sym_period);
+      if (since > 0.05 && since < sym_period - 0.05 && (since < rise - 0.05 || since > rise + 0.05)) break;
+    end
+    align_time = now_ns();
+    align_cycle = cycle;
+    race_trials = 1;
+  endtask
+
+  // A write issued at the next aligned point, with restart strobes 40 and 20 rows ahead of the row at the given
+  // offset and in that row. Returns whether the last restart outlived the write.
+  task automatic race_trial(input logic [11:0] address, input logic [31:0] data, input int offset, output bit kept);
+    real target;
+    longint base;
+    int response;
+    int waits;
+    logic [31:0] value;
+    target = align_time + race_trials * align_ns;
+    base = align_cycle + longint'(race_trials) * align_cycles;
+    race_trials++;
+    if (target - now_ns() < 200.0) fail("the aligned write is too close to plan its strobes");
+    strobe_plan.delete();
+    for (int ahead = 0; ahead <= 40; ahead += 20) strobe_plan[base + offset - ahead] = 1'b1;
+    #(target - now_ns());
+    if (cycle != base) fail($sformatf("aligned write in clk_sym cycle %0d, expected %0d", cycle, base));
+    ahb_transfer(1'b1, address, data, WORD, 1'b1, response, value, waits);
+    bus_idle();
+    if (response != OKAY) fail($sformatf("clearing write of 0x%03h answered %s", address, response_name(response)));
+    wait_sym_cycle(base + offset + 8);
+    wait_fab(STATUS_DELAY_CYCLES + 4);
+    reg_read(address, value, "register after a clearing write");
+    kept = address == STATUS_ADDRESS ? value[0] : value[15:0] != 0;
+  endtask
+
+  // A restart in the cycle that a clearing write is applied keeps STATUS.RESTART set and leaves RESTART_COUNT at 0,
+  // so the counter keeps restarts from one row later than the sticky bit. For each register the first trials put
+  // the last restart 30 rows ahead of the write and 60 rows after it, and the others halve the span between.
+  task automatic test_races();
+    logic [11:0] addresses [2] = '{STATUS_ADDRESS, RESTART_COUNT_ADDRESS};
+    logic [31:0] clearing [2] = '{RESTART_BIT, 32'h0};
+    int first_kept [2];
+    int low;
+    int high;
+    int offset;
+    bit kept;
+    source = SRC_SCRIPTED;
+    monitor_mode = MON_ANY;
+    quiet_from = NEVER;
+    strobe_plan.delete();
+    reg_write(CTRL_ADDRESS, 32'h1, OKAY, "enable for the races");
+    reg_poll(STATUS_ADDRESS, ENABLED_BIT, ENABLED_BIT, "STATUS.ENABLED for the races");
+    strobe_plan[cycle + 4] = 1'b1;
+    reg_poll(STATUS_ADDRESS, FRAMED_BIT, FRAMED_BIT, "STATUS.FRAMED for the races");
+
+    // read-only bits of STATUS ignore writes
+    reg_write(STATUS_ADDRESS, ~STICKY_BITS, OKAY, "STATUS with the read-only bits high");
+    reg_hold(STATUS_ADDRESS, ENABLED_BIT | FRAMED_BIT | BIST_BUSY_BIT, ENABLED_BIT | FRAMED_BIT, 4,
+             "STATUS after a write to its read-only bits");
+
+    align_clocks();
+    foreach (addresses[target]) begin
+      low = -30;
+      high = 60;
+      for (int trial = 0; trial < 2 || high - low > 1; trial++) begin
+        offset = trial == 0 ? low : (trial == 1 ? high : (low + high) / 2);
+        race_trial(addresses[target], clearing[target], offset, kept);
+        if (trial == 0 && kept)
+          fail($sformatf("0x%03h kept a restart 30 rows ahead of its clearing write", addresses[target]));
+        if (trial == 1 && !kept)
+          fail($sformatf("0x%03h lost a restart 60 rows after its clearing write", addresses[target]));
+        if (trial >= 2 && kept) high = offset;
+        if (trial >= 2 && !kept) low = offset;
+      end
+      first_kept[target] = high;
+    end
+    $display("framing: restarts from row %0d of a clearing write survive in STATUS, from row %0d in RESTART_COUNT",
+             first_kept[0], first_kept[1]);
+    if (first_kept[1] != first_kept[0] + 1)
+      fail($sformatf("RESTART_COUNT keeps restarts from row %0d of the write, STATUS.RESTART from row %0d",
+                     first_kept[1], first_kept[0]));
+  endtask
+
+  // A restart in every row counts past the counter's range, which must hold at its top.
+  task automatic test_saturation();
+    strobe_every_row = 1'b1;
+    reg_write(RESTART_COUNT_ADDRESS, '0, OKAY, "RESTART_COUNT clear under restarts");
+    wait_sym(COUNT_LIMIT + 64);
+    strobe_every_row = 1'b0;
+    reg_poll(RESTART_COUNT_ADDRESS, ALL_BITS, COUNT_LIMIT, "RESTART_COUNT after a restart in every row");
+    reg_hold(RESTART_COUNT_ADDRESS, ALL_BITS, COUNT_LIMIT, 4, "RESTART_COUNT after a restart in every row");
+    reg_write(RESTART_COUNT_ADDRESS, '0, OKAY, "RESTART_COUNT clear at its top");
+    reg_poll(RESTART_COUNT_ADDRESS, ALL_BITS, '0, "RESTART_COUNT cleared at its top");
+    reg_write(CTRL_ADDRESS, 32'h0, OKAY, "disable after the races");
+    quiet_from = cycle + 2;
+    source = SRC_QUIET;
   endtask
 
   // ENABLE RUN
@@ -1176,28 +1415,128 @@ module jtr_tb;
     return chosen;
   endfunction
 
+  // The second and third passes cut the workload, whose segments clamp, by a disable and by a restart in every row.
+  // Rows of a segment cut by the disable would set CLAMP if they were evaluated after the next enable, and rows
+  // after the last segment's row 31 would if they were evaluated past it. A restart in every row frames at once and
+  // lets no new segment load.
   task automatic test_enable();
+    string names [3] = '{"enable_a", "workload", "workload"};
     int pilot_row;
     int before_disable;
-    load_case("enable_a");
-    pilot_row = disable_row();
-    if (pilot_row < 0) fail("enable_a has no pilot row to disable after");
-    prepare_case("enable_a");
-    start_case(1'b0, 1'b0);
-    wait (case_index > pilot_row + 10);
-    timing_check = 1'b0;
-    reg_write(CTRL_ADDRESS, 32'h0, OKAY, "disable in mid-traffic");
-    quiet_from = cycle + 2;
-    before_disable = out_count;
-    $display("enable: disabled 10 cycles after pilot row %0d, %0d of %0d outputs had left", pilot_row, before_disable,
-             out_expected);
-    if (before_disable == 0) fail("no output had left before the disable");
-    reg_poll(STATUS_ADDRESS, ENABLED_BIT | FRAMED_BIT, '0, "STATUS after the disable");
-    wait (case_done);
-    wait_sym(LATENCY + 40);
-    frame_tracking = 1'b0;
+    logic [31:0] value;
+    foreach (names[pass]) begin
+      load_case(names[pass]);
+      pilot_row = disable_row();
+      if (pilot_row < 0) fail($sformatf("%s has no pilot row to disable after", names[pass]));
+      prepare_case(names[pass]);
+      start_case(1'b0, 1'b0);
+      wait (case_index > pilot_row + 10);
+      timing_check = 1'b0;
+
+      // restarts after the last segment
+      if (pass == 2) begin
+        frame_tracking = 1'b0;
+        monitor_mode = MON_ANY;
+        strobe_every_row = 1'b1;
+        source = SRC_SCRIPTED;
+        wait_sym(3 * BLOCK_CYCLES);
+        reg_read(STATUS_ADDRESS, value, "STATUS after clamping segments");
+        if (!value[3]) fail("STATUS.CLAMP clear after clamping segments");
+        reg_write(STATUS_ADDRESS, CLAMP_BIT, OKAY, "STATUS.CLAMP clear under restarts");
+        reg_hold(STATUS_ADDRESS, ENABLED_BIT | FRAMED_BIT | CLAMP_BIT, ENABLED_BIT | FRAMED_BIT, 10,
+                 "STATUS under restarts after clamping segments");
+        strobe_every_row = 1'b0;
+        source = SRC_QUIET;
+        reg_write(CTRL_ADDRESS, 32'h0, OKAY, "disable after the restarts");
+        quiet_from = cycle + 2;
+        reg_poll(STATUS_ADDRESS, ENABLED_BIT, '0, "STATUS.ENABLED after the restarts");
+        continue;
+      end
+
+      reg_write(CTRL_ADDRESS, 32'h0, OKAY, "disable in mid-traffic");
+      quiet_from = cycle + 2;
+      before_disable = out_count;
+      $display("enable: disabled %s 10 cycles after pilot row %0d, %0d of %0d outputs had left", names[pass], pilot_row,
+               before_disable, out_expected);
+      if (before_disable == 0) fail("no output had left before the disable");
+      reg_poll(STATUS_ADDRESS, ENABLED_BIT | FRAMED_BIT, '0, "STATUS after the disable");
+      if (pass == 0) begin
+        wait (case_done);
+        wait_sym(LATENCY + 40);
+        frame_tracking = 1'b0;
+        monitor_mode = MON_NONE;
+        run_case("enable_b", 1'b0, 1'b0);
+        continue;
+      end
+
+      // CLAMP after the cut
+      frame_tracking = 1'b0;
+      source = SRC_QUIET;
+      reg_read(STATUS_ADDRESS, value, "STATUS after clamping segments");
+      if (!value[3]) fail("STATUS.CLAMP clear after clamping segments");
+      reg_write(STATUS_ADDRESS, CLAMP_BIT, OKAY, "STATUS.CLAMP clear while disabled");
+      reg_write(GAIN_ADDRESS, '0, OKAY, "GAIN 0 while disabled");
+      reg_hold(STATUS_ADDRESS, CLAMP_BIT, '0, 4, "STATUS.CLAMP while disabled");
+      monitor_mode = MON_ANY;
+      quiet_from = NEVER;
+      strobe_every_row = 1'b1;
+      source = SRC_SCRIPTED;
+      reg_write(CTRL_ADDRESS, 32'h1, OKAY, "enable with a strobe in every row");
+      wait_sym(3 * BLOCK_CYCLES);
+      reg_poll(STATUS_ADDRESS, ENABLED_BIT | FRAMED_BIT | CLAMP_BIT, ENABLED_BIT | FRAMED_BIT,
+               "STATUS after an enable that cut clamping segments");
+      reg_hold(STATUS_ADDRESS, CLAMP_BIT, '0, 6, "STATUS.CLAMP after an enable that cut clamping segments");
+      strobe_every_row = 1'b0;
+      source = SRC_QUIET;
+      reg_write(CTRL_ADDRESS, 32'h0, OKAY, "disable at the end");
+      quiet_from = cycle + 2;
+      reg_poll(STATUS_ADDRESS, ENABLED_BIT, '0, "STATUS.ENABLED at the end");
+    end
+  endtask
+
+  // TRACK RUN
+
+  // GAIN and the pilots are written while enabled and before the first strobe, so every knot of the case depends on
+  // them. GAIN 0 in mid-traffic then makes every segment after the change pass its rows unchanged.
+  task automatic test_track();
+    int switch_row;
+    load_case("track");
     monitor_mode = MON_NONE;
-    run_case("enable_b", 1'b0, 1'b0);
+    source = SRC_QUIET;
+    reg_expect(GAIN_ADDRESS, ALL_BITS, '0, "GAIN before the enable");
+    reg_expect(PILOT_X0_ADDRESS, ALL_BITS, '0, "PILOT_X0 before the enable");
+    clear_status();
+    enable_datapath("enable ahead of the configuration");
+    program_case(1'b0);
+    start_case(1'b0, 1'b0);
+    switch_row = first_strobe_row + 4 * BLOCK_CYCLES + 8;
+    wait (case_index > switch_row);
+    switch_first = cycle;
+    gain_switch = 1'b1;
+    reg_write(GAIN_ADDRESS, '0, OKAY, "GAIN 0 in mid-traffic");
+    switch_last = cycle;
+    finish_case();
+    $display("track: %0d rows before the GAIN change match the model, %0d after it are unchanged, %0d in between",
+             segment_rows[KNOT_MODEL], segment_rows[KNOT_ZERO], segment_rows[KNOT_FREE]);
+    if (segment_rows[KNOT_MODEL] < 2 * BLOCK_CYCLES || segment_rows[KNOT_ZERO] < 3 * BLOCK_CYCLES)
+      fail("too few rows on either side of the GAIN change");
+  endtask
+
+  // IDENTITY RUN
+
+  // With GAIN 0 every knot is 0 whatever the pilots, so pilots written in mid-traffic leave the rows unchanged.
+  task automatic test_identity();
+    logic [31:0] pilots [4];
+    logic [11:0] addresses [4] = '{PILOT_X0_ADDRESS, PILOT_X1_ADDRESS, PILOT_Y0_ADDRESS, PILOT_Y1_ADDRESS};
+    prepare_case("identity");
+    start_case(1'b1, 1'b0);
+    wait (case_index > first_strobe_row + BLOCK_CYCLES + 8);
+    foreach (addresses[i]) begin
+      pilots[i] = $urandom();
+      reg_write(addresses[i], pilots[i], OKAY, "PILOT in mid-traffic");
+    end
+    foreach (addresses[i]) reg_expect(addresses[i], ALL_BITS, pilots[i], "PILOT read-back in mid-traffic");
+    finish_case();
   endtask
 
   // BIST RUN
@@ -1211,6 +1550,8 @@ module jtr_tb;
     started = cycle;
     reg_write(CTRL_ADDRESS, 32'h1, ERROR, "CTRL.ENABLE while BIST runs");
     reg_write(BIST_ADDRESS, 32'h1, ERROR, "BIST.START while BIST runs");
+    reg_write(CTRL_ADDRESS, 32'h0, OKAY, "CTRL.ENABLE low while BIST runs");
+    reg_write(BIST_ADDRESS, 32'h0, OKAY, "BIST.START low while BIST runs");
     reg_expect(BIST_ADDRESS, ALL_BITS, '0, "BIST reads");
     reg_poll(STATUS_ADDRESS, BIST_BUSY_BIT | ENABLED_BIT, BIST_BUSY_BIT, "STATUS.BIST_BUSY after the start");
     reg_expect(BIST_RESULT_ADDRESS, ALL_BITS, '0, "BIST_RESULT while BIST runs");
@@ -1229,6 +1570,12 @@ module jtr_tb;
                      BIST_CYCLES));
     reg_poll(BIST_RESULT_ADDRESS, BIST_DONE_ALL, BIST_DONE_ALL, "BIST_RESULT done bits");
     reg_expect(BIST_RESULT_ADDRESS, BIST_FIELDS, BIST_DONE_ALL, "BIST_RESULT fail bits");
+
+    // a write of START low keeps the result
+    reg_write(BIST_ADDRESS, 32'h0, OKAY, "BIST.START low after the test");
+    reg_expect(BIST_RESULT_ADDRESS, ALL_BITS, BIST_DONE_ALL, "BIST_RESULT after a write of START low");
+    reg_hold(STATUS_ADDRESS, BIST_BUSY_BIT | ENABLED_BIT, '0, 12, "STATUS after a write of START low");
+    reg_expect(BIST_RESULT_ADDRESS, ALL_BITS, BIST_DONE_ALL, "BIST_RESULT after a write of START low");
   endtask
 
   // The second test starts after traffic, and its start clears the first one's result.
@@ -1237,7 +1584,9 @@ module jtr_tb;
     monitor_mode = MON_ANY;
     reg_write(CTRL_ADDRESS, 32'h1, OKAY, "enable before BIST");
     reg_poll(STATUS_ADDRESS, ENABLED_BIT, ENABLED_BIT, "STATUS.ENABLED before BIST");
+    reg_write(BIST_ADDRESS, 32'h0, OKAY, "BIST.START low while enabled");
     reg_write(BIST_ADDRESS, 32'h1, ERROR, "BIST.START while enabled");
+    reg_hold(STATUS_ADDRESS, ENABLED_BIT | BIST_BUSY_BIT, ENABLED_BIT, 4, "STATUS after BIST writes while enabled");
     reg_write(CTRL_ADDRESS, 32'h0, OKAY, "disable for BIST");
     quiet_from = cycle + 2;
     reg_poll(STATUS_ADDRESS, ENABLED_BIT | BIST_BUSY_BIT, '0, "STATUS after the disable");
@@ -1349,6 +1698,7 @@ module jtr_tb;
       write_under_reset(address, data, offset + jitter(), 1'b0, response);
       outcomes[response]++;
       monitor_mode = MON_NONE;
+      watch_status_after_reset($sformatf("after rst_sym_n %0.2f ns into a write", offset));
       check_cleared(32'h1, 1'b1, 1'b1, $sformatf("after rst_sym_n %0.2f ns into a write of 0x%03h answered %s", offset,
                                            address, response_name(response)));
       wait_sym_cycle(quiet_from + LATENCY + 20);
@@ -1541,6 +1891,7 @@ module jtr_tb;
       history_accepted[index] = 1'b0;
       history_row[index] = -1;
       history_discard[index] = 0;
+      history_block[index] = -1;
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", sym_period)) sym_period = 0.909;
@@ -1557,12 +1908,12 @@ module jtr_tb;
     power_on_reset(test_name == "reset_both");
 
     if (test_name == "workload") test_workload();
-    else if (test_name == "track") run_case("track", 1'b0, 1'b0);
+    else if (test_name == "track") test_track();
     else if (test_name == "lanes") begin
       run_case("lanes", 1'b0, 1'b1);
       if (!lane_figures_seen || lanes_rows_checked != out_expected) fail("the lane checks did not see every output row");
     end
-    else if (test_name == "identity") run_case("identity", 1'b1, 1'b0);
+    else if (test_name == "identity") test_identity();
     else if (test_name == "framing") test_framing();
     else if (test_name == "gaps") run_case("gaps", 1'b0, 1'b0);
     else if (test_name == "enable") test_enable();

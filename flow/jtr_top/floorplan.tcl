@@ -85,13 +85,16 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # Over a slice the top has no horizontal layer. A cell in a column channel beside a slice reaches
 # its neighbours only by way of the spine or a data channel, so the outer channels hold no cells
 # there. The neighbour links cross them as plain wires. The middle channel stays open for the
-# buffers between the register port and the spine.
+# buffers between the register port and the spine. The blockages are soft: the placer keeps out,
+# but repair may still put a buffer on a wire that crosses a channel.
 foreach column {0 2} {
     set channel_left [expr {$side_margin + ($column + 1) * $slice_width + $column * $column_channel}]
     set channel_right [expr {$channel_left + $column_channel}]
     foreach row_bottom [list $south_row $north_row] {
-        odb::dbBlockage_create $block [ord::microns_to_dbu $channel_left] [ord::microns_to_dbu $row_bottom] \
-            [ord::microns_to_dbu $channel_right] [ord::microns_to_dbu [expr {$row_bottom + $slice_height}]]
+        set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $channel_left] \
+            [ord::microns_to_dbu $row_bottom] [ord::microns_to_dbu $channel_right] \
+            [ord::microns_to_dbu [expr {$row_bottom + $slice_height}]]]
+        $blockage setSoft
     }
 }
 
