@@ -262,11 +262,16 @@ Where requests meet
        disable leaves; no estimate from before it enters a knot
    * - write ``GAIN`` or ``PILOT_*`` while enabled
      - takes effect from the next pilot row that the estimator starts on;
-       order against a pilot row in flight is free
+       order against a pilot row in flight is free (a pilot row is in
+       flight from its cycle on ``sym_in_data`` until its coefficients reach
+       the slices 30 cycles later)
    * - write 1 to a sticky bit of ``STATUS`` in the cycle it is set again
      - the bit stays set (setting wins)
    * - write to a counter in the cycle it counts
      - the counter reads 0 afterwards (clearing wins)
+   * - read of ``STATUS`` or a counter right after a write that clears it
+     - returns the cleared value, unless an event has set it again since;
+       an event sets its sticky bit and counts in the same ``clk_sym`` cycle
    * - any transfer to a symbol register whose address phase is taken three
        or more ``clk_fab`` cycles after ``rst_sym_n`` falls, until the fabric
        side has seen the symbol side leave reset

@@ -27,11 +27,13 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_c
 # every signal wire is removed and the design is routed again from a fresh global route.
 if {$setup_slack < 0 || $hold_slack < 0} {
     remove_fillers
+    global_route -start_incremental
     repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffering -skip_gate_cloning \
         -skip_buffer_removal -skip_pin_swap
     source flow/hold_cells.tcl
     add_hold_cells eco_hold
     detailed_placement
+    global_route -end_incremental
     foreach net [[ord::get_db_block] getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
