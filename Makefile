@@ -135,7 +135,7 @@ $(1)-clock-tree: $(1)-detail-place
 $(1)-global-route: $(1)-clock-tree
 	$$(STAGE) $(1)-global-route --log $(2)/logs/10_global_route.log --outputs $(2)/global_route.odb \
 	    --inputs $(2)/clock_tree.odb flow/global_route.tcl $(6) $$(COMMON_TCL) $(3) \
-	    -- env LEVEL=$(4) $$(OPENROAD) $(if $(6),$(6),flow/global_route.tcl)
+	    -- env LEVEL=$(4) $$(OPENROAD) $(if $(6),$(firstword $(6)),flow/global_route.tcl)
 
 $(1)-detail-route: $(1)-global-route
 	$$(STAGE) $(1)-detail-route --log $(2)/logs/11_detail_route.log --outputs $(2)/route.odb \
@@ -147,18 +147,20 @@ $(1)-eco: $(1)-detail-route
 	    --inputs $(2)/route.odb flow/eco.tcl flow/hold_cells.tcl $$(COMMON_TCL) $(3) \
 	    -- env LEVEL=$(4) $$(OPENROAD) flow/eco.tcl
 
-$(1)-finish: $(1)-eco
+$(1)-finish: $(1)-$(7)
 	$$(STAGE) $(1)-finish --log $(2)/logs/13_finish.log \
 	    --outputs $(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.spef $(2)/reports/final_timing.txt \
-	    --inputs $(2)/eco.odb flow/finish.tcl $$(COMMON_TCL) $(3) \
-	    -- env LEVEL=$(4) FINISH_SOURCE=eco.odb $$(OPENROAD) flow/finish.tcl
+	    --inputs $(2)/$(8) flow/finish.tcl $$(COMMON_TCL) $(3) \
+	    -- env LEVEL=$(4) FINISH_SOURCE=$(8) $$(OPENROAD) flow/finish.tcl
 	$$(STAGE) $(1)-gds --log $(2)/logs/13_gds.log --outputs $(2)/final.gds \
 	    --inputs $(2)/final.def flow/gds.sh $(5) \
 	    -- flow/gds.sh $(4)
 endef
 
-$(eval $(call layout_stages,slice,$(SLICE),$(SLICE_SDC),jtr_slice,))
-$(eval $(call layout_stages,top,$(TOP),$(TOP_SDC) $(SLICE_VIEWS),jtr_top,$(SLICE)/final.gds $(SLICE)/jtr_slice.lef,flow/jtr_top/global_route.tcl flow/hold_cells.tcl))
+# The top hands off its routed database as it stands. Its misses are clock-tree misses that the
+# ECO's sizing and delay cells cannot close, and each ECO round routes the whole top again.
+$(eval $(call layout_stages,slice,$(SLICE),$(SLICE_SDC),jtr_slice,,,eco,eco.odb))
+$(eval $(call layout_stages,top,$(TOP),$(TOP_SDC) $(SLICE_VIEWS),jtr_top,$(SLICE)/final.gds $(SLICE)/jtr_slice.lef,flow/jtr_top/global_route.tcl flow/hold_cells.tcl,detail-route,route.odb))
 
 slice: slice-finish views-slice
 top: top-finish
@@ -234,10 +236,10 @@ check-fourstate:
 	scripts/fourstate.sh
 
 check-bench-top:
-	signoff run signoff/jtr_top.toml --only lock,design,bench,mutants --out build/signoff-ci-top -j 3
+	signoff run signoff/jtr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-top -j 3
 
 check-bench-slice:
-	signoff run signoff/jtr_slice.toml --only lock,design,bench --out build/signoff-ci-slice -j 3
+	signoff run signoff/jtr_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-slice -j 3
 
 check: check-model check-fourstate check-bench-top check-bench-slice ci-flow early check-floorplan-slice
 	@echo "check: 7 passed, 0 failed"
