@@ -621,6 +621,12 @@ macros, as sign-off counts). The clock tree, hold buffers and timing repair
 typically add 5 to 10 points on this kit, which brings the final layout to
 the 53% target. The final figure is measured on the routed slice.
 
+The first routed slice fills 49.2% of its core: 9,038 um2 of cells, 69 um2
+of taps and 562 um2 of register files. At 53% the core would be 145.5 x
+125.3 um with the same aspect ratio, and the slice die 147.744 x 127.488 um.
+With the channels and margins of the table above, the top die would then be
+646.776 x 324.912 um.
+
 In each slice the two SRAMs stand at the north corners with their pins
 facing inward, towards the Farrow array, which holds most of the cells. The
 ``in_`` and ``out_`` pins are interleaved bit by bit along the outer (north)

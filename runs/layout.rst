@@ -55,6 +55,13 @@ Run table
      - 0
      - 0
      - 9,668, 49%
+   * - top, clock tree
+     - -119.7
+     - -20,213
+     - -114.5
+     - 
+     - 
+     - 171,039 with the slices, 77%
 
 Slice: the bypass select on lane 3's C3
 ---------------------------------------
@@ -149,3 +156,37 @@ the west port registers, scan links and repair buffers. The two outer
 column channels now hold a soft placement blockage beside each slice. A
 first version with hard blockages failed detailed placement on 68 repair
 buffers that stood inside them (``DPL-0036``).
+
+Top: clock tree
+---------------
+
+The top's tree was built against the slices' routed views, which give an
+insertion delay of 269 to 327 ps at SS. The tree then reached about 1 ns at
+the ungated registers and 750 ps at the registers behind the datapath gate,
+and setup repair stopped at -111 ps::
+
+  u_detector/pass[0]$_SDFF_PP0_/CLK        1011.1  (ungated)
+  u_detector/derotated_im[0][138]/CLK       750.6  (gated, next edge)
+  slack                                    -119.7
+
+The ungated registers, which the builder balanced with the slices' clock
+pins and their insertion delay, landed about 260 ps after the registers
+behind the datapath gate, whose branch starts at the gate's clock pin
+(299 ps). The
+``clk_fab`` tree spread 214 to 539 ps, which costs the AHB inputs 48 ps.
+The tree has to be rebuilt before routing: a delay chain ahead of the
+datapath gate's clock pin would move all 6,015 gated registers at once, and
+the ``clk_fab`` tree needs the same balance. The top's global route of this
+pass ran on this tree, with the soft column-channel blockages and the M8
+obstruction, so its congestion figures still apply.
+
+What was not done
+-----------------
+
+- The top has no routed database, no GDS and no sign-off run in this pass.
+- The routed slice keeps five open sign-off items (``signoff/pending``).
+  Their fixes are in the flow's clock tree (balance of the ungated branch,
+  register-file pins on leaves of their own), in the repair of the scan
+  enable, and in the slice's grid at its north edge.
+- The own checks that need the final top (scan shift at the top, SLVT,
+  channels, idle power, flat timing) have not run on final layouts.

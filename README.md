@@ -12,44 +12,66 @@ port.
 
 ![Placed top: eight slices in a ring, the spine with the estimator between the rows](runs/top_placed.png)
 
-The design is not signed off. This state carries the full RTL, its
-reference model and testbench, constraints by mode, and both levels placed;
-clock trees, routing and the full sign-off come next.
+The design is not signed off. The slice is routed to GDS and its whole
+sign-off run ends SIGNOFF OPEN: 22 checks pass and five stay open, each
+listed in `signoff/pending` (commit 81b5dc5). The top has been taken through
+its clock tree; its routing and sign-off are the next step, and its clock
+tree must be rebuilt first (see below and `runs/layout.rst`).
 
 ## Targets against results
 
 | target | limit | result | run, commit |
 |---|---|---|---|
-| throughput | 32 symbols per cycle | 32.000 | bench `test=workload`, 7f1cb2c |
-| latency, `sym_in` to `sym_out` | at most 112 cycles | 111 | bench `test=workload`, 7f1cb2c |
-| symbol clock, SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps uncertainty | slice placed WNS -26 ps (a39633e), top placed WNS -51 ps on a scan-only path (eeecb33), ideal clocks | `runs/first_placement.rst` |
-| hold at FF | 8 ps uncertainty | not yet timed at FF | open |
-| SLVT share | at most 32% of cells | slice 17.9%, top 15.5% (synthesis, a39633e) | `runs/first_placement.rst` |
-| slice utilization | 53% | not yet measured on the final layout | open |
-| plain channels between slices | at most 12 um | 11.98 um (floorplan) | `flow/jtr_top/floorplan.tcl` |
-| static IR drop at 1.25 times power-virus power | 3% per rail | not yet run | open |
-| idle standard-cell power | at most 15% of full load | not yet run | open |
-| slice size | about 26,000 cells (estimate) | 66,654 cells with one spline evaluation (8dab328) | `runs/slice_size.rst` |
+| throughput | 32 symbols per cycle | 32.000 | sign-off bench `test=workload`, 81b5dc5 |
+| latency, `sym_in` to `sym_out` | at most 112 cycles | 111 | sign-off bench `test=workload`, 81b5dc5 |
+| symbol clock, SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps uncertainty | slice routed: -6.3 ps on two endpoints from a constant index register; top after the clock tree: -119.7 ps | slice sign-off 81b5dc5; top `build/jtr_top/reports/cts_timing.txt`, 04c29cb |
+| hold at FF | 8 ps uncertainty | slice routed: +2.4 ps; top after the clock tree: -114.5 ps | as above |
+| SLVT share | at most 32% of cells | slice 13.8%, top 10.0% on the placed levels (own check, before this pass) | `make check-slvt` on the final top is not run yet |
+| slice utilization | 53% | 49.2% of the core (cells, taps and register files) | `make check-utilization`, a359248 |
+| plain channels between slices | at most 12 um | 11.976 um (floorplan) | `flow/jtr_top/floorplan.tcl` |
+| static IR drop at 1.25 times power-virus power | 3% per rail, split 1.9% top and 0.5% slice | slice 0.56% VDD, 0.52% VSS (`runs/slice_ir_vdd.png`); top not run | slice sign-off 81b5dc5 |
+| idle standard-cell power | at most 15% of full load | not measured on a final layout | open |
+| latency, own check | bench, RTL package and specification agree | 111 cycles in all three | `make check-latency`, a359248 |
+| scan | every chain shifts | slice: 8 chains of 694 or 695 flops pass on the final netlist | `make scan-shift-slice`, a359248 |
+| slice size | about 26,000 cells (estimate) | 66,623 cells after synthesis | slice sign-off 81b5dc5 |
 | top size | about 15,000 cells (estimate) | 41,736 cells (8dab328) | `runs/first_placement.rst` |
 
-What is closed: the twelve bench runs on the RTL, mutants (27 of 30, 15 of
-20 in control logic), the model's 98 tests, the four-state reset run, the
-lock check and the early constraint runs of both levels (7f1cb2c). What is open stands in
-`signoff/pending` and `tb/pending`, and in the table above.
+What is closed: the bench runs at both levels, coverage (100% of lines at
+both levels, 99.6% of branches at the top and 100% at the slice), mutants
+(29 of 30 and 15 of 20 at the top, 27 of 30 and 16 of 20 at the slice), the
+model's tests, the four-state reset run, and every sign-off check of the
+slice but slack, clocks, electrical, ir and rtl. What is open stands in
+`signoff/pending` and in the table above.
+
+The slice's open items have known causes: the spline's first Horner step
+starts from the slice-index register, which sits on the ungated clock
+branch 83 ps after the gated one; the entry lock-up latches sit on that
+branch too, 94 ps from the mean; one leaf also carries two register-file
+clock pins (78 ps slew); the scan enable tree is repaired only before the
+constraints are read; and the north rows above the last M6 supply pin drop
+0.56%. The top's clock tree reaches about 1 ns of latency, because it is
+balanced against the slices' insertion delay across the whole die, and its
+gated and ungated branches land 260 ps apart.
+
+## RTL freeze
+
+RTL freeze is declared at commit dafede9. From here on an RTL change needs a
+reason from a report, a review finding or a failing test, written in its
+commit message.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `jtr_pkg.sv` holds the sizes, formats and pipeline offsets |
-| `tb/` | the self-checking top-level testbench, the SRAM model, the four-state reset bench, and vectors generated by the model |
+| `tb/` | the self-checking top-level testbench, the SRAM model, the four-state reset bench, the scan shift bench, and vectors generated by the model |
 | `model/` | the bit-exact Python reference model and the vector generator |
 | `tests/` | the model's tests and the case descriptions |
-| `flow/` | synthesis set-up, SDC by level and mode, and the Tcl stages from floorplan to placement |
+| `flow/` | synthesis set-up, SDC by level and mode, and the Tcl stages from floorplan to GDS |
 | `signoff/` | sign-off configurations of both levels, the locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplan and flow settings, four-state reset run, layout pictures) |
+| `scripts/` | the project's own checks (floorplan and flow settings, four-state reset run, scan shift, SLVT, utilization, channels, clock slew, latency, idle power, flat timing) and the layout pictures and IR maps |
 | `doc/` | specification, interface and design review |
-| `runs/` | the run table and a record of each run that decided something |
+| `runs/` | the run tables, a record of each run that decided something, the sign-off figures (`signoff.csv`), layout pictures and IR maps |
 
 ## Tools
 
@@ -66,11 +88,16 @@ The test command, which CI runs, is
     make check
 
 It runs the model's tests, the vector check, the four-state reset run,
-`signoff run --only lock,design,bench,mutants` on the top and
-`--only lock,design,bench` on the slice, the slice through global placement
-with its constraint, macro and supply checks, `signoff run --early` on both
-levels, and the floorplan and scan check on the legalized slice. From a
-clean clone it took 22 minutes with `make -j 3 check` (commit f531b88).
+`signoff run --only lock,design,bench,coverage,mutants` on both levels, the
+slice through global placement with its constraint, macro and supply checks,
+`signoff run --early` on both levels, and the floorplan and scan check on the
+legalized slice.
 
-`make` builds both levels to placement; `make bench` runs the bench alone.
-Build products go to `build/`.
+`make` builds both levels to GDS and the slice's hand-off views (LEF, a
+Liberty view per corner, netlist, SPEF, SDC). `make signoff` builds them and
+then runs the whole sign-off of each level with `--record` and the project's
+own checks (`make own-checks`: scan shift through every chain, SLVT share,
+slice utilization, channel widths, clock-pin slew, latency, idle against
+full-load power, flat timing over both levels). `make check-own-bad` and
+`make scan-shift-bad` run each own check on its broken case, which must
+fail. Build products go to `build/`.
