@@ -134,8 +134,8 @@ $(1)-clock-tree: $(1)-detail-place
 
 $(1)-global-route: $(1)-clock-tree
 	$$(STAGE) $(1)-global-route --log $(2)/logs/10_global_route.log --outputs $(2)/global_route.odb \
-	    --inputs $(2)/clock_tree.odb flow/global_route.tcl $(6) $$(COMMON_TCL) $(3) \
-	    -- env LEVEL=$(4) $$(OPENROAD) $(if $(6),$(firstword $(6)),flow/global_route.tcl)
+	    --inputs $(2)/clock_tree.odb flow/global_route.tcl flow/hold_cells.tcl $$(COMMON_TCL) $(3) \
+	    -- env LEVEL=$(4) $$(OPENROAD) flow/global_route.tcl
 
 $(1)-detail-route: $(1)-global-route
 	$$(STAGE) $(1)-detail-route --log $(2)/logs/11_detail_route.log --outputs $(2)/route.odb \
@@ -160,7 +160,7 @@ endef
 # The top hands off its routed database as it stands. Its misses are clock-tree misses that the
 # ECO's sizing and delay cells cannot close, and each ECO round routes the whole top again.
 $(eval $(call layout_stages,slice,$(SLICE),$(SLICE_SDC),jtr_slice,,,eco,eco.odb))
-$(eval $(call layout_stages,top,$(TOP),$(TOP_SDC) $(SLICE_VIEWS),jtr_top,$(SLICE)/final.gds $(SLICE)/jtr_slice.lef,flow/jtr_top/global_route.tcl flow/hold_cells.tcl,detail-route,route.odb))
+$(eval $(call layout_stages,top,$(TOP),$(TOP_SDC) $(SLICE_VIEWS),jtr_top,$(SLICE)/final.gds $(SLICE)/jtr_slice.lef,,detail-route,route.odb))
 
 slice: slice-finish views-slice
 top: top-finish

@@ -36,6 +36,10 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets
 
+# Each register file takes a buffer of its own on the leaf net of its nearest flop, so that its two
+# clock pins do not slow that leaf's edge.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set feeds {}
 foreach entry $detached {
     lassign $entry iterm flops
     lassign [$iterm getAvgXY] found x y
@@ -48,19 +52,140 @@ foreach entry $detached {
             set best $distance
         }
     }
-    set leaf [[$nearest findITerm CLK] getNet]
-    $iterm connect $leaf
-    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName], [expr {$best / 1000.0}] um from [$nearest getName]"
+    set macro [[$iterm getInst] getName]
+    if {![dict exists $feeds $macro]} {
+        set leaf [[$nearest findITerm CLK] getNet]
+        set buffer [odb::dbInst_create $block $buffer_master regfile_clock_buffer_[dict size $feeds]]
+        set feed [odb::dbNet_create $block regfile_clock_[dict size $feeds]]
+        $feed setSigType CLOCK
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $leaf
+        [$buffer findITerm Y] connect $feed
+        dict set feeds $macro $feed
+        puts "$macro: buffer on [$leaf getName], [expr {$best / 1000.0}] um from [$nearest getName]"
+    }
+    $iterm connect [dict get $feeds $macro]
 }
 
-# PORT BUDGETS AND REPAIR
-# The constraints are read again with the tree in place, so port delays count from the registers'
-# mean clock arrival. The delay cells serve hold repair only.
+# GATE BALANCE
+# The builder balances the branch behind a clock gate from the gate's clock pin, which left the
+# gated registers 80 ps (slice) to 260 ps (top) ahead of the ungated ones. Buffers ahead of each
+# gate's clock pin bring the mean arrival of its registers, at the slow corner, to within 15 ps of
+# the ungated registers' mean.
+proc clock_groups {} {
+    set groups {}
+    set block [ord::get_db_block]
+    set pending {}
+    foreach port {clk_sym} {
+        set bterm [$block findBTerm $port]
+        if {$bterm ne "NULL"} {
+            lappend pending [list [$bterm getNet] ungated]
+        }
+    }
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net group
+        set pending [lrange $pending 1 end]
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal]} {
+                continue
+            }
+            set inst [$sink getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                if {[[$sink getMTerm] getName] eq "CLK"} {
+                    lappend pending [list [[$inst findITerm GCLK] getNet] [$inst getName]]
+                }
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [list [$output getNet] $group]
+                    }
+                }
+            } elseif {[[$inst getMaster] isSequential]} {
+                dict set groups [$inst getId] $group
+            }
+        }
+    }
+    return $groups
+}
+
+proc group_means {groups} {
+    set sums {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+        if {$clock ne "clk_sym"} {
+            continue
+        }
+        dict for {pin corners} $pins {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {$inst eq "NULL" || ![dict exists $groups [$inst getId]]} {
+                continue
+            }
+            set group [dict get $groups [$inst getId]]
+            if {![dict exists $sums $group]} {
+                dict set sums $group {0 0}
+            }
+            lassign [dict get $sums $group] total count
+            dict set sums $group [list [expr {$total + [dict get $corners slow]}] [expr {$count + 1}]]
+        }
+    }
+    set means {}
+    dict for {group total} $sums {
+        dict set means $group [expr {[lindex $total 0] / [lindex $total 1] * 1e12}]
+    }
+    return $means
+}
+
 set ::clock_tree_built 1
 read_sdc flow/$level/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set groups [clock_groups]
+set means [group_means $groups]
+puts "clock group means at SS (ps): $means"
+set added 0
+dict for {gate mean} $means {
+    if {$gate eq "ungated" || ![dict exists $means ungated]} {
+        continue
+    }
+    set gate_inst [$block findInst $gate]
+    for {set round 0} {$round < 4} {incr round} {
+        set gap [expr {[dict get $means ungated] - [dict get $means $gate]}]
+        if {$gap < 15} {
+            break
+        }
+        # The first round learns one buffer's delay, and the later ones place the rest.
+        set count [expr {$round == 0 ? 1 : max(1, int(round($gap / $step)))}]
+        set before [dict get $means $gate]
+        for {set index 0} {$index < $count} {incr index} {
+            set pin [$gate_inst findITerm CLK]
+            set net [$pin getNet]
+            set buffer [odb::dbInst_create $block $buffer_master gate_delay_$added]
+            set delayed [odb::dbNet_create $block gate_delay_net_$added]
+            $delayed setSigType CLOCK
+            lassign [$gate_inst getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            $pin disconnect
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $delayed
+            $pin connect $delayed
+            incr added
+        }
+        estimate_parasitics -placement
+        set means [group_means $groups]
+        set step [expr {max(5.0, ([dict get $means $gate] - $before) / $count)}]
+        puts "$gate: [dict get $means $gate] ps against [dict get $means ungated] ps after $added buffers"
+    }
+}
+
+# PORT BUDGETS AND REPAIR
+# The constraints are read again with the balanced tree, so port delays count from the registers'
+# mean clock arrival. The delay cells serve hold repair only.
 detailed_placement
+read_sdc flow/$level/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -setup -setup_margin 10 -repair_tns 100

@@ -25,6 +25,11 @@ global_route -end_incremental -congestion_report_file build/$level/reports/conge
 estimate_parasitics -global_routing
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -setup -hold -setup_margin 5 -hold_margin 8 -repair_tns 100
+
+# Each chain's entry latch takes scan_in straight from its port, and repair leaves its hold miss.
+# Its delay cells go in before detailed routing.
+source flow/hold_cells.tcl
+add_hold_cells grt_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/$level/reports/congestion_repair_timing.rpt

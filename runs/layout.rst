@@ -180,6 +180,50 @@ the ``clk_fab`` tree needs the same balance. The top's global route of this
 pass ran on this tree, with the soft column-channel blockages and the M8
 obstruction, so its congestion figures still apply.
 
+Clock tree after the first pass
+-------------------------------
+
+Two changes went into the clock tree stage after these runs, and were run
+through the clock tree only. Each register file now has a buffer of its own
+on its nearest flop's leaf, so its two clock pins no longer slow that leaf.
+A buffer chain ahead of each clock gate's clock pin brings the mean arrival
+of the gated registers to within 15 ps of the ungated ones at SS. The
+figures after the clock tree stage, before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - gated and ungated means at SS (ps)
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+   * - slice, before
+     - 327 and 346
+     - 0.0
+     - 0.0
+     - -55.5
+   * - slice, after one buffer
+     - 353 and 346
+     - 0.0
+     - 0.0
+     - -32.0
+   * - top, before
+     - 831 and 872
+     - -119.7
+     - -20,213
+     - -114.5
+   * - top, after one buffer
+     - 864 and 872
+     - -96.3
+     - -27,696
+     - -88.5
+
+The means were close at both levels, so the top's misses lie in the spread
+within its tree rather than between its branches, and remain the first
+thing to fix there. The lock-up latches' delay cells now go in at global
+route at both levels, ahead of detailed routing.
+
 What was not done
 -----------------
 

@@ -49,9 +49,9 @@ branch 83 ps after the gated one; the entry lock-up latches sit on that
 branch too, 94 ps from the mean; one leaf also carries two register-file
 clock pins (78 ps slew); the scan enable tree is repaired only before the
 constraints are read; and the north rows above the last M6 supply pin drop
-0.56%. The top's clock tree reaches about 1 ns of latency, because it is
-balanced against the slices' insertion delay across the whole die, and its
-gated and ungated branches land 260 ps apart.
+0.56%. The top's clock tree reaches about 870 ps of mean latency at SS, because it
+is balanced against the slices' insertion delay across the whole die, and
+its registers spread by up to 260 ps within it.
 
 ## RTL freeze
 
