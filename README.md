@@ -24,8 +24,8 @@ tree must be rebuilt first (see below and `runs/layout.rst`).
 |---|---|---|---|
 | throughput | 32 symbols per cycle | 32.000 | sign-off bench `test=workload`, 81b5dc5 |
 | latency, `sym_in` to `sym_out` | at most 112 cycles | 111 | sign-off bench `test=workload`, 81b5dc5 |
-| symbol clock, SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps uncertainty | slice routed: -6.3 ps on two endpoints from a constant index register; top after the clock tree: -119.7 ps | slice sign-off 81b5dc5; top `build/jtr_top/reports/cts_timing.txt`, 04c29cb |
-| hold at FF | 8 ps uncertainty | slice routed: +2.4 ps; top after the clock tree: -114.5 ps | as above |
+| symbol clock, SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps uncertainty | slice routed: -6.3 ps on two endpoints from a constant index register; top after the clock tree: -96.3 ps | slice sign-off 81b5dc5; top clock tree stage, 65890e4 (`runs/layout.rst`) |
+| hold at FF | 8 ps uncertainty | slice routed: +2.4 ps; top after the clock tree: -88.5 ps | as above |
 | SLVT share | at most 32% of cells | slice 13.8%, top 10.0% on the placed levels (own check, before this pass) | `make check-slvt` on the final top is not run yet |
 | slice utilization | 53% | 49.2% of the core (cells, taps and register files) | `make check-utilization`, a359248 |
 | plain channels between slices | at most 12 um | 11.976 um (floorplan) | `flow/jtr_top/floorplan.tcl` |
