@@ -17,6 +17,7 @@ BENCH_WORKLOAD_LOG ?= build/signoff-bench/bench/run.test=workload.log
 SLVT_LIMIT_PCT := 32
 CHANNEL_LIMIT_UM := 12
 IDLE_LIMIT_PCT := 15
+UTILIZATION_TOLERANCE_PTS := 1
 
 # SESSIONS
 # Each check runs one tool at a time on at most four threads.
@@ -35,7 +36,8 @@ check-slvt:
 	    $(CHECK_OPENROAD) scripts/own_slvt.tcl
 
 check-utilization:
-	env SPEC=doc/specification.rst SLICE_ODB=$(SLICE_FINAL_ODB) $(CHECK_OPENROAD) scripts/own_utilization.tcl
+	env SPEC=doc/specification.rst TOLERANCE_PTS=$(UTILIZATION_TOLERANCE_PTS) SLICE_ODB=$(SLICE_FINAL_ODB) \
+	    $(CHECK_OPENROAD) scripts/own_utilization.tcl
 
 check-channels:
 	env CHANNEL_LIMIT_UM=$(CHANNEL_LIMIT_UM) SLICE_MASTER=jtr_slice TOP_ODB=$(TOP_FINAL_ODB) \
@@ -87,7 +89,8 @@ check-own-bad:
 	    $(CHECK_OPENROAD) scripts/own_slvt.tcl
 	env SLICE_ODB=$(SLICE_FINAL_ODB) BAD_ODB=$(CHECK_BAD)/utilization_slice.odb $(CHECK_OPENROAD) tests/cases/own_utilization_narrow_core.tcl
 	$(EXPECT_FAILURE) "^UTILIZATION FAIL: [0-9.]+% is [0-9.]+ points over" \
-	    env SPEC=doc/specification.rst SLICE_ODB=$(CHECK_BAD)/utilization_slice.odb $(CHECK_OPENROAD) scripts/own_utilization.tcl
+	    env SPEC=doc/specification.rst TOLERANCE_PTS=$(UTILIZATION_TOLERANCE_PTS) SLICE_ODB=$(CHECK_BAD)/utilization_slice.odb \
+	    $(CHECK_OPENROAD) scripts/own_utilization.tcl
 	env TOP_ODB=$(TOP_FINAL_ODB) BAD_ODB=$(CHECK_BAD)/channels_top.odb $(CHECK_OPENROAD) tests/cases/own_channels_wide.tcl
 	$(EXPECT_FAILURE) "^CHANNELS FAIL: [0-9]+ of [0-9]+ plain channels are wider" \
 	    env CHANNEL_LIMIT_UM=$(CHANNEL_LIMIT_UM) SLICE_MASTER=jtr_slice TOP_ODB=$(CHECK_BAD)/channels_top.odb \

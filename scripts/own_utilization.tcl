@@ -52,8 +52,13 @@ set utilization [expr {100.0 * $used / $core_area}]
 puts [format "cells %.0f um2, taps %.0f um2, register files %.0f um2, core %.0f um2" \
     [dict get $areas cells] [dict get $areas taps] [dict get $areas macros] $core_area]
 puts [format "utilization %.1f%%, target %s%%" $utilization $target]
-if {$utilization > $target} {
+# The target is met within the tolerance on either side. Below it the core is larger than the
+# cells need, and the slice die should shrink.
+set tolerance $::env(TOLERANCE_PTS)
+if {$utilization > $target + $tolerance} {
     fail [format "%.1f%% is %.1f points over the %s%% target" $utilization [expr {$utilization - $target}] $target]
 }
-puts [format "UTILIZATION PASS: %.1f%% meets the %s%% target, %.1f points below it" \
-    $utilization $target [expr {$target - $utilization}]]
+if {$utilization < $target - $tolerance} {
+    fail [format "%.1f%% is %.1f points under the %s%% target" $utilization [expr {$target - $utilization}] $target]
+}
+puts [format "UTILIZATION PASS: %.1f%% meets the %s%% target within %s points" $utilization $target $tolerance]

@@ -27,7 +27,7 @@ tree must be rebuilt first (see below and `runs/layout.rst`).
 | symbol clock, SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps uncertainty | slice routed: -6.3 ps on two endpoints from a constant index register; top after the clock tree: -96.3 ps | slice sign-off 81b5dc5; top clock tree stage, 65890e4 (`runs/layout.rst`) |
 | hold at FF | 8 ps uncertainty | slice routed: +2.4 ps; top after the clock tree: -88.5 ps | as above |
 | SLVT share | at most 32% of cells | slice 13.8%, top 10.0% on the placed levels (own check, before this pass) | `make check-slvt` on the final top is not run yet |
-| slice utilization | 53% | 49.2% of the core (cells, taps and register files) | `make check-utilization`, a359248 |
+| slice utilization | 53% | 49.2% of the core (cells, taps and register files), 3.8 points under the target: the die can shrink to 147.744 x 127.488 um | `make check-utilization` |
 | plain channels between slices | at most 12 um | 11.976 um (floorplan) | `flow/jtr_top/floorplan.tcl` |
 | static IR drop at 1.25 times power-virus power | 3% per rail, split 1.9% top and 0.5% slice | slice 0.56% VDD, 0.52% VSS (`runs/slice_ir_vdd.png`); top not run | slice sign-off 81b5dc5 |
 | idle standard-cell power | at most 15% of full load | not measured on a final layout | open |
