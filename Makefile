@@ -129,22 +129,22 @@ top-bumps: top-pdn
 define layout_stages
 $(1)-clock-tree: $(1)-detail-place
 	$$(STAGE) $(1)-clock-tree --log $(2)/logs/9_clock_tree.log --outputs $(2)/clock_tree.odb \
-	    --inputs $(2)/placed.odb flow/clock_tree.tcl $$(COMMON_TCL) $(3) \
+	    --inputs $(2)/placed.odb flow/clock_tree.tcl flow/cell_edits.tcl $$(COMMON_TCL) $(3) \
 	    -- env LEVEL=$(4) $$(OPENROAD) flow/clock_tree.tcl
 
 $(1)-global-route: $(1)-clock-tree
 	$$(STAGE) $(1)-global-route --log $(2)/logs/10_global_route.log --outputs $(2)/global_route.odb \
-	    --inputs $(2)/clock_tree.odb flow/global_route.tcl flow/hold_cells.tcl $$(COMMON_TCL) $(3) \
+	    --inputs $(2)/clock_tree.odb flow/global_route.tcl flow/cell_edits.tcl $$(COMMON_TCL) $(3) \
 	    -- env LEVEL=$(4) $$(OPENROAD) flow/global_route.tcl
 
 $(1)-detail-route: $(1)-global-route
 	$$(STAGE) $(1)-detail-route --log $(2)/logs/11_detail_route.log --outputs $(2)/route.odb \
-	    --inputs $(2)/global_route.odb flow/detail_route.tcl $$(COMMON_TCL) \
+	    --inputs $(2)/global_route.odb flow/detail_route.tcl flow/cell_edits.tcl $$(COMMON_TCL) \
 	    -- env LEVEL=$(4) $$(OPENROAD) flow/detail_route.tcl
 
 $(1)-eco: $(1)-detail-route
 	$$(STAGE) $(1)-eco --log $(2)/logs/12_eco.log --outputs $(2)/eco.odb \
-	    --inputs $(2)/route.odb flow/eco.tcl flow/hold_cells.tcl $$(COMMON_TCL) $(3) \
+	    --inputs $(2)/route.odb flow/eco.tcl flow/cell_edits.tcl $$(COMMON_TCL) $(3) \
 	    -- env LEVEL=$(4) $$(OPENROAD) flow/eco.tcl
 
 $(1)-finish: $(1)-$(7)

@@ -1,6 +1,7 @@
 source flow/libraries.tcl
 read_db build/$level/placed.odb
 source flow/settings.tcl
+source flow/cell_edits.tcl
 read_sdc flow/$level/func.sdc
 
 # REGISTER FILE CLOCKS
@@ -158,18 +159,7 @@ dict for {gate mean} $means {
         set count [expr {$round == 0 ? 1 : max(1, int(round($gap / $step)))}]
         set before [dict get $means $gate]
         for {set index 0} {$index < $count} {incr index} {
-            set pin [$gate_inst findITerm CLK]
-            set net [$pin getNet]
-            set buffer [odb::dbInst_create $block $buffer_master gate_delay_$added]
-            set delayed [odb::dbNet_create $block gate_delay_net_$added]
-            $delayed setSigType CLOCK
-            lassign [$gate_inst getLocation] x y
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            $pin disconnect
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $delayed
-            $pin connect $delayed
+            [insert_ahead [$gate_inst findITerm CLK] $buffer_master gate_delay_$added] setSigType CLOCK
             incr added
         }
         estimate_parasitics -placement

@@ -9,17 +9,11 @@ if {![design_is_routed]} {
     error "nets remain unrouted"
 }
 
-
 # FILL
-# The routed database is kept ahead of fill. Each threshold flavour takes fill of its own implant.
+# The routed database is kept ahead of fill.
 write_db build/$level/route_unfilled.odb
-set fillers {}
-foreach vt {L SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend fillers ${cell}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fillers
+source flow/cell_edits.tcl
+place_fill
 global_connect
 check_placement -verbose
 write_db build/$level/route.odb

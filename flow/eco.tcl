@@ -30,7 +30,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     global_route -start_incremental
     repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffering -skip_gate_cloning \
         -skip_buffer_removal -skip_pin_swap
-    source flow/hold_cells.tcl
+    source flow/cell_edits.tcl
     add_hold_cells eco_hold
     detailed_placement
     global_route -end_incremental
@@ -39,21 +39,13 @@ if {$setup_slack < 0 || $hold_slack < 0} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
-    set_global_routing_layer_adjustment M2 0.5
-    set_global_routing_layer_adjustment M3 0.35
+    adjust_routing_layers $max_routing_layer
     global_route -congestion_iterations 50 -congestion_report_file build/$level/reports/eco_congestion.rpt
     detailed_route -output_drc build/$level/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
     if {![design_is_routed]} {
         error "nets remain unrouted"
     }
-    set fillers {}
-    foreach vt {L SL} {
-        foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-            lappend fillers ${cell}_ASAP7_75t_$vt
-        }
-    }
-    filler_placement $fillers
+    place_fill
 }
 
 global_connect

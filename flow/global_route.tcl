@@ -6,11 +6,8 @@ read_sdc flow/$level/func.sdc
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
-# The kit's adjustment on the lower layers leaves detailed routing room beside the pins.
-set max_layer [dict get {jtr_slice M6 jtr_top M7} $level]
-set_global_routing_layer_adjustment M2-$max_layer 0.25
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
+source flow/cell_edits.tcl
+adjust_routing_layers $max_routing_layer
 file mkdir build/$level/reports
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file build/$level/reports/congestion.rpt -verbose
@@ -28,7 +25,6 @@ repair_timing -setup -hold -setup_margin 5 -hold_margin 8 -repair_tns 100
 
 # Each chain's entry latch takes scan_in straight from its port, and repair leaves its hold miss.
 # Its delay cells go in before detailed routing.
-source flow/hold_cells.tcl
 add_hold_cells grt_hold
 global_route -start_incremental
 detailed_placement

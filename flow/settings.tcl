@@ -16,7 +16,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
 #
 # The global router takes its top layer as blocked over a macro whose layer below is blocked, which
 # left the top no way across a slice. The top therefore names M8 as well, and an obstruction over
-# the whole die, from the floorplan to the hand-off, keeps signal wires off it.
+# the whole die, from the power grid to the hand-off, keeps signal wires off it.
 set max_routing_layer [dict get {jtr_slice M6 jtr_top M8} $level]
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
     set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer

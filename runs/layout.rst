@@ -125,7 +125,7 @@ repairing it on the routed database failed before one worked:
   without removal it stopped in buffering: ``[ERROR RSZ-0074] Failed to
   build tree from global routes``.
 - The resizer's ``insert_buffer`` crashed on the routed nets. The delay cells
-  are now placed and wired by database edits (``flow/hold_cells.tcl``).
+  are now placed and wired by database edits (``flow/cell_edits.tcl``).
 - Routing only the 35 touched nets again on top of the old wiring ended with
   1,444,271 violations and broken connectivity.
 
