@@ -129,7 +129,7 @@ top-bumps: top-pdn
 define layout_stages
 $(1)-clock-tree: $(1)-detail-place
 	$$(STAGE) $(1)-clock-tree --log $(2)/logs/9_clock_tree.log --outputs $(2)/clock_tree.odb \
-	    --inputs $(2)/placed.odb flow/clock_tree.tcl flow/cell_edits.tcl $$(COMMON_TCL) $(3) \
+	    --inputs $(2)/placed.odb flow/clock_tree.tcl flow/cell_edits.tcl $$(wildcard flow/$(4)/clock_tree.tcl) $$(COMMON_TCL) $(3) \
 	    -- env LEVEL=$(4) $$(OPENROAD) flow/clock_tree.tcl
 
 $(1)-global-route: $(1)-clock-tree

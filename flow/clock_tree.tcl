@@ -4,41 +4,78 @@ source flow/settings.tcl
 source flow/cell_edits.tcl
 read_sdc flow/$level/func.sdc
 
-# REGISTER FILE CLOCKS
+# REGISTER FILE AND LOCK-UP LATCH CLOCKS
 # The tree builder puts macros on a tree of their own, which clocks them well ahead of their
 # flops. The register files' clock pins leave their net for the build, and each joins the leaf net
-# of its nearest flop from the same net after it.
+# of its nearest flop from the same net after it. The scan lock-up latches hang on their clock's
+# root net, where the builder clocked the slice's entry latches 94 ps from the port registers'
+# mean: they leave it for the build too and join the leaf net of their nearest flop.
+proc nearest_flop {iterm flops} {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach flop $flops {
+        lassign [$flop getLocation] flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+        }
+    }
+    return $best
+}
+
 set block [ord::get_db_block]
 set detached {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
-    foreach pin {wclk rclk} {
+    set master_name [[$inst getMaster] getName]
+    if {$master_name eq "fakeregfile_128x64"} {
+        set pins {wclk rclk}
+    } elseif {[string match scan_lockup_* [$inst getName]]} {
+        set pins {CLK}
+    } else {
+        continue
+    }
+    foreach pin $pins {
         set iterm [$inst findITerm $pin]
         set net [$iterm getNet]
         set flops {}
         foreach sink [$net getITerms] {
-            set master [[$sink getInst] getMaster]
-            if {[$master isSequential] && [[$sink getMTerm] getSigType] eq "CLOCK"} {
-                lappend flops [$sink getInst]
+            set sink_inst [$sink getInst]
+            set master [$sink_inst getMaster]
+            if {[$master isSequential] && [[$sink getMTerm] getSigType] eq "CLOCK"
+                    && ![string match scan_lockup_* [$sink_inst getName]]
+                    && ![string match ICG* [$master getName]]} {
+                lappend flops $sink_inst
             }
         }
         if {![llength $flops]} {
             error "[$inst getName]/$pin shares its clock net with no flop"
         }
+        # A latch far from every flop of its clock (the top's clock-change latches at the west
+        # edge, 300 um from the fabric registers) would drag a leaf out there, so it stays a sink
+        # of the tree builder's.
+        if {$pins eq "CLK" && [nearest_flop $iterm $flops] > 20000} {
+            puts "[$inst getName]: [expr {[nearest_flop $iterm $flops] / 1000.0}] um from the nearest flop, left to the tree"
+            continue
+        }
         $iterm disconnect
         lappend detached [list $iterm $flops]
     }
 }
-puts "register file clock pins detached: [llength $detached]"
+puts "register file and lock-up latch clock pins detached: [llength $detached]"
 
 # TREE
-# Clock wires are estimated on M5, where the tree runs (flow/settings.tcl).
+# Clock wires are estimated on M5, where the tree runs (flow/settings.tcl). A level's own file
+# (flow/LEVEL/clock_tree.tcl) may add options for the tree builder and a balance step.
+set tree_options {}
+if {[file exists flow/$level/clock_tree.tcl]} {
+    source flow/$level/clock_tree.tcl
+}
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets {*}$tree_options
 
 # Each register file takes a buffer of its own on the leaf net of its nearest flop, so that its two
-# clock pins do not slow that leaf's edge.
+# clock pins do not slow that leaf's edge. A lock-up latch's one pin joins that leaf net directly.
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set feeds {}
 foreach entry $detached {
@@ -54,8 +91,13 @@ foreach entry $detached {
         }
     }
     set macro [[$iterm getInst] getName]
+    set leaf [[$nearest findITerm CLK] getNet]
+    if {[string match scan_lockup_* $macro]} {
+        $iterm connect $leaf
+        puts "$macro: on [$leaf getName], [expr {$best / 1000.0}] um from [$nearest getName]"
+        continue
+    }
     if {![dict exists $feeds $macro]} {
-        set leaf [[$nearest findITerm CLK] getNet]
         set buffer [odb::dbInst_create $block $buffer_master regfile_clock_buffer_[dict size $feeds]]
         set feed [odb::dbNet_create $block regfile_clock_[dict size $feeds]]
         $feed setSigType CLOCK
@@ -167,6 +209,11 @@ dict for {gate mean} $means {
         set step [expr {max(5.0, ([dict get $means $gate] - $before) / $count)}]
         puts "$gate: [dict get $means $gate] ps against [dict get $means ungated] ps after $added buffers"
     }
+}
+
+# A level may balance its tree further, for what the gates alone do not cover.
+if {[llength [info procs balance_level_tree]]} {
+    balance_level_tree
 }
 
 # PORT BUDGETS AND REPAIR

@@ -13,8 +13,13 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file build/$level/reports/congestion.rpt -verbose
 
 # REPAIR ON ROUTED WIRES
+# Every mode holds the scan enable constant, and repair leaves a constant net alone, so its tree
+# from the first repair kept 0.41 ns of slew at the routed slice's SE pins. The enable is freed for
+# the electrical repair and held again for timing repair.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/$level/reports/congestion_repair_design.rpt
@@ -24,9 +29,10 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 repair_timing -setup -hold -setup_margin 5 -hold_margin 8 -repair_tns 100
 
 # Each chain's entry latch takes scan_in straight from its port, and repair leaves its hold miss.
-# Its delay cells go in before detailed routing.
-add_hold_cells grt_hold
+# Its delay cells go in before detailed routing, once the router follows the edits: cells made
+# before that crashed the router when detailed placement moved them (signal 11 in addDirtyNet).
 global_route -start_incremental
+add_hold_cells grt_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file build/$level/reports/congestion_repair_timing.rpt
 check_placement -verbose

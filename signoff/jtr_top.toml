@@ -32,110 +32,111 @@ lib = { slow = "build/jtr_slice/jtr_slice_slow.lib", typical = "build/jtr_slice/
 
 # POWER
 # Each register file counts 1.5 mW. Each bump feeds the grid at three points on every M9 strap of
-# its net under its 16 um pad.
+# its net under its 16 um pad. The source tables are generated: make top-bumps
+# (flow/jtr_top/bumps.tcl) writes them from the top's grid to build/jtr_top/bump_sources.toml.
 [power]
 macro_mw.fakeregfile_128x64 = 1.5
 sources.VDD = [
-    ["M9", 5.880, 11.947], ["M9", 5.880, 17.280], ["M9", 5.880, 22.613], ["M9", 12.280, 11.947], ["M9", 12.280, 17.280], ["M9", 12.280, 22.613],
-    ["M9", 5.880, 111.947], ["M9", 5.880, 117.280], ["M9", 5.880, 122.613], ["M9", 12.280, 111.947], ["M9", 12.280, 117.280], ["M9", 12.280, 122.613],
-    ["M9", 5.880, 211.947], ["M9", 5.880, 217.280], ["M9", 5.880, 222.613], ["M9", 12.280, 211.947], ["M9", 12.280, 217.280], ["M9", 12.280, 222.613],
-    ["M9", 5.880, 311.947], ["M9", 5.880, 317.280], ["M9", 5.880, 322.613], ["M9", 12.280, 311.947], ["M9", 12.280, 317.280], ["M9", 12.280, 322.613],
-    ["M9", 57.080, 61.947], ["M9", 57.080, 67.280], ["M9", 57.080, 72.613], ["M9", 63.480, 61.947], ["M9", 63.480, 67.280], ["M9", 63.480, 72.613],
-    ["M9", 57.080, 161.947], ["M9", 57.080, 167.280], ["M9", 57.080, 172.613], ["M9", 63.480, 161.947], ["M9", 63.480, 167.280], ["M9", 63.480, 172.613],
-    ["M9", 57.080, 261.947], ["M9", 57.080, 267.280], ["M9", 57.080, 272.613], ["M9", 63.480, 261.947], ["M9", 63.480, 267.280], ["M9", 63.480, 272.613],
-    ["M9", 101.880, 11.947], ["M9", 101.880, 17.280], ["M9", 101.880, 22.613], ["M9", 108.280, 11.947], ["M9", 108.280, 17.280], ["M9", 108.280, 22.613], ["M9", 114.680, 11.947], ["M9", 114.680, 17.280], ["M9", 114.680, 22.613],
-    ["M9", 101.880, 111.947], ["M9", 101.880, 117.280], ["M9", 101.880, 122.613], ["M9", 108.280, 111.947], ["M9", 108.280, 117.280], ["M9", 108.280, 122.613], ["M9", 114.680, 111.947], ["M9", 114.680, 117.280], ["M9", 114.680, 122.613],
-    ["M9", 101.880, 211.947], ["M9", 101.880, 217.280], ["M9", 101.880, 222.613], ["M9", 108.280, 211.947], ["M9", 108.280, 217.280], ["M9", 108.280, 222.613], ["M9", 114.680, 211.947], ["M9", 114.680, 217.280], ["M9", 114.680, 222.613],
-    ["M9", 101.880, 311.947], ["M9", 101.880, 317.280], ["M9", 101.880, 322.613], ["M9", 108.280, 311.947], ["M9", 108.280, 317.280], ["M9", 108.280, 322.613], ["M9", 114.680, 311.947], ["M9", 114.680, 317.280], ["M9", 114.680, 322.613],
-    ["M9", 153.080, 61.947], ["M9", 153.080, 67.280], ["M9", 153.080, 72.613], ["M9", 159.480, 61.947], ["M9", 159.480, 67.280], ["M9", 159.480, 72.613], ["M9", 165.880, 61.947], ["M9", 165.880, 67.280], ["M9", 165.880, 72.613],
-    ["M9", 153.080, 161.947], ["M9", 153.080, 167.280], ["M9", 153.080, 172.613], ["M9", 159.480, 161.947], ["M9", 159.480, 167.280], ["M9", 159.480, 172.613], ["M9", 165.880, 161.947], ["M9", 165.880, 167.280], ["M9", 165.880, 172.613],
-    ["M9", 153.080, 261.947], ["M9", 153.080, 267.280], ["M9", 153.080, 272.613], ["M9", 159.480, 261.947], ["M9", 159.480, 267.280], ["M9", 159.480, 272.613], ["M9", 165.880, 261.947], ["M9", 165.880, 267.280], ["M9", 165.880, 272.613],
-    ["M9", 204.280, 11.947], ["M9", 204.280, 17.280], ["M9", 204.280, 22.613], ["M9", 210.680, 11.947], ["M9", 210.680, 17.280], ["M9", 210.680, 22.613], ["M9", 217.080, 11.947], ["M9", 217.080, 17.280], ["M9", 217.080, 22.613],
-    ["M9", 204.280, 111.947], ["M9", 204.280, 117.280], ["M9", 204.280, 122.613], ["M9", 210.680, 111.947], ["M9", 210.680, 117.280], ["M9", 210.680, 122.613], ["M9", 217.080, 111.947], ["M9", 217.080, 117.280], ["M9", 217.080, 122.613],
-    ["M9", 204.280, 211.947], ["M9", 204.280, 217.280], ["M9", 204.280, 222.613], ["M9", 210.680, 211.947], ["M9", 210.680, 217.280], ["M9", 210.680, 222.613], ["M9", 217.080, 211.947], ["M9", 217.080, 217.280], ["M9", 217.080, 222.613],
-    ["M9", 204.280, 311.947], ["M9", 204.280, 317.280], ["M9", 204.280, 322.613], ["M9", 210.680, 311.947], ["M9", 210.680, 317.280], ["M9", 210.680, 322.613], ["M9", 217.080, 311.947], ["M9", 217.080, 317.280], ["M9", 217.080, 322.613],
-    ["M9", 255.480, 61.947], ["M9", 255.480, 67.280], ["M9", 255.480, 72.613], ["M9", 261.880, 61.947], ["M9", 261.880, 67.280], ["M9", 261.880, 72.613],
-    ["M9", 255.480, 161.947], ["M9", 255.480, 167.280], ["M9", 255.480, 172.613], ["M9", 261.880, 161.947], ["M9", 261.880, 167.280], ["M9", 261.880, 172.613],
-    ["M9", 255.480, 261.947], ["M9", 255.480, 267.280], ["M9", 255.480, 272.613], ["M9", 261.880, 261.947], ["M9", 261.880, 267.280], ["M9", 261.880, 272.613],
-    ["M9", 306.680, 11.947], ["M9", 306.680, 17.280], ["M9", 306.680, 22.613], ["M9", 313.080, 11.947], ["M9", 313.080, 17.280], ["M9", 313.080, 22.613],
-    ["M9", 306.680, 111.947], ["M9", 306.680, 117.280], ["M9", 306.680, 122.613], ["M9", 313.080, 111.947], ["M9", 313.080, 117.280], ["M9", 313.080, 122.613],
-    ["M9", 306.680, 211.947], ["M9", 306.680, 217.280], ["M9", 306.680, 222.613], ["M9", 313.080, 211.947], ["M9", 313.080, 217.280], ["M9", 313.080, 222.613],
-    ["M9", 306.680, 311.947], ["M9", 306.680, 317.280], ["M9", 306.680, 322.613], ["M9", 313.080, 311.947], ["M9", 313.080, 317.280], ["M9", 313.080, 322.613],
-    ["M9", 357.880, 61.947], ["M9", 357.880, 67.280], ["M9", 357.880, 72.613], ["M9", 364.280, 61.947], ["M9", 364.280, 67.280], ["M9", 364.280, 72.613],
-    ["M9", 357.880, 161.947], ["M9", 357.880, 167.280], ["M9", 357.880, 172.613], ["M9", 364.280, 161.947], ["M9", 364.280, 167.280], ["M9", 364.280, 172.613],
-    ["M9", 357.880, 261.947], ["M9", 357.880, 267.280], ["M9", 357.880, 272.613], ["M9", 364.280, 261.947], ["M9", 364.280, 267.280], ["M9", 364.280, 272.613],
-    ["M9", 402.680, 11.947], ["M9", 402.680, 17.280], ["M9", 402.680, 22.613], ["M9", 409.080, 11.947], ["M9", 409.080, 17.280], ["M9", 409.080, 22.613], ["M9", 415.480, 11.947], ["M9", 415.480, 17.280], ["M9", 415.480, 22.613],
-    ["M9", 402.680, 111.947], ["M9", 402.680, 117.280], ["M9", 402.680, 122.613], ["M9", 409.080, 111.947], ["M9", 409.080, 117.280], ["M9", 409.080, 122.613], ["M9", 415.480, 111.947], ["M9", 415.480, 117.280], ["M9", 415.480, 122.613],
-    ["M9", 402.680, 211.947], ["M9", 402.680, 217.280], ["M9", 402.680, 222.613], ["M9", 409.080, 211.947], ["M9", 409.080, 217.280], ["M9", 409.080, 222.613], ["M9", 415.480, 211.947], ["M9", 415.480, 217.280], ["M9", 415.480, 222.613],
-    ["M9", 402.680, 311.947], ["M9", 402.680, 317.280], ["M9", 402.680, 322.613], ["M9", 409.080, 311.947], ["M9", 409.080, 317.280], ["M9", 409.080, 322.613], ["M9", 415.480, 311.947], ["M9", 415.480, 317.280], ["M9", 415.480, 322.613],
-    ["M9", 453.880, 61.947], ["M9", 453.880, 67.280], ["M9", 453.880, 72.613], ["M9", 460.280, 61.947], ["M9", 460.280, 67.280], ["M9", 460.280, 72.613], ["M9", 466.680, 61.947], ["M9", 466.680, 67.280], ["M9", 466.680, 72.613],
-    ["M9", 453.880, 161.947], ["M9", 453.880, 167.280], ["M9", 453.880, 172.613], ["M9", 460.280, 161.947], ["M9", 460.280, 167.280], ["M9", 460.280, 172.613], ["M9", 466.680, 161.947], ["M9", 466.680, 167.280], ["M9", 466.680, 172.613],
-    ["M9", 453.880, 261.947], ["M9", 453.880, 267.280], ["M9", 453.880, 272.613], ["M9", 460.280, 261.947], ["M9", 460.280, 267.280], ["M9", 460.280, 272.613], ["M9", 466.680, 261.947], ["M9", 466.680, 267.280], ["M9", 466.680, 272.613],
-    ["M9", 505.080, 11.947], ["M9", 505.080, 17.280], ["M9", 505.080, 22.613], ["M9", 511.480, 11.947], ["M9", 511.480, 17.280], ["M9", 511.480, 22.613],
-    ["M9", 505.080, 111.947], ["M9", 505.080, 117.280], ["M9", 505.080, 122.613], ["M9", 511.480, 111.947], ["M9", 511.480, 117.280], ["M9", 511.480, 122.613],
-    ["M9", 505.080, 211.947], ["M9", 505.080, 217.280], ["M9", 505.080, 222.613], ["M9", 511.480, 211.947], ["M9", 511.480, 217.280], ["M9", 511.480, 222.613],
-    ["M9", 505.080, 311.947], ["M9", 505.080, 317.280], ["M9", 505.080, 322.613], ["M9", 511.480, 311.947], ["M9", 511.480, 317.280], ["M9", 511.480, 322.613],
-    ["M9", 556.280, 61.947], ["M9", 556.280, 67.280], ["M9", 556.280, 72.613], ["M9", 562.680, 61.947], ["M9", 562.680, 67.280], ["M9", 562.680, 72.613],
-    ["M9", 556.280, 161.947], ["M9", 556.280, 167.280], ["M9", 556.280, 172.613], ["M9", 562.680, 161.947], ["M9", 562.680, 167.280], ["M9", 562.680, 172.613],
-    ["M9", 556.280, 261.947], ["M9", 556.280, 267.280], ["M9", 556.280, 272.613], ["M9", 562.680, 261.947], ["M9", 562.680, 267.280], ["M9", 562.680, 272.613],
-    ["M9", 607.480, 11.947], ["M9", 607.480, 17.280], ["M9", 607.480, 22.613], ["M9", 613.880, 11.947], ["M9", 613.880, 17.280], ["M9", 613.880, 22.613],
-    ["M9", 607.480, 111.947], ["M9", 607.480, 117.280], ["M9", 607.480, 122.613], ["M9", 613.880, 111.947], ["M9", 613.880, 117.280], ["M9", 613.880, 122.613],
-    ["M9", 607.480, 211.947], ["M9", 607.480, 217.280], ["M9", 607.480, 222.613], ["M9", 613.880, 211.947], ["M9", 613.880, 217.280], ["M9", 613.880, 222.613],
-    ["M9", 607.480, 311.947], ["M9", 607.480, 317.280], ["M9", 607.480, 322.613], ["M9", 613.880, 311.947], ["M9", 613.880, 317.280], ["M9", 613.880, 322.613],
-    ["M9", 652.280, 61.947], ["M9", 652.280, 67.280], ["M9", 652.280, 72.613], ["M9", 658.680, 61.947], ["M9", 658.680, 67.280], ["M9", 658.680, 72.613], ["M9", 665.080, 61.947], ["M9", 665.080, 67.280], ["M9", 665.080, 72.613],
-    ["M9", 652.280, 161.947], ["M9", 652.280, 167.280], ["M9", 652.280, 172.613], ["M9", 658.680, 161.947], ["M9", 658.680, 167.280], ["M9", 658.680, 172.613], ["M9", 665.080, 161.947], ["M9", 665.080, 167.280], ["M9", 665.080, 172.613],
-    ["M9", 652.280, 261.947], ["M9", 652.280, 267.280], ["M9", 652.280, 272.613], ["M9", 658.680, 261.947], ["M9", 658.680, 267.280], ["M9", 658.680, 272.613], ["M9", 665.080, 261.947], ["M9", 665.080, 267.280], ["M9", 665.080, 272.613],
+    ["M9", 12.280, 16.939], ["M9", 12.280, 22.272], ["M9", 12.280, 27.605], ["M9", 18.680, 16.939], ["M9", 18.680, 22.272], ["M9", 18.680, 27.605], ["M9", 25.080, 16.939], ["M9", 25.080, 22.272], ["M9", 25.080, 27.605],
+    ["M9", 12.280, 116.939], ["M9", 12.280, 122.272], ["M9", 12.280, 127.605], ["M9", 18.680, 116.939], ["M9", 18.680, 122.272], ["M9", 18.680, 127.605], ["M9", 25.080, 116.939], ["M9", 25.080, 122.272], ["M9", 25.080, 127.605],
+    ["M9", 12.280, 216.939], ["M9", 12.280, 222.272], ["M9", 12.280, 227.605], ["M9", 18.680, 216.939], ["M9", 18.680, 222.272], ["M9", 18.680, 227.605], ["M9", 25.080, 216.939], ["M9", 25.080, 222.272], ["M9", 25.080, 227.605],
+    ["M9", 12.280, 316.939], ["M9", 12.280, 322.272], ["M9", 12.280, 327.605], ["M9", 18.680, 316.939], ["M9", 18.680, 322.272], ["M9", 18.680, 327.605], ["M9", 25.080, 316.939], ["M9", 25.080, 322.272], ["M9", 25.080, 327.605],
+    ["M9", 63.480, 66.939], ["M9", 63.480, 72.272], ["M9", 63.480, 77.605], ["M9", 69.880, 66.939], ["M9", 69.880, 72.272], ["M9", 69.880, 77.605], ["M9", 76.280, 66.939], ["M9", 76.280, 72.272], ["M9", 76.280, 77.605],
+    ["M9", 63.480, 166.939], ["M9", 63.480, 172.272], ["M9", 63.480, 177.605], ["M9", 69.880, 166.939], ["M9", 69.880, 172.272], ["M9", 69.880, 177.605], ["M9", 76.280, 166.939], ["M9", 76.280, 172.272], ["M9", 76.280, 177.605],
+    ["M9", 63.480, 266.939], ["M9", 63.480, 272.272], ["M9", 63.480, 277.605], ["M9", 69.880, 266.939], ["M9", 69.880, 272.272], ["M9", 69.880, 277.605], ["M9", 76.280, 266.939], ["M9", 76.280, 272.272], ["M9", 76.280, 277.605],
+    ["M9", 114.680, 16.939], ["M9", 114.680, 22.272], ["M9", 114.680, 27.605], ["M9", 121.080, 16.939], ["M9", 121.080, 22.272], ["M9", 121.080, 27.605], ["M9", 127.480, 16.939], ["M9", 127.480, 22.272], ["M9", 127.480, 27.605],
+    ["M9", 114.680, 116.939], ["M9", 114.680, 122.272], ["M9", 114.680, 127.605], ["M9", 121.080, 116.939], ["M9", 121.080, 122.272], ["M9", 121.080, 127.605], ["M9", 127.480, 116.939], ["M9", 127.480, 122.272], ["M9", 127.480, 127.605],
+    ["M9", 114.680, 216.939], ["M9", 114.680, 222.272], ["M9", 114.680, 227.605], ["M9", 121.080, 216.939], ["M9", 121.080, 222.272], ["M9", 121.080, 227.605], ["M9", 127.480, 216.939], ["M9", 127.480, 222.272], ["M9", 127.480, 227.605],
+    ["M9", 114.680, 316.939], ["M9", 114.680, 322.272], ["M9", 114.680, 327.605], ["M9", 121.080, 316.939], ["M9", 121.080, 322.272], ["M9", 121.080, 327.605], ["M9", 127.480, 316.939], ["M9", 127.480, 322.272], ["M9", 127.480, 327.605],
+    ["M9", 165.880, 66.939], ["M9", 165.880, 72.272], ["M9", 165.880, 77.605], ["M9", 172.280, 66.939], ["M9", 172.280, 72.272], ["M9", 172.280, 77.605],
+    ["M9", 165.880, 166.939], ["M9", 165.880, 172.272], ["M9", 165.880, 177.605], ["M9", 172.280, 166.939], ["M9", 172.280, 172.272], ["M9", 172.280, 177.605],
+    ["M9", 165.880, 266.939], ["M9", 165.880, 272.272], ["M9", 165.880, 277.605], ["M9", 172.280, 266.939], ["M9", 172.280, 272.272], ["M9", 172.280, 277.605],
+    ["M9", 217.080, 16.939], ["M9", 217.080, 22.272], ["M9", 217.080, 27.605], ["M9", 223.480, 16.939], ["M9", 223.480, 22.272], ["M9", 223.480, 27.605],
+    ["M9", 217.080, 116.939], ["M9", 217.080, 122.272], ["M9", 217.080, 127.605], ["M9", 223.480, 116.939], ["M9", 223.480, 122.272], ["M9", 223.480, 127.605],
+    ["M9", 217.080, 216.939], ["M9", 217.080, 222.272], ["M9", 217.080, 227.605], ["M9", 223.480, 216.939], ["M9", 223.480, 222.272], ["M9", 223.480, 227.605],
+    ["M9", 217.080, 316.939], ["M9", 217.080, 322.272], ["M9", 217.080, 327.605], ["M9", 223.480, 316.939], ["M9", 223.480, 322.272], ["M9", 223.480, 327.605],
+    ["M9", 261.880, 66.939], ["M9", 261.880, 72.272], ["M9", 261.880, 77.605], ["M9", 268.280, 66.939], ["M9", 268.280, 72.272], ["M9", 268.280, 77.605], ["M9", 274.680, 66.939], ["M9", 274.680, 72.272], ["M9", 274.680, 77.605],
+    ["M9", 261.880, 166.939], ["M9", 261.880, 172.272], ["M9", 261.880, 177.605], ["M9", 268.280, 166.939], ["M9", 268.280, 172.272], ["M9", 268.280, 177.605], ["M9", 274.680, 166.939], ["M9", 274.680, 172.272], ["M9", 274.680, 177.605],
+    ["M9", 261.880, 266.939], ["M9", 261.880, 272.272], ["M9", 261.880, 277.605], ["M9", 268.280, 266.939], ["M9", 268.280, 272.272], ["M9", 268.280, 277.605], ["M9", 274.680, 266.939], ["M9", 274.680, 272.272], ["M9", 274.680, 277.605],
+    ["M9", 313.080, 16.939], ["M9", 313.080, 22.272], ["M9", 313.080, 27.605], ["M9", 319.480, 16.939], ["M9", 319.480, 22.272], ["M9", 319.480, 27.605], ["M9", 325.880, 16.939], ["M9", 325.880, 22.272], ["M9", 325.880, 27.605],
+    ["M9", 313.080, 116.939], ["M9", 313.080, 122.272], ["M9", 313.080, 127.605], ["M9", 319.480, 116.939], ["M9", 319.480, 122.272], ["M9", 319.480, 127.605], ["M9", 325.880, 116.939], ["M9", 325.880, 122.272], ["M9", 325.880, 127.605],
+    ["M9", 313.080, 216.939], ["M9", 313.080, 222.272], ["M9", 313.080, 227.605], ["M9", 319.480, 216.939], ["M9", 319.480, 222.272], ["M9", 319.480, 227.605], ["M9", 325.880, 216.939], ["M9", 325.880, 222.272], ["M9", 325.880, 227.605],
+    ["M9", 313.080, 316.939], ["M9", 313.080, 322.272], ["M9", 313.080, 327.605], ["M9", 319.480, 316.939], ["M9", 319.480, 322.272], ["M9", 319.480, 327.605], ["M9", 325.880, 316.939], ["M9", 325.880, 322.272], ["M9", 325.880, 327.605],
+    ["M9", 364.280, 66.939], ["M9", 364.280, 72.272], ["M9", 364.280, 77.605], ["M9", 370.680, 66.939], ["M9", 370.680, 72.272], ["M9", 370.680, 77.605], ["M9", 377.080, 66.939], ["M9", 377.080, 72.272], ["M9", 377.080, 77.605],
+    ["M9", 364.280, 166.939], ["M9", 364.280, 172.272], ["M9", 364.280, 177.605], ["M9", 370.680, 166.939], ["M9", 370.680, 172.272], ["M9", 370.680, 177.605], ["M9", 377.080, 166.939], ["M9", 377.080, 172.272], ["M9", 377.080, 177.605],
+    ["M9", 364.280, 266.939], ["M9", 364.280, 272.272], ["M9", 364.280, 277.605], ["M9", 370.680, 266.939], ["M9", 370.680, 272.272], ["M9", 370.680, 277.605], ["M9", 377.080, 266.939], ["M9", 377.080, 272.272], ["M9", 377.080, 277.605],
+    ["M9", 415.480, 16.939], ["M9", 415.480, 22.272], ["M9", 415.480, 27.605], ["M9", 421.880, 16.939], ["M9", 421.880, 22.272], ["M9", 421.880, 27.605],
+    ["M9", 415.480, 116.939], ["M9", 415.480, 122.272], ["M9", 415.480, 127.605], ["M9", 421.880, 116.939], ["M9", 421.880, 122.272], ["M9", 421.880, 127.605],
+    ["M9", 415.480, 216.939], ["M9", 415.480, 222.272], ["M9", 415.480, 227.605], ["M9", 421.880, 216.939], ["M9", 421.880, 222.272], ["M9", 421.880, 227.605],
+    ["M9", 415.480, 316.939], ["M9", 415.480, 322.272], ["M9", 415.480, 327.605], ["M9", 421.880, 316.939], ["M9", 421.880, 322.272], ["M9", 421.880, 327.605],
+    ["M9", 466.680, 66.939], ["M9", 466.680, 72.272], ["M9", 466.680, 77.605], ["M9", 473.080, 66.939], ["M9", 473.080, 72.272], ["M9", 473.080, 77.605],
+    ["M9", 466.680, 166.939], ["M9", 466.680, 172.272], ["M9", 466.680, 177.605], ["M9", 473.080, 166.939], ["M9", 473.080, 172.272], ["M9", 473.080, 177.605],
+    ["M9", 466.680, 266.939], ["M9", 466.680, 272.272], ["M9", 466.680, 277.605], ["M9", 473.080, 266.939], ["M9", 473.080, 272.272], ["M9", 473.080, 277.605],
+    ["M9", 517.880, 16.939], ["M9", 517.880, 22.272], ["M9", 517.880, 27.605], ["M9", 524.280, 16.939], ["M9", 524.280, 22.272], ["M9", 524.280, 27.605],
+    ["M9", 517.880, 116.939], ["M9", 517.880, 122.272], ["M9", 517.880, 127.605], ["M9", 524.280, 116.939], ["M9", 524.280, 122.272], ["M9", 524.280, 127.605],
+    ["M9", 517.880, 216.939], ["M9", 517.880, 222.272], ["M9", 517.880, 227.605], ["M9", 524.280, 216.939], ["M9", 524.280, 222.272], ["M9", 524.280, 227.605],
+    ["M9", 517.880, 316.939], ["M9", 517.880, 322.272], ["M9", 517.880, 327.605], ["M9", 524.280, 316.939], ["M9", 524.280, 322.272], ["M9", 524.280, 327.605],
+    ["M9", 562.680, 66.939], ["M9", 562.680, 72.272], ["M9", 562.680, 77.605], ["M9", 569.080, 66.939], ["M9", 569.080, 72.272], ["M9", 569.080, 77.605], ["M9", 575.480, 66.939], ["M9", 575.480, 72.272], ["M9", 575.480, 77.605],
+    ["M9", 562.680, 166.939], ["M9", 562.680, 172.272], ["M9", 562.680, 177.605], ["M9", 569.080, 166.939], ["M9", 569.080, 172.272], ["M9", 569.080, 177.605], ["M9", 575.480, 166.939], ["M9", 575.480, 172.272], ["M9", 575.480, 177.605],
+    ["M9", 562.680, 266.939], ["M9", 562.680, 272.272], ["M9", 562.680, 277.605], ["M9", 569.080, 266.939], ["M9", 569.080, 272.272], ["M9", 569.080, 277.605], ["M9", 575.480, 266.939], ["M9", 575.480, 272.272], ["M9", 575.480, 277.605],
+    ["M9", 613.880, 16.939], ["M9", 613.880, 22.272], ["M9", 613.880, 27.605], ["M9", 620.280, 16.939], ["M9", 620.280, 22.272], ["M9", 620.280, 27.605], ["M9", 626.680, 16.939], ["M9", 626.680, 22.272], ["M9", 626.680, 27.605],
+    ["M9", 613.880, 116.939], ["M9", 613.880, 122.272], ["M9", 613.880, 127.605], ["M9", 620.280, 116.939], ["M9", 620.280, 122.272], ["M9", 620.280, 127.605], ["M9", 626.680, 116.939], ["M9", 626.680, 122.272], ["M9", 626.680, 127.605],
+    ["M9", 613.880, 216.939], ["M9", 613.880, 222.272], ["M9", 613.880, 227.605], ["M9", 620.280, 216.939], ["M9", 620.280, 222.272], ["M9", 620.280, 227.605], ["M9", 626.680, 216.939], ["M9", 626.680, 222.272], ["M9", 626.680, 227.605],
+    ["M9", 613.880, 316.939], ["M9", 613.880, 322.272], ["M9", 613.880, 327.605], ["M9", 620.280, 316.939], ["M9", 620.280, 322.272], ["M9", 620.280, 327.605], ["M9", 626.680, 316.939], ["M9", 626.680, 322.272], ["M9", 626.680, 327.605],
+    ["M9", 665.080, 66.939], ["M9", 665.080, 72.272], ["M9", 665.080, 77.605], ["M9", 671.480, 66.939], ["M9", 671.480, 72.272], ["M9", 671.480, 77.605],
+    ["M9", 665.080, 166.939], ["M9", 665.080, 172.272], ["M9", 665.080, 177.605], ["M9", 671.480, 166.939], ["M9", 671.480, 172.272], ["M9", 671.480, 177.605],
+    ["M9", 665.080, 266.939], ["M9", 665.080, 272.272], ["M9", 665.080, 277.605], ["M9", 671.480, 266.939], ["M9", 671.480, 272.272], ["M9", 671.480, 277.605],
 ]
 sources.VSS = [
-    ["M9", 2.680, 61.947], ["M9", 2.680, 67.280], ["M9", 2.680, 72.613], ["M9", 9.080, 61.947], ["M9", 9.080, 67.280], ["M9", 9.080, 72.613], ["M9", 15.480, 61.947], ["M9", 15.480, 67.280], ["M9", 15.480, 72.613],
-    ["M9", 2.680, 161.947], ["M9", 2.680, 167.280], ["M9", 2.680, 172.613], ["M9", 9.080, 161.947], ["M9", 9.080, 167.280], ["M9", 9.080, 172.613], ["M9", 15.480, 161.947], ["M9", 15.480, 167.280], ["M9", 15.480, 172.613],
-    ["M9", 2.680, 261.947], ["M9", 2.680, 267.280], ["M9", 2.680, 272.613], ["M9", 9.080, 261.947], ["M9", 9.080, 267.280], ["M9", 9.080, 272.613], ["M9", 15.480, 261.947], ["M9", 15.480, 267.280], ["M9", 15.480, 272.613],
-    ["M9", 53.880, 11.947], ["M9", 53.880, 17.280], ["M9", 53.880, 22.613], ["M9", 60.280, 11.947], ["M9", 60.280, 17.280], ["M9", 60.280, 22.613], ["M9", 66.680, 11.947], ["M9", 66.680, 17.280], ["M9", 66.680, 22.613],
-    ["M9", 53.880, 111.947], ["M9", 53.880, 117.280], ["M9", 53.880, 122.613], ["M9", 60.280, 111.947], ["M9", 60.280, 117.280], ["M9", 60.280, 122.613], ["M9", 66.680, 111.947], ["M9", 66.680, 117.280], ["M9", 66.680, 122.613],
-    ["M9", 53.880, 211.947], ["M9", 53.880, 217.280], ["M9", 53.880, 222.613], ["M9", 60.280, 211.947], ["M9", 60.280, 217.280], ["M9", 60.280, 222.613], ["M9", 66.680, 211.947], ["M9", 66.680, 217.280], ["M9", 66.680, 222.613],
-    ["M9", 53.880, 311.947], ["M9", 53.880, 317.280], ["M9", 53.880, 322.613], ["M9", 60.280, 311.947], ["M9", 60.280, 317.280], ["M9", 60.280, 322.613], ["M9", 66.680, 311.947], ["M9", 66.680, 317.280], ["M9", 66.680, 322.613],
-    ["M9", 105.080, 61.947], ["M9", 105.080, 67.280], ["M9", 105.080, 72.613], ["M9", 111.480, 61.947], ["M9", 111.480, 67.280], ["M9", 111.480, 72.613],
-    ["M9", 105.080, 161.947], ["M9", 105.080, 167.280], ["M9", 105.080, 172.613], ["M9", 111.480, 161.947], ["M9", 111.480, 167.280], ["M9", 111.480, 172.613],
-    ["M9", 105.080, 261.947], ["M9", 105.080, 267.280], ["M9", 105.080, 272.613], ["M9", 111.480, 261.947], ["M9", 111.480, 267.280], ["M9", 111.480, 272.613],
-    ["M9", 156.280, 11.947], ["M9", 156.280, 17.280], ["M9", 156.280, 22.613], ["M9", 162.680, 11.947], ["M9", 162.680, 17.280], ["M9", 162.680, 22.613],
-    ["M9", 156.280, 111.947], ["M9", 156.280, 117.280], ["M9", 156.280, 122.613], ["M9", 162.680, 111.947], ["M9", 162.680, 117.280], ["M9", 162.680, 122.613],
-    ["M9", 156.280, 211.947], ["M9", 156.280, 217.280], ["M9", 156.280, 222.613], ["M9", 162.680, 211.947], ["M9", 162.680, 217.280], ["M9", 162.680, 222.613],
-    ["M9", 156.280, 311.947], ["M9", 156.280, 317.280], ["M9", 156.280, 322.613], ["M9", 162.680, 311.947], ["M9", 162.680, 317.280], ["M9", 162.680, 322.613],
-    ["M9", 207.480, 61.947], ["M9", 207.480, 67.280], ["M9", 207.480, 72.613], ["M9", 213.880, 61.947], ["M9", 213.880, 67.280], ["M9", 213.880, 72.613],
-    ["M9", 207.480, 161.947], ["M9", 207.480, 167.280], ["M9", 207.480, 172.613], ["M9", 213.880, 161.947], ["M9", 213.880, 167.280], ["M9", 213.880, 172.613],
-    ["M9", 207.480, 261.947], ["M9", 207.480, 267.280], ["M9", 207.480, 272.613], ["M9", 213.880, 261.947], ["M9", 213.880, 267.280], ["M9", 213.880, 272.613],
-    ["M9", 252.280, 11.947], ["M9", 252.280, 17.280], ["M9", 252.280, 22.613], ["M9", 258.680, 11.947], ["M9", 258.680, 17.280], ["M9", 258.680, 22.613], ["M9", 265.080, 11.947], ["M9", 265.080, 17.280], ["M9", 265.080, 22.613],
-    ["M9", 252.280, 111.947], ["M9", 252.280, 117.280], ["M9", 252.280, 122.613], ["M9", 258.680, 111.947], ["M9", 258.680, 117.280], ["M9", 258.680, 122.613], ["M9", 265.080, 111.947], ["M9", 265.080, 117.280], ["M9", 265.080, 122.613],
-    ["M9", 252.280, 211.947], ["M9", 252.280, 217.280], ["M9", 252.280, 222.613], ["M9", 258.680, 211.947], ["M9", 258.680, 217.280], ["M9", 258.680, 222.613], ["M9", 265.080, 211.947], ["M9", 265.080, 217.280], ["M9", 265.080, 222.613],
-    ["M9", 252.280, 311.947], ["M9", 252.280, 317.280], ["M9", 252.280, 322.613], ["M9", 258.680, 311.947], ["M9", 258.680, 317.280], ["M9", 258.680, 322.613], ["M9", 265.080, 311.947], ["M9", 265.080, 317.280], ["M9", 265.080, 322.613],
-    ["M9", 303.480, 61.947], ["M9", 303.480, 67.280], ["M9", 303.480, 72.613], ["M9", 309.880, 61.947], ["M9", 309.880, 67.280], ["M9", 309.880, 72.613], ["M9", 316.280, 61.947], ["M9", 316.280, 67.280], ["M9", 316.280, 72.613],
-    ["M9", 303.480, 161.947], ["M9", 303.480, 167.280], ["M9", 303.480, 172.613], ["M9", 309.880, 161.947], ["M9", 309.880, 167.280], ["M9", 309.880, 172.613], ["M9", 316.280, 161.947], ["M9", 316.280, 167.280], ["M9", 316.280, 172.613],
-    ["M9", 303.480, 261.947], ["M9", 303.480, 267.280], ["M9", 303.480, 272.613], ["M9", 309.880, 261.947], ["M9", 309.880, 267.280], ["M9", 309.880, 272.613], ["M9", 316.280, 261.947], ["M9", 316.280, 267.280], ["M9", 316.280, 272.613],
-    ["M9", 354.680, 11.947], ["M9", 354.680, 17.280], ["M9", 354.680, 22.613], ["M9", 361.080, 11.947], ["M9", 361.080, 17.280], ["M9", 361.080, 22.613], ["M9", 367.480, 11.947], ["M9", 367.480, 17.280], ["M9", 367.480, 22.613],
-    ["M9", 354.680, 111.947], ["M9", 354.680, 117.280], ["M9", 354.680, 122.613], ["M9", 361.080, 111.947], ["M9", 361.080, 117.280], ["M9", 361.080, 122.613], ["M9", 367.480, 111.947], ["M9", 367.480, 117.280], ["M9", 367.480, 122.613],
-    ["M9", 354.680, 211.947], ["M9", 354.680, 217.280], ["M9", 354.680, 222.613], ["M9", 361.080, 211.947], ["M9", 361.080, 217.280], ["M9", 361.080, 222.613], ["M9", 367.480, 211.947], ["M9", 367.480, 217.280], ["M9", 367.480, 222.613],
-    ["M9", 354.680, 311.947], ["M9", 354.680, 317.280], ["M9", 354.680, 322.613], ["M9", 361.080, 311.947], ["M9", 361.080, 317.280], ["M9", 361.080, 322.613], ["M9", 367.480, 311.947], ["M9", 367.480, 317.280], ["M9", 367.480, 322.613],
-    ["M9", 405.880, 61.947], ["M9", 405.880, 67.280], ["M9", 405.880, 72.613], ["M9", 412.280, 61.947], ["M9", 412.280, 67.280], ["M9", 412.280, 72.613],
-    ["M9", 405.880, 161.947], ["M9", 405.880, 167.280], ["M9", 405.880, 172.613], ["M9", 412.280, 161.947], ["M9", 412.280, 167.280], ["M9", 412.280, 172.613],
-    ["M9", 405.880, 261.947], ["M9", 405.880, 267.280], ["M9", 405.880, 272.613], ["M9", 412.280, 261.947], ["M9", 412.280, 267.280], ["M9", 412.280, 272.613],
-    ["M9", 457.080, 11.947], ["M9", 457.080, 17.280], ["M9", 457.080, 22.613], ["M9", 463.480, 11.947], ["M9", 463.480, 17.280], ["M9", 463.480, 22.613],
-    ["M9", 457.080, 111.947], ["M9", 457.080, 117.280], ["M9", 457.080, 122.613], ["M9", 463.480, 111.947], ["M9", 463.480, 117.280], ["M9", 463.480, 122.613],
-    ["M9", 457.080, 211.947], ["M9", 457.080, 217.280], ["M9", 457.080, 222.613], ["M9", 463.480, 211.947], ["M9", 463.480, 217.280], ["M9", 463.480, 222.613],
-    ["M9", 457.080, 311.947], ["M9", 457.080, 317.280], ["M9", 457.080, 322.613], ["M9", 463.480, 311.947], ["M9", 463.480, 317.280], ["M9", 463.480, 322.613],
-    ["M9", 501.880, 61.947], ["M9", 501.880, 67.280], ["M9", 501.880, 72.613], ["M9", 508.280, 61.947], ["M9", 508.280, 67.280], ["M9", 508.280, 72.613], ["M9", 514.680, 61.947], ["M9", 514.680, 67.280], ["M9", 514.680, 72.613],
-    ["M9", 501.880, 161.947], ["M9", 501.880, 167.280], ["M9", 501.880, 172.613], ["M9", 508.280, 161.947], ["M9", 508.280, 167.280], ["M9", 508.280, 172.613], ["M9", 514.680, 161.947], ["M9", 514.680, 167.280], ["M9", 514.680, 172.613],
-    ["M9", 501.880, 261.947], ["M9", 501.880, 267.280], ["M9", 501.880, 272.613], ["M9", 508.280, 261.947], ["M9", 508.280, 267.280], ["M9", 508.280, 272.613], ["M9", 514.680, 261.947], ["M9", 514.680, 267.280], ["M9", 514.680, 272.613],
-    ["M9", 553.080, 11.947], ["M9", 553.080, 17.280], ["M9", 553.080, 22.613], ["M9", 559.480, 11.947], ["M9", 559.480, 17.280], ["M9", 559.480, 22.613], ["M9", 565.880, 11.947], ["M9", 565.880, 17.280], ["M9", 565.880, 22.613],
-    ["M9", 553.080, 111.947], ["M9", 553.080, 117.280], ["M9", 553.080, 122.613], ["M9", 559.480, 111.947], ["M9", 559.480, 117.280], ["M9", 559.480, 122.613], ["M9", 565.880, 111.947], ["M9", 565.880, 117.280], ["M9", 565.880, 122.613],
-    ["M9", 553.080, 211.947], ["M9", 553.080, 217.280], ["M9", 553.080, 222.613], ["M9", 559.480, 211.947], ["M9", 559.480, 217.280], ["M9", 559.480, 222.613], ["M9", 565.880, 211.947], ["M9", 565.880, 217.280], ["M9", 565.880, 222.613],
-    ["M9", 553.080, 311.947], ["M9", 553.080, 317.280], ["M9", 553.080, 322.613], ["M9", 559.480, 311.947], ["M9", 559.480, 317.280], ["M9", 559.480, 322.613], ["M9", 565.880, 311.947], ["M9", 565.880, 317.280], ["M9", 565.880, 322.613],
-    ["M9", 604.280, 61.947], ["M9", 604.280, 67.280], ["M9", 604.280, 72.613], ["M9", 610.680, 61.947], ["M9", 610.680, 67.280], ["M9", 610.680, 72.613], ["M9", 617.080, 61.947], ["M9", 617.080, 67.280], ["M9", 617.080, 72.613],
-    ["M9", 604.280, 161.947], ["M9", 604.280, 167.280], ["M9", 604.280, 172.613], ["M9", 610.680, 161.947], ["M9", 610.680, 167.280], ["M9", 610.680, 172.613], ["M9", 617.080, 161.947], ["M9", 617.080, 167.280], ["M9", 617.080, 172.613],
-    ["M9", 604.280, 261.947], ["M9", 604.280, 267.280], ["M9", 604.280, 272.613], ["M9", 610.680, 261.947], ["M9", 610.680, 267.280], ["M9", 610.680, 272.613], ["M9", 617.080, 261.947], ["M9", 617.080, 267.280], ["M9", 617.080, 272.613],
-    ["M9", 655.480, 11.947], ["M9", 655.480, 17.280], ["M9", 655.480, 22.613], ["M9", 661.880, 11.947], ["M9", 661.880, 17.280], ["M9", 661.880, 22.613],
-    ["M9", 655.480, 111.947], ["M9", 655.480, 117.280], ["M9", 655.480, 122.613], ["M9", 661.880, 111.947], ["M9", 661.880, 117.280], ["M9", 661.880, 122.613],
-    ["M9", 655.480, 211.947], ["M9", 655.480, 217.280], ["M9", 655.480, 222.613], ["M9", 661.880, 211.947], ["M9", 661.880, 217.280], ["M9", 661.880, 222.613],
-    ["M9", 655.480, 311.947], ["M9", 655.480, 317.280], ["M9", 655.480, 322.613], ["M9", 661.880, 311.947], ["M9", 661.880, 317.280], ["M9", 661.880, 322.613],
+    ["M9", 15.480, 66.939], ["M9", 15.480, 72.272], ["M9", 15.480, 77.605], ["M9", 21.880, 66.939], ["M9", 21.880, 72.272], ["M9", 21.880, 77.605],
+    ["M9", 15.480, 166.939], ["M9", 15.480, 172.272], ["M9", 15.480, 177.605], ["M9", 21.880, 166.939], ["M9", 21.880, 172.272], ["M9", 21.880, 177.605],
+    ["M9", 15.480, 266.939], ["M9", 15.480, 272.272], ["M9", 15.480, 277.605], ["M9", 21.880, 266.939], ["M9", 21.880, 272.272], ["M9", 21.880, 277.605],
+    ["M9", 66.680, 16.939], ["M9", 66.680, 22.272], ["M9", 66.680, 27.605], ["M9", 73.080, 16.939], ["M9", 73.080, 22.272], ["M9", 73.080, 27.605],
+    ["M9", 66.680, 116.939], ["M9", 66.680, 122.272], ["M9", 66.680, 127.605], ["M9", 73.080, 116.939], ["M9", 73.080, 122.272], ["M9", 73.080, 127.605],
+    ["M9", 66.680, 216.939], ["M9", 66.680, 222.272], ["M9", 66.680, 227.605], ["M9", 73.080, 216.939], ["M9", 73.080, 222.272], ["M9", 73.080, 227.605],
+    ["M9", 66.680, 316.939], ["M9", 66.680, 322.272], ["M9", 66.680, 327.605], ["M9", 73.080, 316.939], ["M9", 73.080, 322.272], ["M9", 73.080, 327.605],
+    ["M9", 117.880, 66.939], ["M9", 117.880, 72.272], ["M9", 117.880, 77.605], ["M9", 124.280, 66.939], ["M9", 124.280, 72.272], ["M9", 124.280, 77.605],
+    ["M9", 117.880, 166.939], ["M9", 117.880, 172.272], ["M9", 117.880, 177.605], ["M9", 124.280, 166.939], ["M9", 124.280, 172.272], ["M9", 124.280, 177.605],
+    ["M9", 117.880, 266.939], ["M9", 117.880, 272.272], ["M9", 117.880, 277.605], ["M9", 124.280, 266.939], ["M9", 124.280, 272.272], ["M9", 124.280, 277.605],
+    ["M9", 162.680, 16.939], ["M9", 162.680, 22.272], ["M9", 162.680, 27.605], ["M9", 169.080, 16.939], ["M9", 169.080, 22.272], ["M9", 169.080, 27.605], ["M9", 175.480, 16.939], ["M9", 175.480, 22.272], ["M9", 175.480, 27.605],
+    ["M9", 162.680, 116.939], ["M9", 162.680, 122.272], ["M9", 162.680, 127.605], ["M9", 169.080, 116.939], ["M9", 169.080, 122.272], ["M9", 169.080, 127.605], ["M9", 175.480, 116.939], ["M9", 175.480, 122.272], ["M9", 175.480, 127.605],
+    ["M9", 162.680, 216.939], ["M9", 162.680, 222.272], ["M9", 162.680, 227.605], ["M9", 169.080, 216.939], ["M9", 169.080, 222.272], ["M9", 169.080, 227.605], ["M9", 175.480, 216.939], ["M9", 175.480, 222.272], ["M9", 175.480, 227.605],
+    ["M9", 162.680, 316.939], ["M9", 162.680, 322.272], ["M9", 162.680, 327.605], ["M9", 169.080, 316.939], ["M9", 169.080, 322.272], ["M9", 169.080, 327.605], ["M9", 175.480, 316.939], ["M9", 175.480, 322.272], ["M9", 175.480, 327.605],
+    ["M9", 213.880, 66.939], ["M9", 213.880, 72.272], ["M9", 213.880, 77.605], ["M9", 220.280, 66.939], ["M9", 220.280, 72.272], ["M9", 220.280, 77.605], ["M9", 226.680, 66.939], ["M9", 226.680, 72.272], ["M9", 226.680, 77.605],
+    ["M9", 213.880, 166.939], ["M9", 213.880, 172.272], ["M9", 213.880, 177.605], ["M9", 220.280, 166.939], ["M9", 220.280, 172.272], ["M9", 220.280, 177.605], ["M9", 226.680, 166.939], ["M9", 226.680, 172.272], ["M9", 226.680, 177.605],
+    ["M9", 213.880, 266.939], ["M9", 213.880, 272.272], ["M9", 213.880, 277.605], ["M9", 220.280, 266.939], ["M9", 220.280, 272.272], ["M9", 220.280, 277.605], ["M9", 226.680, 266.939], ["M9", 226.680, 272.272], ["M9", 226.680, 277.605],
+    ["M9", 265.080, 16.939], ["M9", 265.080, 22.272], ["M9", 265.080, 27.605], ["M9", 271.480, 16.939], ["M9", 271.480, 22.272], ["M9", 271.480, 27.605],
+    ["M9", 265.080, 116.939], ["M9", 265.080, 122.272], ["M9", 265.080, 127.605], ["M9", 271.480, 116.939], ["M9", 271.480, 122.272], ["M9", 271.480, 127.605],
+    ["M9", 265.080, 216.939], ["M9", 265.080, 222.272], ["M9", 265.080, 227.605], ["M9", 271.480, 216.939], ["M9", 271.480, 222.272], ["M9", 271.480, 227.605],
+    ["M9", 265.080, 316.939], ["M9", 265.080, 322.272], ["M9", 265.080, 327.605], ["M9", 271.480, 316.939], ["M9", 271.480, 322.272], ["M9", 271.480, 327.605],
+    ["M9", 316.280, 66.939], ["M9", 316.280, 72.272], ["M9", 316.280, 77.605], ["M9", 322.680, 66.939], ["M9", 322.680, 72.272], ["M9", 322.680, 77.605],
+    ["M9", 316.280, 166.939], ["M9", 316.280, 172.272], ["M9", 316.280, 177.605], ["M9", 322.680, 166.939], ["M9", 322.680, 172.272], ["M9", 322.680, 177.605],
+    ["M9", 316.280, 266.939], ["M9", 316.280, 272.272], ["M9", 316.280, 277.605], ["M9", 322.680, 266.939], ["M9", 322.680, 272.272], ["M9", 322.680, 277.605],
+    ["M9", 367.480, 16.939], ["M9", 367.480, 22.272], ["M9", 367.480, 27.605], ["M9", 373.880, 16.939], ["M9", 373.880, 22.272], ["M9", 373.880, 27.605],
+    ["M9", 367.480, 116.939], ["M9", 367.480, 122.272], ["M9", 367.480, 127.605], ["M9", 373.880, 116.939], ["M9", 373.880, 122.272], ["M9", 373.880, 127.605],
+    ["M9", 367.480, 216.939], ["M9", 367.480, 222.272], ["M9", 367.480, 227.605], ["M9", 373.880, 216.939], ["M9", 373.880, 222.272], ["M9", 373.880, 227.605],
+    ["M9", 367.480, 316.939], ["M9", 367.480, 322.272], ["M9", 367.480, 327.605], ["M9", 373.880, 316.939], ["M9", 373.880, 322.272], ["M9", 373.880, 327.605],
+    ["M9", 412.280, 66.939], ["M9", 412.280, 72.272], ["M9", 412.280, 77.605], ["M9", 418.680, 66.939], ["M9", 418.680, 72.272], ["M9", 418.680, 77.605], ["M9", 425.080, 66.939], ["M9", 425.080, 72.272], ["M9", 425.080, 77.605],
+    ["M9", 412.280, 166.939], ["M9", 412.280, 172.272], ["M9", 412.280, 177.605], ["M9", 418.680, 166.939], ["M9", 418.680, 172.272], ["M9", 418.680, 177.605], ["M9", 425.080, 166.939], ["M9", 425.080, 172.272], ["M9", 425.080, 177.605],
+    ["M9", 412.280, 266.939], ["M9", 412.280, 272.272], ["M9", 412.280, 277.605], ["M9", 418.680, 266.939], ["M9", 418.680, 272.272], ["M9", 418.680, 277.605], ["M9", 425.080, 266.939], ["M9", 425.080, 272.272], ["M9", 425.080, 277.605],
+    ["M9", 463.480, 16.939], ["M9", 463.480, 22.272], ["M9", 463.480, 27.605], ["M9", 469.880, 16.939], ["M9", 469.880, 22.272], ["M9", 469.880, 27.605], ["M9", 476.280, 16.939], ["M9", 476.280, 22.272], ["M9", 476.280, 27.605],
+    ["M9", 463.480, 116.939], ["M9", 463.480, 122.272], ["M9", 463.480, 127.605], ["M9", 469.880, 116.939], ["M9", 469.880, 122.272], ["M9", 469.880, 127.605], ["M9", 476.280, 116.939], ["M9", 476.280, 122.272], ["M9", 476.280, 127.605],
+    ["M9", 463.480, 216.939], ["M9", 463.480, 222.272], ["M9", 463.480, 227.605], ["M9", 469.880, 216.939], ["M9", 469.880, 222.272], ["M9", 469.880, 227.605], ["M9", 476.280, 216.939], ["M9", 476.280, 222.272], ["M9", 476.280, 227.605],
+    ["M9", 463.480, 316.939], ["M9", 463.480, 322.272], ["M9", 463.480, 327.605], ["M9", 469.880, 316.939], ["M9", 469.880, 322.272], ["M9", 469.880, 327.605], ["M9", 476.280, 316.939], ["M9", 476.280, 322.272], ["M9", 476.280, 327.605],
+    ["M9", 514.680, 66.939], ["M9", 514.680, 72.272], ["M9", 514.680, 77.605], ["M9", 521.080, 66.939], ["M9", 521.080, 72.272], ["M9", 521.080, 77.605], ["M9", 527.480, 66.939], ["M9", 527.480, 72.272], ["M9", 527.480, 77.605],
+    ["M9", 514.680, 166.939], ["M9", 514.680, 172.272], ["M9", 514.680, 177.605], ["M9", 521.080, 166.939], ["M9", 521.080, 172.272], ["M9", 521.080, 177.605], ["M9", 527.480, 166.939], ["M9", 527.480, 172.272], ["M9", 527.480, 177.605],
+    ["M9", 514.680, 266.939], ["M9", 514.680, 272.272], ["M9", 514.680, 277.605], ["M9", 521.080, 266.939], ["M9", 521.080, 272.272], ["M9", 521.080, 277.605], ["M9", 527.480, 266.939], ["M9", 527.480, 272.272], ["M9", 527.480, 277.605],
+    ["M9", 565.880, 16.939], ["M9", 565.880, 22.272], ["M9", 565.880, 27.605], ["M9", 572.280, 16.939], ["M9", 572.280, 22.272], ["M9", 572.280, 27.605],
+    ["M9", 565.880, 116.939], ["M9", 565.880, 122.272], ["M9", 565.880, 127.605], ["M9", 572.280, 116.939], ["M9", 572.280, 122.272], ["M9", 572.280, 127.605],
+    ["M9", 565.880, 216.939], ["M9", 565.880, 222.272], ["M9", 565.880, 227.605], ["M9", 572.280, 216.939], ["M9", 572.280, 222.272], ["M9", 572.280, 227.605],
+    ["M9", 565.880, 316.939], ["M9", 565.880, 322.272], ["M9", 565.880, 327.605], ["M9", 572.280, 316.939], ["M9", 572.280, 322.272], ["M9", 572.280, 327.605],
+    ["M9", 617.080, 66.939], ["M9", 617.080, 72.272], ["M9", 617.080, 77.605], ["M9", 623.480, 66.939], ["M9", 623.480, 72.272], ["M9", 623.480, 77.605],
+    ["M9", 617.080, 166.939], ["M9", 617.080, 172.272], ["M9", 617.080, 177.605], ["M9", 623.480, 166.939], ["M9", 623.480, 172.272], ["M9", 623.480, 177.605],
+    ["M9", 617.080, 266.939], ["M9", 617.080, 272.272], ["M9", 617.080, 277.605], ["M9", 623.480, 266.939], ["M9", 623.480, 272.272], ["M9", 623.480, 277.605],
+    ["M9", 661.880, 16.939], ["M9", 661.880, 22.272], ["M9", 661.880, 27.605], ["M9", 668.280, 16.939], ["M9", 668.280, 22.272], ["M9", 668.280, 27.605], ["M9", 674.680, 16.939], ["M9", 674.680, 22.272], ["M9", 674.680, 27.605],
+    ["M9", 661.880, 116.939], ["M9", 661.880, 122.272], ["M9", 661.880, 127.605], ["M9", 668.280, 116.939], ["M9", 668.280, 122.272], ["M9", 668.280, 127.605], ["M9", 674.680, 116.939], ["M9", 674.680, 122.272], ["M9", 674.680, 127.605],
+    ["M9", 661.880, 216.939], ["M9", 661.880, 222.272], ["M9", 661.880, 227.605], ["M9", 668.280, 216.939], ["M9", 668.280, 222.272], ["M9", 668.280, 227.605], ["M9", 674.680, 216.939], ["M9", 674.680, 222.272], ["M9", 674.680, 227.605],
+    ["M9", 661.880, 316.939], ["M9", 661.880, 322.272], ["M9", 661.880, 327.605], ["M9", 668.280, 316.939], ["M9", 668.280, 322.272], ["M9", 668.280, 327.605], ["M9", 674.680, 316.939], ["M9", 674.680, 322.272], ["M9", 674.680, 327.605],
 ]
 
 # CROSSINGS

@@ -82,9 +82,13 @@ if {$jtr_mode ne "shift"} {
     set_false_path -hold -from $status_word -to [get_clocks clk_fab]
 
     # The fabric reset clears the symbol side's copy of it asynchronously, and its release is
-    # synchronized.
+    # synchronized: the first stage may go metastable on release, while the second stage still
+    # holds the 0 it was reset to. The port's input delay counts from the fabric registers' mean
+    # arrival (about 560 ps at SS after the clock tree), which -ignore_clock_latency does not
+    # remove, so that arrival alone passes one period: the bound is two symbol periods, one for the
+    # reference and one for the wire, like the other crossings.
     set fabric_reset_copy [get_cells u_fab_reset_sym_sync/*_stage*]
-    set_max_delay 909 -ignore_clock_latency -from [get_ports rst_fab_n] -to $fabric_reset_copy
+    set_max_delay 1818 -ignore_clock_latency -from [get_ports rst_fab_n] -to $fabric_reset_copy
     set_false_path -hold -from [get_ports rst_fab_n] -to $fabric_reset_copy
 
     # The lock-up latch at a chain's change of clock passes scan data only in shift, where the
