@@ -587,16 +587,18 @@ scan ports on the south edge.
      - 24.96
      - about 513 bus wires at the worst cut
    * - spine between the rows
-     - 20.016
-     - estimator, coefficients, register port
+     - 30.0
+     - estimator, coefficients, register port; 20.016 in the first pass, see
+       below
    * - plain channel between slice columns
      - 11.976
      - the requirements' limit of 12 um
    * - side margin
-     - 9.936
-     - port registers and the wrap-around links 3-4 and 7-0
+     - 19.92
+     - port registers and the wrap-around links 3-4 and 7-0; 9.936 in the
+       first pass, see below
    * - top die
-     - 669.144 x 334.560
+     - 689.112 x 344.544
      - four slices, three channels and two margins across; two slices, two
        data channels and the spine up
 
@@ -611,6 +613,18 @@ the neighbour links cross them as plain wires. The middle channel stays
 open, because it carries the buffers between the register port and the
 spine.
 
+The first global route of the top, with a 20.016 um spine and 9.936 um
+margins, ended with 14,636 overflow after five rounds of overflow
+iterations, nearly all of it horizontal and on gcells over the slices, where
+the top has no horizontal layer. By its nets, about a quarter lay inside the
+spine, a fifth ran from the data channels down the side margins to the port
+registers, a fifth from buffers left in the outer column channels to those
+registers, and a sixth from the middle channel into the spine. The spine
+therefore grew to 30 um and the margins to 19.92 um, which keeps the outline
+at 2:1, and cells that repair leaves in the outer channels move to the
+channel's end before the clock tree. The next global route had no overflow
+after 16 iterations (``runs/layout.rst``).
+
 Slice size
 ~~~~~~~~~~
 
@@ -622,10 +636,14 @@ typically add 5 to 10 points on this kit, which brings the final layout to
 the 53% target. The final figure is measured on the routed slice.
 
 The first routed slice fills 49.2% of its core: 9,038 um2 of cells, 69 um2
-of taps and 562 um2 of register files. At 53% the core would be 145.5 x
-125.3 um with the same aspect ratio, and the slice die 147.744 x 127.488 um.
-With the channels and margins of the table above, the top die would then be
-646.776 x 324.912 um.
+of taps and 562 um2 of register files. The second (commit 5edb682) fills
+49.3%: 9,058 um2 of cells, 69 um2 of taps and 562 um2 of register files,
+9,689 um2 in all. At 53% the core would be 18,281 um2, about 145.7 x
+125.5 um with the same aspect ratio, and the slice die, on the odd
+half-pitch grid, 147.912 x 127.752 um. With the data channels, column
+channels and spine of the table above, the top die would be 670.872 x
+335.424 um, with side margins of 21.648 um to keep the outline at 2:1 and the
+slice corners on the 48 nm grid.
 
 In each slice the two SRAMs stand at the north corners with their pins
 facing inward, towards the Farrow array, which holds most of the cells. The

@@ -224,8 +224,226 @@ within its tree rather than between its branches, and remain the first
 thing to fix there. The lock-up latches' delay cells now go in at global
 route at both levels, ahead of detailed routing.
 
-What was not done
------------------
+Second pass
+===========
+
+Both levels were built again from the committed flow of commit 5edb682: the
+slice from its floorplan, the top from its floorplan on the second slice's
+views. The figures below are the flow's own, as in the first pass; the
+slice's sign-off figures are in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - std cell and macro area (um2), utilization
+   * - slice, clock tree
+     - 0.0
+     - 0.0
+     - -43.5
+     - 
+     - 
+     - 9,666, 49%
+   * - slice, global route
+     - 0.0
+     - 0.0
+     - +8.3
+     - 0
+     - 
+     - 
+   * - slice, detailed route (extracted)
+     - 0.0
+     - 
+     - -1.8
+     - 
+     - 0
+     - 
+   * - slice, ECO and route again (extracted)
+     - -9.9
+     - -17.3
+     - +0.2
+     - 0
+     - 0
+     - 9,688, 49%
+   * - top, clock tree
+     - -29.3
+     - -166.6
+     - +9.8
+     - 
+     - 
+     - 170,857 with the slices, 73%
+   * - top, global route
+     - -628.2
+     - -4,865
+     - +6.0
+     - 0
+     - 
+     - 
+
+Top: the clock tree rebuilt
+---------------------------
+
+The first tree's registers spread by buffer count. Counting the drivers from
+the clock port to each register of the first pass's tree at SS::
+
+  ungated registers, 28 drivers   378 registers   829 to 855 ps
+  ungated registers, 30 drivers   196 registers   924 to 969 ps
+  gated registers,   22 drivers  3864 registers   825 to 923 ps
+  gated registers,   23 drivers  1669 registers   886 to 992 ps
+
+The extra drivers were the clock-net repair's buffers (``BUFx16f``,
+``BUFx12f``) on wires of up to 230 um from the tree builder's taps, which
+stand over the slices, out to clusters in the channels; each added about
+50 ps. The tree builder placed a buffer every 40 um or so, which gave the
+gated branch 12 to 13 levels and the whole tree about 870 ps of latency,
+and the 5% OCV on that latency then cost up to 100 ps on paths between
+branches.
+
+Four trees were built on the first pass's placement, with a balance step
+after each (``flow/jtr_top/clock_tree.tcl``) that puts buffers ahead of each
+subtree whose latest register is early against a target near the latest
+register of the whole tree, with a slice counted at its pin arrival plus
+the insertion its view states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - ``clk_sym`` registers at SS after the balance (ps)
+     - setup and hold WNS before repair (ps)
+   * - first pass's tree, balanced in three rounds
+     - 969 to 1045 (the target rose each round)
+     - -250.9 and -106.8
+   * - buffers every 100 um
+     - 706 to 799
+     - -604.6 and -993.1 (the ``clk_fab`` lock-up latches, see below)
+   * - buffers every 100 um, latches left to the builder
+     - 706 to 799
+     - -122.7 and -109.6
+   * - buffers every 80 um, obstruction-aware, latches left to the builder
+     - 594 to 762
+     - -116.8 and -129.1
+
+The second run showed that the top's ``clk_fab`` lock-up latches, which
+stand at the west edge next to their chains' first symbol registers, are
+300 to 640 um from any fabric register: hung on such a register's leaf,
+they dragged it out there and the fabric registers reached 1,185 ps. A
+latch further than 20 um from every flop of its clock now stays a sink of
+the tree builder's (``flow/clock_tree.tcl``). The last set of options went
+into the flow, and the balance's target is now fixed from the tree as built,
+with the first round taking a buffer as 25 ps and later rounds the delay
+that the buffers of the round before added (53 to 62 ps at the top).
+
+On the second pass's placement and the second slice's views the tree
+reached 690 to 862 ps at SS, and 795 to 857 ps after 203 balance buffers.
+After the tree stage's repair the top misses setup by 29.3 ps and meets
+hold by 9.8 ps, against -96.3 and -88.5 ps for the first pass's tree.
+
+Top: channels sized from the congestion map
+-------------------------------------------
+
+A global route of the first pass's tree (five overflow iterations in each
+of the router's rounds) ended with::
+
+  M2   8918    M4   957    M6   4338    M3, M5, M7   423
+  Total overflow 14636, 23 minutes
+
+Of the 10,323 overflowing gcells, 9,681 were horizontal gcells with no
+capacity, which lie over the slices. Sorted by where their nets' pins stand,
+the overflow came from nets inside the spine (7,497), from buffers in the
+outer column channels to port registers in a side margin (6,929), from the
+data channels to the side margins (6,212), and from the middle channel into
+the spine (5,177). The first class had found the 20 um spine full, the
+second had lost their way out through a buffer that repair left in a
+channel under its soft blockage (409 such cells), and the third had found
+the 10 um margins full.
+
+The spine grew to 30 um and the side margins to 19.92 um, which keeps the
+outline at 2:1 (689.112 x 344.544 um), and the tree stage now moves each
+movable cell in an outer column channel to the channel's nearer end before
+the tree is built (442 cells in the second pass). The next global route,
+on the trial placement, ended with no overflow after 16 iterations in 7
+minutes; the second pass's ended with none too.
+
+Global route: the entry latches' delay cells
+--------------------------------------------
+
+The first slice run of the second pass stopped in the global route stage::
+
+  Signal 11 received
+  grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+  dpl::Opendp::detailedPlacement(...)
+
+The delay cells for the entry lock-up latches were made by database edits
+after the router had finished and before ``global_route
+-start_incremental``, so detailed placement moved cells on nets that the
+router did not know. They are now made inside the incremental session, and
+the stage ran through (16 delay cells, hold +8.3 ps).
+
+Top: the fabric reset's crossing bound
+--------------------------------------
+
+After the new tree, the worst setup path at the tree stage ran from
+``rst_fab_n`` to the symbol side's copy of the fabric reset, bounded by
+``set_max_delay 909 -ignore_clock_latency``. Its input delay counts from
+the fabric registers' mean arrival (560 ps), which the option does not
+remove, so the port's arrival alone was 920 ps. The bound is now two symbol
+periods, with the reason in ``flow/jtr_top/constraints.sdc``; the other
+crossings keep one.
+
+Top: long nets after global route
+---------------------------------
+
+Repair at global route left the top at -98.7 ps on the inputs of the east
+slices (``gen_slice[4].u_slice/in_data[55]``): the symbol bits travel some
+500 um from the west port registers to slices 3 and 4 in one cycle. The
+stage's last incremental route, after the hold repair, then put a few
+nets on long detours, so that the stage's own report ends at -628.2 ps on
+one of them::
+
+  place28076/Y (BUFx3_ASAP7_75t_L)     829.2 ps
+  gen_slice[0].u_slice/out_data[9] to sym_out_data[9]
+
+Second slice
+------------
+
+The slice ran with the lock-up latches on the leaf of their nearest
+ungated register, the register files on buffers of their own, the scan
+enable repaired at global route and the delay cells made inside the
+incremental route. Its sign-off (commit 5edb682, ``runs/signoff.csv``):
+
+- slack: -9.9 ps on three endpoints from ``slice_index_q`` (-6.3 before).
+  Detailed routing left setup at 0.0 and hold at -1.8 ps; the ECO's full
+  reroute, which the hold miss called, cost the 9.9 ps.
+- clocks: the entry latches sit 76 ps from the port registers' mean
+  (94 before), on a leaf that their eight pins now slow to 64 ps of slew at
+  TT (78 before, limit 60).
+- electrical: 68 to 114 scan-enable pins at 0.35 to 0.37 ns (0.41 before,
+  limit 0.32).
+- ir: 0.76% VDD and 0.63% VSS (0.56% and 0.52% before), now at the
+  north-east register file's own clock buffer, which stands at the register
+  file's clock pins above the last M6 supply pin.
+- rtl: passes; its pending row was removed.
+- The clock tree stage needed 48 hold buffers, against 1,327 in the first
+  pass.
+
+What was not done in the second pass
+------------------------------------
+
+- The top's detailed route had not ended when this record was written, so
+  the top has no routed database, GDS or sign-off run here.
+- The slice keeps four open sign-off items (``signoff/pending``). Each
+  would need the slice built again, and the top after it.
+- Not merged: the nearest-flop search in ``flow/clock_tree.tcl`` appears
+  twice, before the tree for the latches and after it for the leaf.
+
+What was not done in the first pass
+-----------------------------------
 
 - The top has no routed database, no GDS and no sign-off run in this pass.
 - The routed slice keeps five open sign-off items (``signoff/pending``).
