@@ -185,7 +185,7 @@ own-checks:
 	    for corner in slow typical fast; do ln -sf final.spef build/$$level/final_$$corner.spef; done; \
 	done
 	status=0; \
-	$(MAKE) check-own || status=1; \
+	$(MAKE) -k check-own || status=1; \
 	$(MAKE) scan-shift-slice scan-shift-top || status=1; \
 	exit $$status
 

@@ -104,7 +104,9 @@ Ports
      - scan chain outputs
 
 ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are accepted and not
-used. ``test_mode`` and ``scan_en`` are low in functional operation.
+used. NONSEQ and SEQ transfers are treated alike, and so are IDLE and BUSY,
+so only ``ahb_htrans[1]`` is read; synthesis leaves ``ahb_htrans[0]``
+unconnected. ``test_mode`` and ``scan_en`` are low in functional operation.
 
 Register map
 ------------

@@ -284,6 +284,13 @@ slice's sign-off figures are in ``runs/signoff.csv``.
      - 0
      - 
      - 
+   * - top, detailed route (extracted, final)
+     - -389.1
+     - -3,571
+     - -28.1
+     - 
+     - 2
+     - 171,081 with the slices, 73%
 
 Top: the clock tree rebuilt
 ---------------------------
@@ -409,6 +416,52 @@ one of them::
   place28076/Y (BUFx3_ASAP7_75t_L)     829.2 ps
   gen_slice[0].u_slice/out_data[9] to sym_out_data[9]
 
+Top: detailed route and first sign-off
+--------------------------------------
+
+The top routed in 68.6 minutes on eight threads: 13,536 violations after
+the first pass, 996 after the second, and 2 from the third on, which the
+router's remaining iterations did not clear::
+
+  violation type: Short  inst:gen_slice[1].u_slice  net:net37749  on Layer M6
+  violation type: Short  inst:gen_slice[6].u_slice  net:net37536  on Layer M6
+
+Both stand at x = 338.5 um, on the east edge of a slice in the second
+column, where a top wire on M6 meets the slice's obstruction. The top hands
+off its routed database without an ECO round, since each round routes the
+whole top again.
+
+Its first whole sign-off run (``runs/signoff.csv``, commit 5edb682) is
+open on crossings, equiv, rtl, slack, clocks, electrical, routing and ir,
+each with its figures in ``signoff/pending``. Every other check passes but
+for the pending rows that only said that the top was not yet routed, which
+went; drc ran on 483 of the die's 2,415 windows and took 55 minutes of the
+run's 60. The worst setup path
+is one of the detoured nets of the global route stage::
+
+  place28076/Y (BUFx3_ASAP7_75t_L)      561.7 ps
+  gen_slice[0].u_slice/out_data[9] to sym_out_data[9]   slack -389.1 ps
+
+The worst hold miss is in shift: -376.7 ps on 231 endpoints, from the
+fabric side's configuration word to the symbol side's copies
+(``u_regs_fab/config_data[27]`` to ``u_regs_sym/pilots[59]``, a D pin). The
+constraints exempt these crossings from hold only outside shift, where the
+two clocks are one and the fabric tree runs some 490 ps ahead of the symbol
+tree; the own flat timing reads the same figure.
+
+Its unread AHB inputs (burst, protection, lock and ``ahb_htrans[0]``) are
+now listed under ``[[allow]]``, and the top's power table no longer names a
+register file, which only the slices hold: each slice counts with its own
+run's 33.13 mW. A rerun of power and IR alone then gave 302.5 mW and::
+
+  drop/VDD: 21.088 %  148 mV at wire31849 (601.398, 22.95)
+  drop/VSS: 32.762 %  229 mV at wire32786 (422.658, 185.22)
+
+The mean drop is 2.3 mV. The worst cells stand in the rows next to a
+slice's south edge (y = 22.9 um below the south row, 185.2 um below the
+north row), so those rows' rails are fed badly rather than the mesh being
+weak (first map ``runs/top_ir_vdd.png``, before any repair).
+
 Second slice
 ------------
 
@@ -435,8 +488,9 @@ incremental route. Its sign-off (commit 5edb682, ``runs/signoff.csv``):
 What was not done in the second pass
 ------------------------------------
 
-- The top's detailed route had not ended when this record was written, so
-  the top has no routed database, GDS or sign-off run here.
+- No routed ECO at the top: its misses stand as listed in
+  ``signoff/pending``.
+- The top's IR: the edge rows' feed is not repaired.
 - The slice keeps four open sign-off items (``signoff/pending``). Each
   would need the slice built again, and the top after it.
 - Not merged: the nearest-flop search in ``flow/clock_tree.tcl`` appears

@@ -31,11 +31,11 @@ gds = "build/jtr_slice/final.gds"
 lib = { slow = "build/jtr_slice/jtr_slice_slow.lib", typical = "build/jtr_slice/jtr_slice_typical.lib", fast = "build/jtr_slice/jtr_slice_fast.lib" }
 
 # POWER
-# Each register file counts 1.5 mW. Each bump feeds the grid at three points on every M9 strap of
-# its net under its 16 um pad. The source tables are generated: make top-bumps
+# Each slice counts the power of its own sign-off run, which holds its two register files at 1.5 mW
+# each; the top has no register file of its own. Each bump feeds the grid at three points on every
+# M9 strap of its net under its 16 um pad. The source tables are generated: make top-bumps
 # (flow/jtr_top/bumps.tcl) writes them from the top's grid to build/jtr_top/bump_sources.toml.
 [power]
-macro_mw.fakeregfile_128x64 = 1.5
 sources.VDD = [
     ["M9", 12.280, 16.939], ["M9", 12.280, 22.272], ["M9", 12.280, 27.605], ["M9", 18.680, 16.939], ["M9", 18.680, 22.272], ["M9", 18.680, 27.605], ["M9", 25.080, 16.939], ["M9", 25.080, 22.272], ["M9", 25.080, 27.605],
     ["M9", 12.280, 116.939], ["M9", 12.280, 122.272], ["M9", 12.280, 127.605], ["M9", 18.680, 116.939], ["M9", 18.680, 122.272], ["M9", 18.680, 127.605], ["M9", 25.080, 116.939], ["M9", 25.080, 122.272], ["M9", 25.080, 127.605],
@@ -168,6 +168,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains and their lock-up latches are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst*", "ahb_hprot*", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the register port accepts and ignores burst, protection and lock (interface, AHB-Lite port); HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE, which the port treats alike, so HTRANS[1] alone marks a transfer"
 
 [[allow]]
 what = "latch"
