@@ -10,17 +10,19 @@ read_sdc flow/$level/func.sdc
 # of its nearest flop from the same net after it. The scan lock-up latches hang on their clock's
 # root net, where the builder clocked the slice's entry latches 94 ps from the port registers'
 # mean: they leave it for the build too and join the leaf net of their nearest flop.
+# The flop nearest to a pin, and its distance in database units: {flop distance}.
 proc nearest_flop {iterm flops} {
     lassign [$iterm getAvgXY] found x y
-    set best ""
+    set nearest ""
     foreach flop $flops {
         lassign [$flop getLocation] flop_x flop_y
         set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-        if {$best eq "" || $distance < $best} {
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $flop
             set best $distance
         }
     }
-    return $best
+    return [list $nearest $best]
 }
 
 set block [ord::get_db_block]
@@ -53,9 +55,12 @@ foreach inst [$block getInsts] {
         # A latch far from every flop of its clock (the top's clock-change latches at the west
         # edge, 300 um from the fabric registers) would drag a leaf out there, so it stays a sink
         # of the tree builder's.
-        if {$pins eq "CLK" && [nearest_flop $iterm $flops] > 20000} {
-            puts "[$inst getName]: [expr {[nearest_flop $iterm $flops] / 1000.0}] um from the nearest flop, left to the tree"
-            continue
+        if {$pins eq "CLK"} {
+            lassign [nearest_flop $iterm $flops] nearest best
+            if {$best > 20000} {
+                puts "[$inst getName]: [expr {$best / 1000.0}] um from the nearest flop, left to the tree"
+                continue
+            }
         }
         $iterm disconnect
         lappend detached [list $iterm $flops]
@@ -81,15 +86,7 @@ set feeds {}
 foreach entry $detached {
     lassign $entry iterm flops
     lassign [$iterm getAvgXY] found x y
-    set nearest ""
-    foreach flop $flops {
-        lassign [$flop getLocation] flop_x flop_y
-        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $flop
-            set best $distance
-        }
-    }
+    lassign [nearest_flop $iterm $flops] nearest best
     set macro [[$iterm getInst] getName]
     set leaf [[$nearest findITerm CLK] getNet]
     if {[string match scan_lockup_* $macro]} {
