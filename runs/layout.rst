@@ -493,8 +493,13 @@ What was not done in the second pass
 - The top's IR: the edge rows' feed is not repaired.
 - The slice keeps four open sign-off items (``signoff/pending``). Each
   would need the slice built again, and the top after it.
-- Not merged: the nearest-flop search in ``flow/clock_tree.tcl`` appears
-  twice, before the tree for the latches and after it for the leaf.
+- The nearest-flop search in ``flow/clock_tree.tcl``, which appeared twice
+  (before the tree for the latches, after it for the leaf), is one
+  procedure since commit 456f026; the clock-tree stages of both levels,
+  rerun in scratch sessions on their placed databases, gave logs and
+  reports identical to 5edb682's. Not merged: the top's balance step builds
+  its tree walk twice a round, once to measure the round and once to plan
+  the next.
 
 What was not done in the first pass
 -----------------------------------
