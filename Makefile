@@ -118,9 +118,11 @@ top-timing: top-detail-place
 
 place-top: top-timing check-floorplan-top
 
-# The bump feed points for the top's power table, read from the M9 straps of its grid.
+# The bump feed points for the top's power table, read from the M9 straps of its grid and written
+# into the top's sign-off configuration.
 top-bumps: top-pdn
 	$(OPENROAD) flow/jtr_top/bumps.tcl
+	python3 scripts/bump_table.py build/jtr_top/bump_sources.toml signoff/jtr_top.toml
 
 
 # LAYOUT AFTER PLACEMENT
@@ -168,13 +170,24 @@ top: top-finish
 .PHONY: top-clock-tree top-global-route top-detail-route top-eco top-finish
 
 # SIGN-OFF
-# Both levels from their committed sources to GDS, then the whole sign-off of each level with its
-# figures recorded, then the project's own checks on the final databases. Every step runs, and
+# Both levels from their committed sources to GDS, the whole sign-off of each level with its
+# figures recorded, then the project's own checks on the final databases. The slice's sign-off runs
+# on the other cores while the top is built; the top's bump table is written from its grid before
+# its sign-off (a changed table shows as a change to signoff/jtr_top.toml). Every step runs, and
 # the target fails if any of them failed.
-signoff: slice top
+SIGNOFF_CPUS ?= 8-14
+SIGNOFF_THREADS := 7
+
+signoff: slice
 	status=0; \
-	signoff run signoff/jtr_slice.toml -j $(THREADS) --record || status=1; \
-	signoff run signoff/jtr_top.toml -j $(THREADS) --record || status=1; \
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/jtr_slice.toml -j $(SIGNOFF_THREADS) --record \
+	    > build/signoff_jtr_slice.log 2>&1 & slice_run=$$!; \
+	$(MAKE) top top-bumps || status=1; \
+	wait $$slice_run || status=1; \
+	tail -n 1 build/signoff_jtr_slice.log; \
+	if [ $$status = 0 ]; then \
+	    signoff run signoff/jtr_top.toml -j $(THREADS) --record || status=1; \
+	fi; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -70,8 +70,10 @@ puts "register file and lock-up latch clock pins detached: [llength $detached]"
 
 # TREE
 # Clock wires are estimated on M5, where the tree runs (flow/settings.tcl). A level's own file
-# (flow/LEVEL/clock_tree.tcl) may add options for the tree builder and a balance step.
+# (flow/LEVEL/clock_tree.tcl) may add options for the tree builder and a balance step, and may give
+# the lock-up latches a feed of their own (latch_feed, below).
 set tree_options {}
+set latch_feed 0
 if {[file exists flow/$level/clock_tree.tcl]} {
     source flow/$level/clock_tree.tcl
 }
@@ -80,15 +82,21 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
     -sink_clustering_enable -repair_clock_nets {*}$tree_options
 
 # Each register file takes a buffer of its own on the leaf net of its nearest flop, so that its two
-# clock pins do not slow that leaf's edge. A lock-up latch's one pin joins that leaf net directly.
+# clock pins do not slow that leaf's edge. A lock-up latch's one pin joins that leaf net directly,
+# unless the level feeds its latches apart (LOCK-UP LATCH FEED, below).
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set feeds {}
+set fed_latches {}
 foreach entry $detached {
     lassign $entry iterm flops
     lassign [$iterm getAvgXY] found x y
     lassign [nearest_flop $iterm $flops] nearest best
     set macro [[$iterm getInst] getName]
     set leaf [[$nearest findITerm CLK] getNet]
+    if {[string match scan_lockup_* $macro] && $latch_feed} {
+        lappend fed_latches $iterm
+        continue
+    }
     if {[string match scan_lockup_* $macro]} {
         $iterm connect $leaf
         puts "$macro: on [$leaf getName], [expr {$best / 1000.0}] um from [$nearest getName]"
@@ -211,6 +219,149 @@ dict for {gate mean} $means {
 # A level may balance its tree further, for what the gates alone do not cover.
 if {[llength [info procs balance_level_tree]]} {
     balance_level_tree
+}
+
+# LOCK-UP LATCH FEED
+# Sign-off counts a chain's entry latch among the port registers, since it takes scan_in from its
+# port, and holds it within the skew window of their mean arrival. On the leaf of its nearest flop
+# the slice's entry latches came 76 ps after that mean (limit 45 ps), and their eight pins slowed
+# the leaf's edge past the clock slew limit. With latch_feed set, the latches of each clock hang on
+# one buffer of their own at their centre, fed from the clock's port net through a chain of
+# buffers that brings their mean arrival at SS to within 8 ps of the port registers' mean.
+# The port registers: those that an input port reaches through logic alone, and those that reach
+# an output port so; the clock, reset and test ports are left out.
+proc port_register_ids {} {
+    set block [ord::get_db_block]
+    set ids {}
+    set forward {}
+    set backward {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [regexp {^(clk_|rst_|scan_|test_mode)} [$bterm getName]]} {
+            continue
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend forward $net
+        } else {
+            lappend backward $net
+        }
+    }
+    foreach {direction pending} [list forward $forward backward $backward] {
+        set seen {}
+        while {[llength $pending]} {
+            set net [lindex $pending end]
+            set pending [lrange $pending 0 end-1]
+            if {[dict exists $seen [$net getId]]} {
+                continue
+            }
+            dict set seen [$net getId] 1
+            foreach iterm [$net getITerms] {
+                if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} {
+                    continue
+                }
+                if {[$master isSequential]} {
+                    if {![string match scan_lockup_* [$inst getName]]} {
+                        dict set ids [$inst getId] 1
+                    }
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    set next [$other getNet]
+                    if {$next ne "NULL" && ($direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal])} {
+                        lappend pending $next
+                    }
+                }
+            }
+        }
+    }
+    return $ids
+}
+
+# The mean arrival at SS (ps) of the clock's sinks whose instance ids are keys of the given dict.
+proc mean_arrival {clock ids} {
+    set total 0.0
+    set count 0
+    dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst ne "NULL" && [dict exists $ids [$inst getId]]} {
+            set total [expr {$total + [dict get $corners slow] * 1e12}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "latch feed: no sink of $clock among the [dict size $ids] instances asked for"
+    }
+    return [expr {$total / $count}]
+}
+
+proc feed_latches {latch_iterms} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set by_clock {}
+    foreach iterm $latch_iterms {
+        set name [[$iterm getInst] getName]
+        if {![regexp {^scan_lockup_[0-9]+_(.+)$} $name -> clock]} {
+            error "latch feed: no clock in the name $name"
+        }
+        dict lappend by_clock $clock $iterm
+    }
+    set ports [port_register_ids]
+    puts "latch feed: [dict size $ports] port registers"
+    dict for {clock iterms} $by_clock {
+        set sum_x 0
+        set sum_y 0
+        set latches {}
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            dict set latches [[$iterm getInst] getId] 1
+        }
+        set count [llength $iterms]
+        set buffer [odb::dbInst_create $block $master lockup_clock_buffer_$clock]
+        set feed [odb::dbNet_create $block lockup_clock_$clock]
+        $feed setSigType CLOCK
+        $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [[$block findBTerm $clock] getNet]
+        [$buffer findITerm Y] connect $feed
+        foreach iterm $iterms {
+            $iterm connect $feed
+        }
+        set added 0
+        set step 25.0
+        for {set round 0} {$round < 6} {incr round} {
+            estimate_parasitics -placement
+            set target [mean_arrival $clock $ports]
+            set arrival [mean_arrival $clock $latches]
+            puts [format "latch feed %s, round %d: latches at %.1f ps, port registers at %.1f ps, %d buffers" \
+                $clock $round $arrival $target $added]
+            set gap [expr {$target - $arrival}]
+            if {abs($gap) < 8} {
+                break
+            }
+            if {$gap < 0} {
+                puts "latch feed $clock: the latches are late with no buffer to take away"
+                break
+            }
+            set buffers [expr {$round == 0 ? 1 : max(1, int(round($gap / $step)))}]
+            for {set index 0} {$index < $buffers} {incr index} {
+                [insert_ahead [$buffer findITerm A] $master lockup_clock_delay_${clock}_$added] setSigType CLOCK
+                incr added
+            }
+            estimate_parasitics -placement
+            set step [expr {max(5.0, ([mean_arrival $clock $latches] - $arrival) / $buffers)}]
+        }
+    }
+}
+
+if {[llength $fed_latches]} {
+    feed_latches $fed_latches
 }
 
 # PORT BUDGETS AND REPAIR

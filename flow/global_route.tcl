@@ -15,9 +15,12 @@ global_route -congestion_iterations 50 -congestion_report_file build/$level/repo
 # REPAIR ON ROUTED WIRES
 # Every mode holds the scan enable constant, and repair leaves a constant net alone, so its tree
 # from the first repair kept 0.41 ns of slew at the routed slice's SE pins. The enable is freed for
-# the electrical repair and held again for timing repair.
+# the electrical repair and held again for timing repair. Repaired to the 0.32 ns limit less 10%,
+# the enable's pins came out of detailed routing at 0.35 to 0.37 ns, so they are repaired to
+# 0.24 ns.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
+set_max_transition 240 [get_pins */SE]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
@@ -35,6 +38,16 @@ global_route -start_incremental
 add_hold_cells grt_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file build/$level/reports/congestion_repair_timing.rpt
+
+# The incremental route after timing repair detoured some of the nets that detailed placement
+# moved: at the top a BUFx3 drove one for 829 ps, which no later stage repaired. A last electrical
+# and setup repair reads the wires as they now run, and its edits are routed in one more round.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -hold -setup_margin 5 -hold_margin 8 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/$level/reports/congestion_final_repair.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing

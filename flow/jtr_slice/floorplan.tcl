@@ -11,12 +11,14 @@ link_design jtr_slice
 
 # OUTLINE
 # The outline's width and height are an odd number of half pitches of M4 and M5 (24 nm), so
-# that a copy turned by 180 degrees at the top keeps its pins on the top's tracks.
-set die_width 153.336
-set die_height 132.312
+# that a copy turned by 180 degrees at the top keeps its pins on the top's tracks. The core holds
+# the cells, taps and register files of the second routed slice (9,689 um2) at 53% (specification,
+# Slice size), in whole sites and rows.
+set die_width 147.912
+set die_height 127.752
 set core_margin 1.08
-set core_width 151.146
-set core_height 130.14
+set core_width 145.746
+set core_height 125.55
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

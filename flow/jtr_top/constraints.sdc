@@ -64,6 +64,20 @@ set_output_delay {*}$fabric_reference -min 0 $fabric_outputs
 # Shift runs both clocks from one source and scan paths take no exception. In the other modes the
 # clocks are asynchronous, and every path between them is bounded by one symbol period, with no
 # hold check, on the structures below.
+#
+# In shift the fabric tree reaches its registers some 490 ps before the symbol tree, and the paths
+# from the configuration word into the symbol registers' D pins missed hold by up to 377 ps in the
+# first top run. Shift holds scan_en at 1 (TEST CONTROLS), and every register of the top is a
+# mux-scan flop, which then takes its scan input: no D pin captures in shift, so these paths carry
+# nothing there. Their hold check goes in shift only, and only through D pins, so the scan paths
+# (SI) of both clocks keep theirs. The same holds for the status word into the fabric registers.
+if {$jtr_mode eq "shift"} {
+    set functional_inputs [get_pins */D]
+    set configuration_word [get_cells {u_regs_fab/config_index* u_regs_fab/config_data*}]
+    set_false_path -hold -from $configuration_word -through $functional_inputs -to [get_clocks clk_sym]
+    set status_word [get_cells {u_regs_sym/status_* u_regs_sym/config_refused*}]
+    set_false_path -hold -from $status_word -through $functional_inputs -to [get_clocks clk_fab]
+}
 if {$jtr_mode ne "shift"} {
     # A synchronizer's first stage samples the other clock's request, acknowledge or reset state.
     set first_stages [get_pins -hierarchical {*_sync/first_stage*/D}]

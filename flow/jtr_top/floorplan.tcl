@@ -23,11 +23,12 @@ set slice_height [ord::dbu_to_microns [$slice getHeight]]
 # overflow, nearly all horizontal, on gcells over the slices where the top has no horizontal layer:
 # nets inside the spine that found it full, and nets from the data channels down to the port
 # registers that found the side margins full. The spine therefore grows from 20.016 to 30 um and
-# the margins from 9.936 to 19.92 um, which keeps the outline at 2:1.
+# the margins from 9.936 to 19.92 um, which keeps the outline at 2:1. The smaller slice at 53%
+# utilization leaves the margins at 21.648 um for the same ratio.
 set data_channel 24.96
 set spine 30.0
 set column_channel 11.976
-set side_margin 19.92
+set side_margin 21.648
 set die_width [expr {2 * $side_margin + 4 * $slice_width + 3 * $column_channel}]
 set die_height [expr {2 * $data_channel + 2 * $slice_height + $spine}]
 set core_margin 1.08

@@ -30,8 +30,13 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
-# Each slice's M6 supply pins take vias from the M7 straps above them.
-define_pdn_grid -name slices -macro -cells jtr_slice -halo {2.0 2.0 2.0 2.0}
+# Each slice's M6 supply pins take vias from the M7 straps above them. The grid's halo round a slice
+# is narrower than the rows' (2 um, from the taps), so that the M5 straps reach the rails of the
+# rows next to a slice. With a halo of 2 um as well, the M5 straps stopped at 22.43 um below the
+# south-west slice, short of the rail at 22.95 um, and that rail took its current along the
+# slice's whole width. The first power-virus map's worst VDD drop (21%) lay on that rail, and its
+# worst VSS drop (33%) at the same height below a north-row slice.
+define_pdn_grid -name slices -macro -cells jtr_slice -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
