@@ -28,7 +28,7 @@ CHECK_LIBERTY := $(CHECK_SCRATCH)/liberty
 EXPECT_FAILURE := scripts/own_expect_failure.sh
 
 .PHONY: check-slvt check-utilization check-channels check-clock-slew check-latency check-idle-power
-.PHONY: check-flat-timing check-own check-own-bad
+.PHONY: check-flat-timing check-shift-exemption check-own check-own-bad
 
 # LAYOUT
 check-slvt:
@@ -76,7 +76,13 @@ IDLE_POWER_ENV = THREADS=$(CHECK_THREADS) LIBERTY_SCRATCH=$(CHECK_LIBERTY) TOP_D
 check-idle-power:
 	env $(IDLE_POWER_ENV) IDLE_PLUSARGS=+test=idle SCRATCH=$(CHECK_SCRATCH)/idle_power scripts/own_idle_power.sh
 
-check-own: check-slvt check-utilization check-channels check-clock-slew check-latency check-idle-power check-flat-timing
+# The top's shift-mode hold exemption rests on every exempted D pin belonging to a mux-scan flop
+# whose enable follows scan_en (flow/jtr_top/constraints.sdc, CROSSINGS).
+check-shift-exemption:
+	env TOP_ODB=$(TOP_FINAL_ODB) $(CHECK_OPENROAD) scripts/own_shift_exemption.tcl
+
+check-own: check-slvt check-utilization check-channels check-clock-slew check-latency check-idle-power check-flat-timing \
+    check-shift-exemption
 
 # BAD CASES
 # Each check runs once on a case built to break it, and must fail with its own verdict line.
@@ -107,4 +113,7 @@ check-own-bad:
 	$(EXPECT_FAILURE) "^FLAT TIMING FAIL: negative slack" \
 	    env $(FLAT_TIMING_ENV) TOP_SDC_DIR=tests/cases/own_flat_timing_uncertain REPORT_DIR=$(CHECK_BAD)/flat_timing \
 	    scripts/own_flat_timing.sh func slow
+	env TOP_ODB=$(TOP_FINAL_ODB) BAD_ODB=$(CHECK_BAD)/shift_exemption_top.odb $(CHECK_OPENROAD) tests/cases/own_shift_exemption_rewired.tcl
+	$(EXPECT_FAILURE) "^SHIFT EXEMPTION FAIL: [0-9]+ exempted" \
+	    env TOP_ODB=$(CHECK_BAD)/shift_exemption_top.odb $(CHECK_OPENROAD) scripts/own_shift_exemption.tcl
 	@echo "check-own-bad: every own check failed on its bad case"

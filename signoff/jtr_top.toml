@@ -142,9 +142,16 @@ sources.VSS = [
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
-from = ["rst_sym_n", "rst_fab_n"]
+from = ["rst_sym_n"]
 modes = ["func", "idle"]
-reason = "asynchronous resets, released through a two-stage synchronizer in each domain they clear"
+reason = "asynchronous reset of the symbol side, released through a two-stage synchronizer in each domain it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n"]
+to = ["u_fab_reset_sym_sync/*"]
+modes = ["func", "idle"]
+reason = "the bus reset is released on a fabric clock edge (interface, register port), so the fabric registers take it as a synchronous input; to the symbol clock it is asynchronous, and its release reaches the symbol side through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "other"
@@ -164,10 +171,10 @@ reason = "held data, taken only under the synchronized request or acknowledge of
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "gen_slice[0].u_slice/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains and their lock-up latches are stitched after global placement"
+reason = "the chains and their lock-up latches are stitched after global placement, which gives the first slice's scan inputs the top segments' last scan outputs in place of the scan input ports; with scan_en at 0 a slice's scan inputs reach only its chains' scan inputs, which then go unread"
 
 [[allow]]
 what = "unread_input"
