@@ -581,8 +581,9 @@ scan ports on the south edge.
      - size (um)
      - reason
    * - slice die
-     - 153.336 x 132.312
-     - sized from the first placement, see below
+     - 147.912 x 127.752
+     - 53% utilization with the cell area of the second routed slice, see
+       below; 153.336 x 132.312 in the first two passes
    * - data channel, north and south
      - 24.96
      - about 513 bus wires at the worst cut
@@ -594,11 +595,11 @@ scan ports on the south edge.
      - 11.976
      - the requirements' limit of 12 um
    * - side margin
-     - 19.92
+     - 21.648
      - port registers and the wrap-around links 3-4 and 7-0; 9.936 in the
-       first pass, see below
+       first pass and 19.92 in the second, see below
    * - top die
-     - 689.112 x 344.544
+     - 670.872 x 335.424
      - four slices, three channels and two margins across; two slices, two
        data channels and the spine up
 
@@ -641,9 +642,10 @@ of taps and 562 um2 of register files. The second (commit 5edb682) fills
 9,689 um2 in all. At 53% the core would be 18,281 um2, about 145.7 x
 125.5 um with the same aspect ratio, and the slice die, on the odd
 half-pitch grid, 147.912 x 127.752 um. With the data channels, column
-channels and spine of the table above, the top die would be 670.872 x
-335.424 um, with side margins of 21.648 um to keep the outline at 2:1 and the
-slice corners on the 48 nm grid.
+channels and spine of the table above, the top die is 670.872 x 335.424 um,
+with side margins of 21.648 um to keep the outline at 2:1 and the slice
+corners on the 48 nm grid. The third pass builds both levels at these sizes:
+the slice's core is 145.746 x 125.55 um, in whole sites and rows.
 
 In each slice the two SRAMs stand at the north corners with their pins
 facing inward, towards the Farrow array, which holds most of the cells. The
