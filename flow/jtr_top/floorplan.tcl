@@ -81,6 +81,20 @@ set site_width 0.054
 set row_height 0.27
 set gate_x [expr {$core_margin + round(($centre - $core_margin) / $site_width) * $site_width}]
 set gate_y [expr {$core_margin + round(($middle - $core_margin) / $row_height) * $row_height}]
+# The gate takes its row's orientation, so that its supply pins meet the row's rails: with the
+# 670.872 x 335.424 um die the middle row is an odd one, flipped, and a gate placed upright there
+# left its VDD pin on the VSS rail (PSM-0069 in the grid stage).
+set gate_row ""
+foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == [ord::microns_to_dbu $gate_y]} {
+        set gate_row $row
+        break
+    }
+}
+if {$gate_row eq ""} {
+    error "no row starts at the datapath clock gate's height $gate_y um"
+}
+$gate setOrient [$gate_row getOrient]
 $gate setLocation [ord::microns_to_dbu $gate_x] [ord::microns_to_dbu $gate_y]
 $gate setPlacementStatus FIRM
 
