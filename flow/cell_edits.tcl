@@ -37,7 +37,13 @@ proc add_hold_cells {prefix} {
                 puts "hold at $name left, setup slack $setup_slack ps"
                 continue
             }
-            insert_ahead [$block findITerm $name] $delay_master ${prefix}_$added
+            # An output port that misses hold has no instance pin to put a cell ahead of.
+            set iterm [$block findITerm $name]
+            if {$iterm eq "NULL"} {
+                puts "hold at $name left, a port"
+                continue
+            }
+            insert_ahead $iterm $delay_master ${prefix}_$added
             incr added
         }
     }
