@@ -26,24 +26,26 @@ proc add_hold_cells {prefix} {
     set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
     set added 0
     for {set round 0} {$round < 4} {incr round} {
+        # The endpoints' pins are taken before any edit, which leaves the path ends stale. The
+        # instance pin comes from the timing pin itself: the database's findITerm finds no name
+        # with brackets unless they are escaped.
         set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0]
-        set names [lmap end $ends { get_full_name [$end pin] }]
-        if {![llength $names]} {
+        set pins [lmap end $ends { $end pin }]
+        if {![llength $pins]} {
             break
         }
-        foreach name $names {
-            set setup_slack [get_property [get_pins $name] slack_max]
+        foreach pin $pins {
+            set name [get_full_name $pin]
+            if {[$pin is_top_level_port]} {
+                puts "hold at $name left, a port"
+                continue
+            }
+            set setup_slack [get_property $pin slack_max]
             if {![string match scan_lockup_* $name] && $setup_slack < 60} {
                 puts "hold at $name left, setup slack $setup_slack ps"
                 continue
             }
-            # An output port that misses hold has no instance pin to put a cell ahead of.
-            set iterm [$block findITerm $name]
-            if {$iterm eq "NULL"} {
-                puts "hold at $name left, a port"
-                continue
-            }
-            insert_ahead $iterm $delay_master ${prefix}_$added
+            insert_ahead [sta::sta_to_db_pin $pin] $delay_master ${prefix}_$added
             incr added
         }
     }
