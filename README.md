@@ -89,7 +89,7 @@ commit message.
 | `tests/` | the model's tests and the case descriptions |
 | `flow/` | synthesis set-up, SDC by level and mode, and the Tcl stages from floorplan to GDS |
 | `signoff/` | sign-off configurations of both levels, the locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplan and flow settings, four-state reset run, scan shift, SLVT, utilization, channels, clock slew, latency, idle power, flat timing) and the layout pictures and IR maps |
+| `scripts/` | the project's own checks (floorplan and flow settings, four-state reset run, scan shift, SLVT, utilization, channels, clock slew, latency, idle power, flat timing, the shift-mode hold exemption), the bump table writer, and the layout pictures and IR maps |
 | `doc/` | specification, interface and design review |
 | `runs/` | the run tables, a record of each run that decided something, the sign-off figures (`signoff.csv`), layout pictures and IR maps |
 
@@ -118,6 +118,9 @@ Liberty view per corner, netlist, SPEF, SDC). `make signoff` builds them and
 then runs the whole sign-off of each level with `--record` and the project's
 own checks (`make own-checks`: scan shift through every chain, SLVT share,
 slice utilization, channel widths, clock-pin slew, latency, idle against
-full-load power, flat timing over both levels). `make check-own-bad` and
+full-load power, flat timing over both levels, and the ground of the top's
+shift-mode hold exemption). The slice's sign-off runs on cores 8 to 14
+while the top is built, and `make top-bumps` writes the top's bump table
+into `signoff/jtr_top.toml` before its sign-off. `make check-own-bad` and
 `make scan-shift-bad` run each own check on its broken case, which must
 fail. Build products go to `build/`.
