@@ -511,3 +511,257 @@ What was not done in the first pass
   enable, and in the slice's grid at its north edge.
 - The own checks that need the final top (scan shift at the top, SLVT,
   channels, idle power, flat timing) have not run on final layouts.
+
+Third pass
+==========
+
+Both levels were built from an empty build folder by ``make signoff`` in a
+fresh clone, which runs the slice's sign-off beside the top's build. The run
+started on commit 02e814a. Each fault that stopped it or would have stopped
+it was fixed in a commit of its own, pulled into the clone before the stage
+that it feeds, and the stages then ran on the committed files (a stage runs
+again when its inputs' content changes):
+
+- d860948, before the slice's global route: OpenSTA takes no slew limit on
+  pins (``[ERROR STA-0100] unsupported object type Pin.`` in a scratch run
+  of the stage on the second top's tree database), so the scan enable's
+  tighter repair became a 25% slew margin on the whole repair;
+- e440816, after the top's grid stage stopped: ``[ERROR PSM-0069] Check
+  connectivity failed on VDD.`` at ``u_datapath_gate/u_cell``, whose row in
+  the middle of the smaller die is flipped while the floorplan placed the
+  gate upright, its VDD pin on the VSS rail. The gate now takes its row's
+  orientation (a scratch floorplan and grid then connect every shape).
+  ``make signoff`` was started again; it kept every slice stage, whose
+  inputs had not changed, and ran the slice's sign-off again;
+- f3c8c49, after the top's global route stopped (Top, below). From there
+  the top's stages ran by their stage commands rather than by ``make``.
+
+The slice's sign-off was then run once more at commit e93a92b, with the
+crossing and comparison entries of the top's configuration, the new own
+check and the pending list as committed; its figures are in
+``runs/signoff.csv``. The top's detailed route was still running when this
+record was written, and the top has had no sign-off run in this pass.
+
+Commits f3c8c49 and 9d343ee changed flow/cell_edits.tcl, which is an input
+of the slice's stages from the clock tree on, after those stages had run. The
+slice was not built again for them, so ``make`` at the last commit rebuilds
+the slice from its clock tree. Their change is to the delay-cell step, which
+in the slice's runs met only the entry latches (``grt_hold: 0 delay cells``
+at global route, 9 in the ECO, all on scan_lockup pins); that the rebuild
+gives the same slice is expected and not verified.
+
+Changes and their grounds
+-------------------------
+
+- Slice outline (flow/jtr_slice/floorplan.tcl): 147.912 x 127.752 um, the
+  core 145.746 x 125.55 um in whole sites and rows, which holds the second
+  slice's 9,689 um2 of cells, taps and register files at 53% (specification,
+  Slice size). The top's side margins go to 21.648 um, which keeps its
+  outline at 2:1 (670.872 x 335.424 um). The last M6 supply strap of the
+  slice now runs 0.3 um below its core's north edge.
+- Entry lock-up latches on a feed of their own (flow/clock_tree.tcl, LOCK-UP
+  LATCH FEED, switched on by flow/jtr_slice/clock_tree.tcl): one BUFx4 at the
+  latches' centre, fed from the clock port's net through a chain of buffers
+  sized to the port registers' mean arrival at SS. The port registers are
+  found by tracing from the data ports through logic (619 in the slice;
+  sign-off counts 633 port registers). In a
+  scratch rerun of the clock-tree stage on the second slice's placed
+  database the latches went from 49.4 ps to 336.5 ps against a 337.4 ps mean
+  in two rounds (one buffer, then nine), and the stage's hold went from
+  -43.5 ps, at an entry latch's D pin, to +0.4 ps.
+- Scan enable repair at global route with a 25% slew margin (flow/
+  global_route.tcl). A pin limit of 0.24 ns on the SE pins was the first
+  try: OpenSTA takes slew limits on ports, clocks and the design only
+  (``[ERROR STA-0100] unsupported object type Pin.``).
+- A last electrical and timing repair after the global route's final
+  incremental pass, routed in one more incremental round (flow/
+  global_route.tcl). In a scratch rerun of the top's global-route stage on
+  the second top's tree database, the round found 66 slew violations and 69
+  failing endpoints; the stage ended at setup -93.2 ps and TNS -1,072 ps
+  with hold +2.2 ps, against -628.2 ps, -4,865 ps and +6.0 ps, and the
+  829 ps and 698 ps stages of the detoured nets were split. Its worst path
+  is then gen_slice[0]'s out_data[101] to sym_out_data[101], about 820 ps of
+  buffers and wire across the die.
+- Top grid (flow/jtr_top/pdn.tcl): the slices' macro grid halo is 1 um,
+  against the rows' 2 um. In the second top's grid the M5 strap at x =
+  601 um stopped at y = 22.433 um, short of the VDD rail at 22.95 um of the
+  row below the south-west slice, where the first map's worst VDD drop
+  (21%) lay.
+- Shift-mode hold exemption (flow/jtr_top/constraints.sdc, CROSSINGS): the
+  paths from the configuration word into the symbol registers' D pins, and
+  from the status word into the fabric registers' D pins, take no hold
+  check in shift, where scan_en holds every scan flop on its scan input.
+  ``make check-shift-exemption`` proves on the final top that every such D
+  pin is on an SDFH cell whose SE follows scan_en through buffers (on the
+  second top: 224 and 230 D pins; it fails on a copy with one SE pin moved
+  to an undriven net).
+- Sign-off configuration (signoff/jtr_top.toml): the bus reset's crossing
+  entry names only its synchronizer into the symbol side, since the register
+  port takes rst_fab_n as a synchronous input; the first slice's scan inputs
+  are held at 0 in the functional comparison. Rerun alone on the second
+  top, crossings and equiv pass (their only failures were the stale pending
+  rows, since removed).
+- ``make signoff`` runs the slice's sign-off on cores 8 to 14 while the top
+  is built, and ``make top-bumps`` writes the bump table into the top's
+  configuration (scripts/bump_table.py, which fails on a table or section
+  it cannot find).
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - std cell and macro area (um2), utilization
+   * - slice, clock tree
+     - 0.0
+     - 0.0
+     - -0.8
+     - 
+     - 
+     - 9,636, 53%
+   * - slice, global route
+     - 0.0
+     - 0.0
+     - -0.5
+     - 0
+     - 
+     - 9,667, 53%
+   * - slice, detailed route (extracted)
+     - 0.0
+     - 
+     - -32.7
+     - 
+     - 0
+     - 
+   * - slice, ECO and route again (extracted)
+     - 0.0
+     - 0.0
+     - -1.9
+     - 0
+     - 0
+     - 9,668, 53%
+
+The latch feed took 10 buffers (latches at 336.2 ps against a port mean of
+334.5 ps at the clock-tree stage). Detailed routing left hold at -32.7 ps over
+both corners, and the eight entry latches 17.2 to 17.9 ps short at FF; the ECO put 9 delay cells in and routed
+the slice again, after which two scan-input endpoints of the spline miss
+hold by 1.9 ps. Wire 284.6 mm, 0 DRC. Sign-off (``runs/signoff.csv``): 21
+checks pass, among them power (33.02 mW), drc, lvs, routing, crossings,
+equiv and gatesim; open:
+
+- slack: hold -1.9 ps at FF on two endpoints (setup meets);
+- clocks: the entry latches 46.0 ps after the port registers' mean at SS
+  (limit 45.45 ps; 76 ps in the second pass). At the clock-tree stage the
+  latches and the port registers read 336 and 335 ps; routed, the tree
+  reached the port registers 40 ps sooner (294.8 ps) and the feed chain
+  hardly changed (340.8 ps), so the placement estimate of the tree's wires
+  is the error;
+- electrical: 15 to 21 SE pins at 0.332 to 0.360 ns (68 to 114 at up to
+  0.37 ns before);
+- ir: 0.502% VDD and 0.578% VSS at regfile_clock_buffer_1 (136.0, 125.0),
+  beside the north-east register file, whose grid halo removes the core's M5
+  strap pair at 136.5 um (the nearest are at 131.0 and 139.0 um); map
+  ``runs/slice_ir_vdd_third.png``;
+- rtl: 12 registers' next states differ and 7 RTL registers have no
+  partner. The synthesized netlist is the same file, byte for byte, as the
+  second pass's, on which rtl passed; equiv proves the final netlist equal
+  to it. Synthesis names the rows of an unpacked array by their place in
+  one vector (u_bist/check_background[0][0] to [0][8] for three rows of 3
+  bits), which the comparison by name does not pair.
+
+Own checks on the slice: utilization 52.8% (target 53%, within the 1-point
+tolerance); scan shift through the 8 chains, 5,555 flops, passes.
+
+Top
+---
+
+The top ran on the third slice's views. Its global route first stopped in
+the delay-cell step: ``Error: global_route.tcl, 38 invalid command name
+"NULL"``, from a hold endpoint whose pin the database's findITerm did not
+find. Commit f3c8c49 took such a pin for an output port and skipped it; the
+stage was then run again by its stage command, with the later stages
+(detailed route, finish, GDS, bump table), rather than by ``make``, since
+flow/cell_edits.tcl is an input of the slice's stages too and ``make`` would
+have rebuilt the slice from its clock tree for a change that its run never
+reaches. The skipped pins were not ports: all 84 were scan inputs of
+u_regs_sym registers, whose names hold brackets, which findITerm wants
+escaped. Their hold was left to the stage's last repair. Commit 9d343ee
+takes each pin from its timing pin (not yet run on a layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - std cell and macro area (um2), utilization
+   * - top, clock tree
+     - -15.2
+     - -26.5
+     - +10.0
+     - 
+     - 
+     - 159,641 with the slices, 72%
+   * - top, global route
+     - -95.3
+     - -5,161
+     - -83.3
+     - 0
+     - 
+     - 159,946 with the slices, 72%
+   * - top, detailed route
+     - running
+     - 
+     - 
+     - 
+     - 30 after 14 iterations
+     - 
+
+Clock tree: the balance step took clk_sym's sinks from 663.0-830.2 ps to
+745.7-826.2 ps at SS with 145 buffers ahead of 108 drivers, and stopped
+after its second round, which found no subtree a whole measured step
+(57.5 ps) early; clk_fab's went from 326.6-481.5 to 441.5-481.2 ps with 11
+buffers. The lock-up latches at the clock changes lay 268 to 614 um from
+their nearest flop and stayed with the tree builder, as before.
+
+Global route: 0 overflow. The first repair found 591 slew violations and
+1,731 failing endpoints (-267.6 ps at the datapath clock gate's enable) and
+ended at -118.7 ps; its hold repair put in only 9 buffers for 693 hold
+misses. The last repair round found 48 slew violations and 882 failing
+endpoints, and put in 100 hold buffers for 77 hold misses. The stage ended
+at setup -95.3 ps, on the clock gating check of the datapath gate (its
+enable comes from sym_reset, clocked at 1,173 ps, and the gate at 314 ps),
+and hold -83.3 ps at FF on u_framing/pilot, whose clock arrives at 880 ps
+against the 489 ps from which the port budgets count at FF: on global-route
+wires the u_framing registers' leaves come some 390 ps late, far beyond the
+tree stage's spread. Add_hold_cells left 19 endpoints for want of setup
+slack (u_framing's pilot, strobe and valid registers among them).
+
+What was not done in the third pass
+-----------------------------------
+
+- The top's detailed route, finish, GDS, sign-off and the own checks that
+  need the final top (SLVT, channels, clock-pin slew, idle power, flat
+  timing, scan shift at the top, the shift exemption) did not finish within
+  this pass; the top's rows in ``signoff/pending`` still give the second
+  pass's figures.
+- The slice's five open items (``signoff/pending``) need the slice built
+  again, and the top after it: the latch feed tuned on extracted wires in
+  the ECO, a second ECO round where the first leaves a miss, a narrower
+  register-file grid halo, a wider margin on the scan enable, and register
+  names that keep the RTL's array rows.
+- At the top, seen at global route: the datapath clock gate's enable
+  arrives from registers clocked some 860 ps after the gate, and the
+  u_framing registers' leaves read some 390 ps late on global-route wires.
+  Neither has a fix in the flow yet.
+- The delay-cell step of commit 9d343ee has built no layout yet.
