@@ -539,8 +539,10 @@ again when its inputs' content changes):
 The slice's sign-off was then run once more at commit e93a92b, with the
 crossing and comparison entries of the top's configuration, the new own
 check and the pending list as committed; its figures are in
-``runs/signoff.csv``. The top's detailed route was still running when this
-record was written, and the top has had no sign-off run in this pass.
+``runs/signoff.csv``. The top's sign-off ran at the same commit, on the
+committed configuration with the bump table that ``make top-bumps`` wrote
+from the new grid (357 VDD and 378 VSS points, committed since); its drc
+and routing checks had not ended when this record was written.
 
 Commits f3c8c49 and 9d343ee changed flow/cell_edits.tcl, which is an input
 of the slice's stages from the clock tree on, after those stages had run. The
@@ -719,13 +721,13 @@ takes each pin from its timing pin (not yet run on a layout).
      - 0
      - 
      - 159,946 with the slices, 72%
-   * - top, detailed route
-     - running
+   * - top, detailed route (extracted, final)
+     - -96.7
+     - -1,508
+     - -50.4
      - 
-     - 
-     - 
-     - 30 after 14 iterations
-     - 
+     - 6
+     - 159,946 with the slices, 72%
 
 Clock tree: the balance step took clk_sym's sinks from 663.0-830.2 ps to
 745.7-826.2 ps at SS with 145 buffers ahead of 108 drivers, and stopped
@@ -750,11 +752,10 @@ slack (u_framing's pilot, strobe and valid registers among them).
 What was not done in the third pass
 -----------------------------------
 
-- The top's detailed route, finish, GDS, sign-off and the own checks that
-  need the final top (SLVT, channels, clock-pin slew, idle power, flat
-  timing, scan shift at the top, the shift exemption) did not finish within
-  this pass; the top's rows in ``signoff/pending`` still give the second
-  pass's figures.
+- The top's drc and routing checks, and the own checks flat timing, scan
+  shift at the top and the shift exemption, had not ended when this pass
+  was recorded; ``own:flat-timing`` in ``signoff/pending`` still gives the
+  second pass's figures.
 - The slice's five open items (``signoff/pending``) need the slice built
   again, and the top after it: the latch feed tuned on extracted wires in
   the ECO, a second ECO round where the first leaves a miss, a narrower
@@ -765,3 +766,41 @@ What was not done in the third pass
   u_framing registers' leaves read some 390 ps late on global-route wires.
   Neither has a fix in the flow yet.
 - The delay-cell step of commit 9d343ee has built no layout yet.
+
+Top: detailed route and sign-off
+--------------------------------
+
+Detailed routing took 90 minutes and left 6 violations after 64 iterations
+(13,021 after the first): M6 shorts between top wires and the slices'
+obstructions, all on the east edges of slices 1, 3, 4 and 6 (x = 329.45 and
+649.22 um). Wire 1,340.6 mm. The finish stage's extracted timing: setup
+-96.7 ps (TNS -1,508 ps), hold -50.4 ps.
+
+Sign-off, the checks that had ended at the time of this record (the run
+writes its figures to ``runs/signoff.csv`` when it ends, which it had not): lock, size, structure, placement, crossings, design, grid, equiv,
+macros, parasitics, corners, coverage, power, gatesim, bench, lvs,
+constrained, sdc and exceptions pass; open:
+
+- slack: setup -96.7 ps at SS on 107 endpoints (-1.54 ns in all, -5.17 ns in
+  the second pass), gen_slice[5]'s ctl_clamp to u_regs_sym/clamp_any the
+  worst; recovery -17.4 ps from rst_sym_n; output setup -7.8 ps at
+  scan_out[4]; hold -31.6 ps at SS, -35.0 ps at TT and -50.4 ps at FF (39
+  endpoints at FF, sym_reset to u_framing/pilot the worst). Shift hold now
+  passes (-377 ps in the second pass).
+- clocks: 306 of 2,055 port registers more than 45 ps from the mean at SS,
+  u_framing/strobe_west 279 ps late; 4 clock pins at up to 120.9 ps of slew
+  at TT on scan_lockup_7_clk_fab.
+- electrical: 58 pins over 0.32 ns at SS, worst 1.154 ns at the reset pins
+  of u_sym_ready_sync; the detoured nets of the second pass are gone.
+- ir: 1.96% VDD (limit 1.9%) at gen_slice[7] and gen_slice[0], mean
+  2.03 mV; VSS passes. The second pass read 21.1% and 32.8%: the narrower
+  grid halo round the slices fed the edge rows (map
+  ``runs/top_ir_vdd_third.png``, hot spots at the west slices' centres and at
+  wire31428 (338.7, 243.3) in the middle column channel).
+- levels: the slice's run is open.
+
+Own checks on the third pass's layouts (``make own-checks`` in the clone):
+SLVT 13.4% slice, 11.8% top, 13.3% block; slice utilization 52.8%;
+channels all at most 12 um (the six plain ones 11.976 um); latency 111
+cycles; idle standard-cell power 1.2% of full load; clock-pin slew not
+applicable (no SDC limit); scan shift at the slice passes.

@@ -37,106 +37,106 @@ lib = { slow = "build/jtr_slice/jtr_slice_slow.lib", typical = "build/jtr_slice/
 # (flow/jtr_top/bumps.tcl) writes them from the top's grid to build/jtr_top/bump_sources.toml.
 [power]
 sources.VDD = [
-    ["M9", 12.280, 16.939], ["M9", 12.280, 22.272], ["M9", 12.280, 27.605], ["M9", 18.680, 16.939], ["M9", 18.680, 22.272], ["M9", 18.680, 27.605], ["M9", 25.080, 16.939], ["M9", 25.080, 22.272], ["M9", 25.080, 27.605],
-    ["M9", 12.280, 116.939], ["M9", 12.280, 122.272], ["M9", 12.280, 127.605], ["M9", 18.680, 116.939], ["M9", 18.680, 122.272], ["M9", 18.680, 127.605], ["M9", 25.080, 116.939], ["M9", 25.080, 122.272], ["M9", 25.080, 127.605],
-    ["M9", 12.280, 216.939], ["M9", 12.280, 222.272], ["M9", 12.280, 227.605], ["M9", 18.680, 216.939], ["M9", 18.680, 222.272], ["M9", 18.680, 227.605], ["M9", 25.080, 216.939], ["M9", 25.080, 222.272], ["M9", 25.080, 227.605],
-    ["M9", 12.280, 316.939], ["M9", 12.280, 322.272], ["M9", 12.280, 327.605], ["M9", 18.680, 316.939], ["M9", 18.680, 322.272], ["M9", 18.680, 327.605], ["M9", 25.080, 316.939], ["M9", 25.080, 322.272], ["M9", 25.080, 327.605],
-    ["M9", 63.480, 66.939], ["M9", 63.480, 72.272], ["M9", 63.480, 77.605], ["M9", 69.880, 66.939], ["M9", 69.880, 72.272], ["M9", 69.880, 77.605], ["M9", 76.280, 66.939], ["M9", 76.280, 72.272], ["M9", 76.280, 77.605],
-    ["M9", 63.480, 166.939], ["M9", 63.480, 172.272], ["M9", 63.480, 177.605], ["M9", 69.880, 166.939], ["M9", 69.880, 172.272], ["M9", 69.880, 177.605], ["M9", 76.280, 166.939], ["M9", 76.280, 172.272], ["M9", 76.280, 177.605],
-    ["M9", 63.480, 266.939], ["M9", 63.480, 272.272], ["M9", 63.480, 277.605], ["M9", 69.880, 266.939], ["M9", 69.880, 272.272], ["M9", 69.880, 277.605], ["M9", 76.280, 266.939], ["M9", 76.280, 272.272], ["M9", 76.280, 277.605],
-    ["M9", 114.680, 16.939], ["M9", 114.680, 22.272], ["M9", 114.680, 27.605], ["M9", 121.080, 16.939], ["M9", 121.080, 22.272], ["M9", 121.080, 27.605], ["M9", 127.480, 16.939], ["M9", 127.480, 22.272], ["M9", 127.480, 27.605],
-    ["M9", 114.680, 116.939], ["M9", 114.680, 122.272], ["M9", 114.680, 127.605], ["M9", 121.080, 116.939], ["M9", 121.080, 122.272], ["M9", 121.080, 127.605], ["M9", 127.480, 116.939], ["M9", 127.480, 122.272], ["M9", 127.480, 127.605],
-    ["M9", 114.680, 216.939], ["M9", 114.680, 222.272], ["M9", 114.680, 227.605], ["M9", 121.080, 216.939], ["M9", 121.080, 222.272], ["M9", 121.080, 227.605], ["M9", 127.480, 216.939], ["M9", 127.480, 222.272], ["M9", 127.480, 227.605],
-    ["M9", 114.680, 316.939], ["M9", 114.680, 322.272], ["M9", 114.680, 327.605], ["M9", 121.080, 316.939], ["M9", 121.080, 322.272], ["M9", 121.080, 327.605], ["M9", 127.480, 316.939], ["M9", 127.480, 322.272], ["M9", 127.480, 327.605],
-    ["M9", 165.880, 66.939], ["M9", 165.880, 72.272], ["M9", 165.880, 77.605], ["M9", 172.280, 66.939], ["M9", 172.280, 72.272], ["M9", 172.280, 77.605],
-    ["M9", 165.880, 166.939], ["M9", 165.880, 172.272], ["M9", 165.880, 177.605], ["M9", 172.280, 166.939], ["M9", 172.280, 172.272], ["M9", 172.280, 177.605],
-    ["M9", 165.880, 266.939], ["M9", 165.880, 272.272], ["M9", 165.880, 277.605], ["M9", 172.280, 266.939], ["M9", 172.280, 272.272], ["M9", 172.280, 277.605],
-    ["M9", 217.080, 16.939], ["M9", 217.080, 22.272], ["M9", 217.080, 27.605], ["M9", 223.480, 16.939], ["M9", 223.480, 22.272], ["M9", 223.480, 27.605],
-    ["M9", 217.080, 116.939], ["M9", 217.080, 122.272], ["M9", 217.080, 127.605], ["M9", 223.480, 116.939], ["M9", 223.480, 122.272], ["M9", 223.480, 127.605],
-    ["M9", 217.080, 216.939], ["M9", 217.080, 222.272], ["M9", 217.080, 227.605], ["M9", 223.480, 216.939], ["M9", 223.480, 222.272], ["M9", 223.480, 227.605],
-    ["M9", 217.080, 316.939], ["M9", 217.080, 322.272], ["M9", 217.080, 327.605], ["M9", 223.480, 316.939], ["M9", 223.480, 322.272], ["M9", 223.480, 327.605],
-    ["M9", 261.880, 66.939], ["M9", 261.880, 72.272], ["M9", 261.880, 77.605], ["M9", 268.280, 66.939], ["M9", 268.280, 72.272], ["M9", 268.280, 77.605], ["M9", 274.680, 66.939], ["M9", 274.680, 72.272], ["M9", 274.680, 77.605],
-    ["M9", 261.880, 166.939], ["M9", 261.880, 172.272], ["M9", 261.880, 177.605], ["M9", 268.280, 166.939], ["M9", 268.280, 172.272], ["M9", 268.280, 177.605], ["M9", 274.680, 166.939], ["M9", 274.680, 172.272], ["M9", 274.680, 177.605],
-    ["M9", 261.880, 266.939], ["M9", 261.880, 272.272], ["M9", 261.880, 277.605], ["M9", 268.280, 266.939], ["M9", 268.280, 272.272], ["M9", 268.280, 277.605], ["M9", 274.680, 266.939], ["M9", 274.680, 272.272], ["M9", 274.680, 277.605],
-    ["M9", 313.080, 16.939], ["M9", 313.080, 22.272], ["M9", 313.080, 27.605], ["M9", 319.480, 16.939], ["M9", 319.480, 22.272], ["M9", 319.480, 27.605], ["M9", 325.880, 16.939], ["M9", 325.880, 22.272], ["M9", 325.880, 27.605],
-    ["M9", 313.080, 116.939], ["M9", 313.080, 122.272], ["M9", 313.080, 127.605], ["M9", 319.480, 116.939], ["M9", 319.480, 122.272], ["M9", 319.480, 127.605], ["M9", 325.880, 116.939], ["M9", 325.880, 122.272], ["M9", 325.880, 127.605],
-    ["M9", 313.080, 216.939], ["M9", 313.080, 222.272], ["M9", 313.080, 227.605], ["M9", 319.480, 216.939], ["M9", 319.480, 222.272], ["M9", 319.480, 227.605], ["M9", 325.880, 216.939], ["M9", 325.880, 222.272], ["M9", 325.880, 227.605],
-    ["M9", 313.080, 316.939], ["M9", 313.080, 322.272], ["M9", 313.080, 327.605], ["M9", 319.480, 316.939], ["M9", 319.480, 322.272], ["M9", 319.480, 327.605], ["M9", 325.880, 316.939], ["M9", 325.880, 322.272], ["M9", 325.880, 327.605],
-    ["M9", 364.280, 66.939], ["M9", 364.280, 72.272], ["M9", 364.280, 77.605], ["M9", 370.680, 66.939], ["M9", 370.680, 72.272], ["M9", 370.680, 77.605], ["M9", 377.080, 66.939], ["M9", 377.080, 72.272], ["M9", 377.080, 77.605],
-    ["M9", 364.280, 166.939], ["M9", 364.280, 172.272], ["M9", 364.280, 177.605], ["M9", 370.680, 166.939], ["M9", 370.680, 172.272], ["M9", 370.680, 177.605], ["M9", 377.080, 166.939], ["M9", 377.080, 172.272], ["M9", 377.080, 177.605],
-    ["M9", 364.280, 266.939], ["M9", 364.280, 272.272], ["M9", 364.280, 277.605], ["M9", 370.680, 266.939], ["M9", 370.680, 272.272], ["M9", 370.680, 277.605], ["M9", 377.080, 266.939], ["M9", 377.080, 272.272], ["M9", 377.080, 277.605],
-    ["M9", 415.480, 16.939], ["M9", 415.480, 22.272], ["M9", 415.480, 27.605], ["M9", 421.880, 16.939], ["M9", 421.880, 22.272], ["M9", 421.880, 27.605],
-    ["M9", 415.480, 116.939], ["M9", 415.480, 122.272], ["M9", 415.480, 127.605], ["M9", 421.880, 116.939], ["M9", 421.880, 122.272], ["M9", 421.880, 127.605],
-    ["M9", 415.480, 216.939], ["M9", 415.480, 222.272], ["M9", 415.480, 227.605], ["M9", 421.880, 216.939], ["M9", 421.880, 222.272], ["M9", 421.880, 227.605],
-    ["M9", 415.480, 316.939], ["M9", 415.480, 322.272], ["M9", 415.480, 327.605], ["M9", 421.880, 316.939], ["M9", 421.880, 322.272], ["M9", 421.880, 327.605],
-    ["M9", 466.680, 66.939], ["M9", 466.680, 72.272], ["M9", 466.680, 77.605], ["M9", 473.080, 66.939], ["M9", 473.080, 72.272], ["M9", 473.080, 77.605],
-    ["M9", 466.680, 166.939], ["M9", 466.680, 172.272], ["M9", 466.680, 177.605], ["M9", 473.080, 166.939], ["M9", 473.080, 172.272], ["M9", 473.080, 177.605],
-    ["M9", 466.680, 266.939], ["M9", 466.680, 272.272], ["M9", 466.680, 277.605], ["M9", 473.080, 266.939], ["M9", 473.080, 272.272], ["M9", 473.080, 277.605],
-    ["M9", 517.880, 16.939], ["M9", 517.880, 22.272], ["M9", 517.880, 27.605], ["M9", 524.280, 16.939], ["M9", 524.280, 22.272], ["M9", 524.280, 27.605],
-    ["M9", 517.880, 116.939], ["M9", 517.880, 122.272], ["M9", 517.880, 127.605], ["M9", 524.280, 116.939], ["M9", 524.280, 122.272], ["M9", 524.280, 127.605],
-    ["M9", 517.880, 216.939], ["M9", 517.880, 222.272], ["M9", 517.880, 227.605], ["M9", 524.280, 216.939], ["M9", 524.280, 222.272], ["M9", 524.280, 227.605],
-    ["M9", 517.880, 316.939], ["M9", 517.880, 322.272], ["M9", 517.880, 327.605], ["M9", 524.280, 316.939], ["M9", 524.280, 322.272], ["M9", 524.280, 327.605],
-    ["M9", 562.680, 66.939], ["M9", 562.680, 72.272], ["M9", 562.680, 77.605], ["M9", 569.080, 66.939], ["M9", 569.080, 72.272], ["M9", 569.080, 77.605], ["M9", 575.480, 66.939], ["M9", 575.480, 72.272], ["M9", 575.480, 77.605],
-    ["M9", 562.680, 166.939], ["M9", 562.680, 172.272], ["M9", 562.680, 177.605], ["M9", 569.080, 166.939], ["M9", 569.080, 172.272], ["M9", 569.080, 177.605], ["M9", 575.480, 166.939], ["M9", 575.480, 172.272], ["M9", 575.480, 177.605],
-    ["M9", 562.680, 266.939], ["M9", 562.680, 272.272], ["M9", 562.680, 277.605], ["M9", 569.080, 266.939], ["M9", 569.080, 272.272], ["M9", 569.080, 277.605], ["M9", 575.480, 266.939], ["M9", 575.480, 272.272], ["M9", 575.480, 277.605],
-    ["M9", 613.880, 16.939], ["M9", 613.880, 22.272], ["M9", 613.880, 27.605], ["M9", 620.280, 16.939], ["M9", 620.280, 22.272], ["M9", 620.280, 27.605], ["M9", 626.680, 16.939], ["M9", 626.680, 22.272], ["M9", 626.680, 27.605],
-    ["M9", 613.880, 116.939], ["M9", 613.880, 122.272], ["M9", 613.880, 127.605], ["M9", 620.280, 116.939], ["M9", 620.280, 122.272], ["M9", 620.280, 127.605], ["M9", 626.680, 116.939], ["M9", 626.680, 122.272], ["M9", 626.680, 127.605],
-    ["M9", 613.880, 216.939], ["M9", 613.880, 222.272], ["M9", 613.880, 227.605], ["M9", 620.280, 216.939], ["M9", 620.280, 222.272], ["M9", 620.280, 227.605], ["M9", 626.680, 216.939], ["M9", 626.680, 222.272], ["M9", 626.680, 227.605],
-    ["M9", 613.880, 316.939], ["M9", 613.880, 322.272], ["M9", 613.880, 327.605], ["M9", 620.280, 316.939], ["M9", 620.280, 322.272], ["M9", 620.280, 327.605], ["M9", 626.680, 316.939], ["M9", 626.680, 322.272], ["M9", 626.680, 327.605],
-    ["M9", 665.080, 66.939], ["M9", 665.080, 72.272], ["M9", 665.080, 77.605], ["M9", 671.480, 66.939], ["M9", 671.480, 72.272], ["M9", 671.480, 77.605],
-    ["M9", 665.080, 166.939], ["M9", 665.080, 172.272], ["M9", 665.080, 177.605], ["M9", 671.480, 166.939], ["M9", 671.480, 172.272], ["M9", 671.480, 177.605],
-    ["M9", 665.080, 266.939], ["M9", 665.080, 272.272], ["M9", 665.080, 277.605], ["M9", 671.480, 266.939], ["M9", 671.480, 272.272], ["M9", 671.480, 277.605],
+    ["M9", 5.880, 12.379], ["M9", 5.880, 17.712], ["M9", 5.880, 23.045], ["M9", 12.280, 12.379], ["M9", 12.280, 17.712], ["M9", 12.280, 23.045],
+    ["M9", 5.880, 112.379], ["M9", 5.880, 117.712], ["M9", 5.880, 123.045], ["M9", 12.280, 112.379], ["M9", 12.280, 117.712], ["M9", 12.280, 123.045],
+    ["M9", 5.880, 212.379], ["M9", 5.880, 217.712], ["M9", 5.880, 223.045], ["M9", 12.280, 212.379], ["M9", 12.280, 217.712], ["M9", 12.280, 223.045],
+    ["M9", 5.880, 312.379], ["M9", 5.880, 317.712], ["M9", 5.880, 323.045], ["M9", 12.280, 312.379], ["M9", 12.280, 317.712], ["M9", 12.280, 323.045],
+    ["M9", 57.080, 62.379], ["M9", 57.080, 67.712], ["M9", 57.080, 73.045], ["M9", 63.480, 62.379], ["M9", 63.480, 67.712], ["M9", 63.480, 73.045],
+    ["M9", 57.080, 162.379], ["M9", 57.080, 167.712], ["M9", 57.080, 173.045], ["M9", 63.480, 162.379], ["M9", 63.480, 167.712], ["M9", 63.480, 173.045],
+    ["M9", 57.080, 262.379], ["M9", 57.080, 267.712], ["M9", 57.080, 273.045], ["M9", 63.480, 262.379], ["M9", 63.480, 267.712], ["M9", 63.480, 273.045],
+    ["M9", 108.280, 12.379], ["M9", 108.280, 17.712], ["M9", 108.280, 23.045], ["M9", 114.680, 12.379], ["M9", 114.680, 17.712], ["M9", 114.680, 23.045],
+    ["M9", 108.280, 112.379], ["M9", 108.280, 117.712], ["M9", 108.280, 123.045], ["M9", 114.680, 112.379], ["M9", 114.680, 117.712], ["M9", 114.680, 123.045],
+    ["M9", 108.280, 212.379], ["M9", 108.280, 217.712], ["M9", 108.280, 223.045], ["M9", 114.680, 212.379], ["M9", 114.680, 217.712], ["M9", 114.680, 223.045],
+    ["M9", 108.280, 312.379], ["M9", 108.280, 317.712], ["M9", 108.280, 323.045], ["M9", 114.680, 312.379], ["M9", 114.680, 317.712], ["M9", 114.680, 323.045],
+    ["M9", 153.080, 62.379], ["M9", 153.080, 67.712], ["M9", 153.080, 73.045], ["M9", 159.480, 62.379], ["M9", 159.480, 67.712], ["M9", 159.480, 73.045], ["M9", 165.880, 62.379], ["M9", 165.880, 67.712], ["M9", 165.880, 73.045],
+    ["M9", 153.080, 162.379], ["M9", 153.080, 167.712], ["M9", 153.080, 173.045], ["M9", 159.480, 162.379], ["M9", 159.480, 167.712], ["M9", 159.480, 173.045], ["M9", 165.880, 162.379], ["M9", 165.880, 167.712], ["M9", 165.880, 173.045],
+    ["M9", 153.080, 262.379], ["M9", 153.080, 267.712], ["M9", 153.080, 273.045], ["M9", 159.480, 262.379], ["M9", 159.480, 267.712], ["M9", 159.480, 273.045], ["M9", 165.880, 262.379], ["M9", 165.880, 267.712], ["M9", 165.880, 273.045],
+    ["M9", 204.280, 12.379], ["M9", 204.280, 17.712], ["M9", 204.280, 23.045], ["M9", 210.680, 12.379], ["M9", 210.680, 17.712], ["M9", 210.680, 23.045], ["M9", 217.080, 12.379], ["M9", 217.080, 17.712], ["M9", 217.080, 23.045],
+    ["M9", 204.280, 112.379], ["M9", 204.280, 117.712], ["M9", 204.280, 123.045], ["M9", 210.680, 112.379], ["M9", 210.680, 117.712], ["M9", 210.680, 123.045], ["M9", 217.080, 112.379], ["M9", 217.080, 117.712], ["M9", 217.080, 123.045],
+    ["M9", 204.280, 212.379], ["M9", 204.280, 217.712], ["M9", 204.280, 223.045], ["M9", 210.680, 212.379], ["M9", 210.680, 217.712], ["M9", 210.680, 223.045], ["M9", 217.080, 212.379], ["M9", 217.080, 217.712], ["M9", 217.080, 223.045],
+    ["M9", 204.280, 312.379], ["M9", 204.280, 317.712], ["M9", 204.280, 323.045], ["M9", 210.680, 312.379], ["M9", 210.680, 317.712], ["M9", 210.680, 323.045], ["M9", 217.080, 312.379], ["M9", 217.080, 317.712], ["M9", 217.080, 323.045],
+    ["M9", 255.480, 62.379], ["M9", 255.480, 67.712], ["M9", 255.480, 73.045], ["M9", 261.880, 62.379], ["M9", 261.880, 67.712], ["M9", 261.880, 73.045], ["M9", 268.280, 62.379], ["M9", 268.280, 67.712], ["M9", 268.280, 73.045],
+    ["M9", 255.480, 162.379], ["M9", 255.480, 167.712], ["M9", 255.480, 173.045], ["M9", 261.880, 162.379], ["M9", 261.880, 167.712], ["M9", 261.880, 173.045], ["M9", 268.280, 162.379], ["M9", 268.280, 167.712], ["M9", 268.280, 173.045],
+    ["M9", 255.480, 262.379], ["M9", 255.480, 267.712], ["M9", 255.480, 273.045], ["M9", 261.880, 262.379], ["M9", 261.880, 267.712], ["M9", 261.880, 273.045], ["M9", 268.280, 262.379], ["M9", 268.280, 267.712], ["M9", 268.280, 273.045],
+    ["M9", 306.680, 12.379], ["M9", 306.680, 17.712], ["M9", 306.680, 23.045], ["M9", 313.080, 12.379], ["M9", 313.080, 17.712], ["M9", 313.080, 23.045],
+    ["M9", 306.680, 112.379], ["M9", 306.680, 117.712], ["M9", 306.680, 123.045], ["M9", 313.080, 112.379], ["M9", 313.080, 117.712], ["M9", 313.080, 123.045],
+    ["M9", 306.680, 212.379], ["M9", 306.680, 217.712], ["M9", 306.680, 223.045], ["M9", 313.080, 212.379], ["M9", 313.080, 217.712], ["M9", 313.080, 223.045],
+    ["M9", 306.680, 312.379], ["M9", 306.680, 317.712], ["M9", 306.680, 323.045], ["M9", 313.080, 312.379], ["M9", 313.080, 317.712], ["M9", 313.080, 323.045],
+    ["M9", 357.880, 62.379], ["M9", 357.880, 67.712], ["M9", 357.880, 73.045], ["M9", 364.280, 62.379], ["M9", 364.280, 67.712], ["M9", 364.280, 73.045],
+    ["M9", 357.880, 162.379], ["M9", 357.880, 167.712], ["M9", 357.880, 173.045], ["M9", 364.280, 162.379], ["M9", 364.280, 167.712], ["M9", 364.280, 173.045],
+    ["M9", 357.880, 262.379], ["M9", 357.880, 267.712], ["M9", 357.880, 273.045], ["M9", 364.280, 262.379], ["M9", 364.280, 267.712], ["M9", 364.280, 273.045],
+    ["M9", 402.680, 12.379], ["M9", 402.680, 17.712], ["M9", 402.680, 23.045], ["M9", 409.080, 12.379], ["M9", 409.080, 17.712], ["M9", 409.080, 23.045], ["M9", 415.480, 12.379], ["M9", 415.480, 17.712], ["M9", 415.480, 23.045],
+    ["M9", 402.680, 112.379], ["M9", 402.680, 117.712], ["M9", 402.680, 123.045], ["M9", 409.080, 112.379], ["M9", 409.080, 117.712], ["M9", 409.080, 123.045], ["M9", 415.480, 112.379], ["M9", 415.480, 117.712], ["M9", 415.480, 123.045],
+    ["M9", 402.680, 212.379], ["M9", 402.680, 217.712], ["M9", 402.680, 223.045], ["M9", 409.080, 212.379], ["M9", 409.080, 217.712], ["M9", 409.080, 223.045], ["M9", 415.480, 212.379], ["M9", 415.480, 217.712], ["M9", 415.480, 223.045],
+    ["M9", 402.680, 312.379], ["M9", 402.680, 317.712], ["M9", 402.680, 323.045], ["M9", 409.080, 312.379], ["M9", 409.080, 317.712], ["M9", 409.080, 323.045], ["M9", 415.480, 312.379], ["M9", 415.480, 317.712], ["M9", 415.480, 323.045],
+    ["M9", 453.880, 62.379], ["M9", 453.880, 67.712], ["M9", 453.880, 73.045], ["M9", 460.280, 62.379], ["M9", 460.280, 67.712], ["M9", 460.280, 73.045], ["M9", 466.680, 62.379], ["M9", 466.680, 67.712], ["M9", 466.680, 73.045],
+    ["M9", 453.880, 162.379], ["M9", 453.880, 167.712], ["M9", 453.880, 173.045], ["M9", 460.280, 162.379], ["M9", 460.280, 167.712], ["M9", 460.280, 173.045], ["M9", 466.680, 162.379], ["M9", 466.680, 167.712], ["M9", 466.680, 173.045],
+    ["M9", 453.880, 262.379], ["M9", 453.880, 267.712], ["M9", 453.880, 273.045], ["M9", 460.280, 262.379], ["M9", 460.280, 267.712], ["M9", 460.280, 273.045], ["M9", 466.680, 262.379], ["M9", 466.680, 267.712], ["M9", 466.680, 273.045],
+    ["M9", 505.080, 12.379], ["M9", 505.080, 17.712], ["M9", 505.080, 23.045], ["M9", 511.480, 12.379], ["M9", 511.480, 17.712], ["M9", 511.480, 23.045], ["M9", 517.880, 12.379], ["M9", 517.880, 17.712], ["M9", 517.880, 23.045],
+    ["M9", 505.080, 112.379], ["M9", 505.080, 117.712], ["M9", 505.080, 123.045], ["M9", 511.480, 112.379], ["M9", 511.480, 117.712], ["M9", 511.480, 123.045], ["M9", 517.880, 112.379], ["M9", 517.880, 117.712], ["M9", 517.880, 123.045],
+    ["M9", 505.080, 212.379], ["M9", 505.080, 217.712], ["M9", 505.080, 223.045], ["M9", 511.480, 212.379], ["M9", 511.480, 217.712], ["M9", 511.480, 223.045], ["M9", 517.880, 212.379], ["M9", 517.880, 217.712], ["M9", 517.880, 223.045],
+    ["M9", 505.080, 312.379], ["M9", 505.080, 317.712], ["M9", 505.080, 323.045], ["M9", 511.480, 312.379], ["M9", 511.480, 317.712], ["M9", 511.480, 323.045], ["M9", 517.880, 312.379], ["M9", 517.880, 317.712], ["M9", 517.880, 323.045],
+    ["M9", 556.280, 62.379], ["M9", 556.280, 67.712], ["M9", 556.280, 73.045], ["M9", 562.680, 62.379], ["M9", 562.680, 67.712], ["M9", 562.680, 73.045],
+    ["M9", 556.280, 162.379], ["M9", 556.280, 167.712], ["M9", 556.280, 173.045], ["M9", 562.680, 162.379], ["M9", 562.680, 167.712], ["M9", 562.680, 173.045],
+    ["M9", 556.280, 262.379], ["M9", 556.280, 267.712], ["M9", 556.280, 273.045], ["M9", 562.680, 262.379], ["M9", 562.680, 267.712], ["M9", 562.680, 273.045],
+    ["M9", 607.480, 12.379], ["M9", 607.480, 17.712], ["M9", 607.480, 23.045], ["M9", 613.880, 12.379], ["M9", 613.880, 17.712], ["M9", 613.880, 23.045],
+    ["M9", 607.480, 112.379], ["M9", 607.480, 117.712], ["M9", 607.480, 123.045], ["M9", 613.880, 112.379], ["M9", 613.880, 117.712], ["M9", 613.880, 123.045],
+    ["M9", 607.480, 212.379], ["M9", 607.480, 217.712], ["M9", 607.480, 223.045], ["M9", 613.880, 212.379], ["M9", 613.880, 217.712], ["M9", 613.880, 223.045],
+    ["M9", 607.480, 312.379], ["M9", 607.480, 317.712], ["M9", 607.480, 323.045], ["M9", 613.880, 312.379], ["M9", 613.880, 317.712], ["M9", 613.880, 323.045],
+    ["M9", 658.680, 62.379], ["M9", 658.680, 67.712], ["M9", 658.680, 73.045], ["M9", 665.080, 62.379], ["M9", 665.080, 67.712], ["M9", 665.080, 73.045],
+    ["M9", 658.680, 162.379], ["M9", 658.680, 167.712], ["M9", 658.680, 173.045], ["M9", 665.080, 162.379], ["M9", 665.080, 167.712], ["M9", 665.080, 173.045],
+    ["M9", 658.680, 262.379], ["M9", 658.680, 267.712], ["M9", 658.680, 273.045], ["M9", 665.080, 262.379], ["M9", 665.080, 267.712], ["M9", 665.080, 273.045],
 ]
 sources.VSS = [
-    ["M9", 15.480, 66.939], ["M9", 15.480, 72.272], ["M9", 15.480, 77.605], ["M9", 21.880, 66.939], ["M9", 21.880, 72.272], ["M9", 21.880, 77.605],
-    ["M9", 15.480, 166.939], ["M9", 15.480, 172.272], ["M9", 15.480, 177.605], ["M9", 21.880, 166.939], ["M9", 21.880, 172.272], ["M9", 21.880, 177.605],
-    ["M9", 15.480, 266.939], ["M9", 15.480, 272.272], ["M9", 15.480, 277.605], ["M9", 21.880, 266.939], ["M9", 21.880, 272.272], ["M9", 21.880, 277.605],
-    ["M9", 66.680, 16.939], ["M9", 66.680, 22.272], ["M9", 66.680, 27.605], ["M9", 73.080, 16.939], ["M9", 73.080, 22.272], ["M9", 73.080, 27.605],
-    ["M9", 66.680, 116.939], ["M9", 66.680, 122.272], ["M9", 66.680, 127.605], ["M9", 73.080, 116.939], ["M9", 73.080, 122.272], ["M9", 73.080, 127.605],
-    ["M9", 66.680, 216.939], ["M9", 66.680, 222.272], ["M9", 66.680, 227.605], ["M9", 73.080, 216.939], ["M9", 73.080, 222.272], ["M9", 73.080, 227.605],
-    ["M9", 66.680, 316.939], ["M9", 66.680, 322.272], ["M9", 66.680, 327.605], ["M9", 73.080, 316.939], ["M9", 73.080, 322.272], ["M9", 73.080, 327.605],
-    ["M9", 117.880, 66.939], ["M9", 117.880, 72.272], ["M9", 117.880, 77.605], ["M9", 124.280, 66.939], ["M9", 124.280, 72.272], ["M9", 124.280, 77.605],
-    ["M9", 117.880, 166.939], ["M9", 117.880, 172.272], ["M9", 117.880, 177.605], ["M9", 124.280, 166.939], ["M9", 124.280, 172.272], ["M9", 124.280, 177.605],
-    ["M9", 117.880, 266.939], ["M9", 117.880, 272.272], ["M9", 117.880, 277.605], ["M9", 124.280, 266.939], ["M9", 124.280, 272.272], ["M9", 124.280, 277.605],
-    ["M9", 162.680, 16.939], ["M9", 162.680, 22.272], ["M9", 162.680, 27.605], ["M9", 169.080, 16.939], ["M9", 169.080, 22.272], ["M9", 169.080, 27.605], ["M9", 175.480, 16.939], ["M9", 175.480, 22.272], ["M9", 175.480, 27.605],
-    ["M9", 162.680, 116.939], ["M9", 162.680, 122.272], ["M9", 162.680, 127.605], ["M9", 169.080, 116.939], ["M9", 169.080, 122.272], ["M9", 169.080, 127.605], ["M9", 175.480, 116.939], ["M9", 175.480, 122.272], ["M9", 175.480, 127.605],
-    ["M9", 162.680, 216.939], ["M9", 162.680, 222.272], ["M9", 162.680, 227.605], ["M9", 169.080, 216.939], ["M9", 169.080, 222.272], ["M9", 169.080, 227.605], ["M9", 175.480, 216.939], ["M9", 175.480, 222.272], ["M9", 175.480, 227.605],
-    ["M9", 162.680, 316.939], ["M9", 162.680, 322.272], ["M9", 162.680, 327.605], ["M9", 169.080, 316.939], ["M9", 169.080, 322.272], ["M9", 169.080, 327.605], ["M9", 175.480, 316.939], ["M9", 175.480, 322.272], ["M9", 175.480, 327.605],
-    ["M9", 213.880, 66.939], ["M9", 213.880, 72.272], ["M9", 213.880, 77.605], ["M9", 220.280, 66.939], ["M9", 220.280, 72.272], ["M9", 220.280, 77.605], ["M9", 226.680, 66.939], ["M9", 226.680, 72.272], ["M9", 226.680, 77.605],
-    ["M9", 213.880, 166.939], ["M9", 213.880, 172.272], ["M9", 213.880, 177.605], ["M9", 220.280, 166.939], ["M9", 220.280, 172.272], ["M9", 220.280, 177.605], ["M9", 226.680, 166.939], ["M9", 226.680, 172.272], ["M9", 226.680, 177.605],
-    ["M9", 213.880, 266.939], ["M9", 213.880, 272.272], ["M9", 213.880, 277.605], ["M9", 220.280, 266.939], ["M9", 220.280, 272.272], ["M9", 220.280, 277.605], ["M9", 226.680, 266.939], ["M9", 226.680, 272.272], ["M9", 226.680, 277.605],
-    ["M9", 265.080, 16.939], ["M9", 265.080, 22.272], ["M9", 265.080, 27.605], ["M9", 271.480, 16.939], ["M9", 271.480, 22.272], ["M9", 271.480, 27.605],
-    ["M9", 265.080, 116.939], ["M9", 265.080, 122.272], ["M9", 265.080, 127.605], ["M9", 271.480, 116.939], ["M9", 271.480, 122.272], ["M9", 271.480, 127.605],
-    ["M9", 265.080, 216.939], ["M9", 265.080, 222.272], ["M9", 265.080, 227.605], ["M9", 271.480, 216.939], ["M9", 271.480, 222.272], ["M9", 271.480, 227.605],
-    ["M9", 265.080, 316.939], ["M9", 265.080, 322.272], ["M9", 265.080, 327.605], ["M9", 271.480, 316.939], ["M9", 271.480, 322.272], ["M9", 271.480, 327.605],
-    ["M9", 316.280, 66.939], ["M9", 316.280, 72.272], ["M9", 316.280, 77.605], ["M9", 322.680, 66.939], ["M9", 322.680, 72.272], ["M9", 322.680, 77.605],
-    ["M9", 316.280, 166.939], ["M9", 316.280, 172.272], ["M9", 316.280, 177.605], ["M9", 322.680, 166.939], ["M9", 322.680, 172.272], ["M9", 322.680, 177.605],
-    ["M9", 316.280, 266.939], ["M9", 316.280, 272.272], ["M9", 316.280, 277.605], ["M9", 322.680, 266.939], ["M9", 322.680, 272.272], ["M9", 322.680, 277.605],
-    ["M9", 367.480, 16.939], ["M9", 367.480, 22.272], ["M9", 367.480, 27.605], ["M9", 373.880, 16.939], ["M9", 373.880, 22.272], ["M9", 373.880, 27.605],
-    ["M9", 367.480, 116.939], ["M9", 367.480, 122.272], ["M9", 367.480, 127.605], ["M9", 373.880, 116.939], ["M9", 373.880, 122.272], ["M9", 373.880, 127.605],
-    ["M9", 367.480, 216.939], ["M9", 367.480, 222.272], ["M9", 367.480, 227.605], ["M9", 373.880, 216.939], ["M9", 373.880, 222.272], ["M9", 373.880, 227.605],
-    ["M9", 367.480, 316.939], ["M9", 367.480, 322.272], ["M9", 367.480, 327.605], ["M9", 373.880, 316.939], ["M9", 373.880, 322.272], ["M9", 373.880, 327.605],
-    ["M9", 412.280, 66.939], ["M9", 412.280, 72.272], ["M9", 412.280, 77.605], ["M9", 418.680, 66.939], ["M9", 418.680, 72.272], ["M9", 418.680, 77.605], ["M9", 425.080, 66.939], ["M9", 425.080, 72.272], ["M9", 425.080, 77.605],
-    ["M9", 412.280, 166.939], ["M9", 412.280, 172.272], ["M9", 412.280, 177.605], ["M9", 418.680, 166.939], ["M9", 418.680, 172.272], ["M9", 418.680, 177.605], ["M9", 425.080, 166.939], ["M9", 425.080, 172.272], ["M9", 425.080, 177.605],
-    ["M9", 412.280, 266.939], ["M9", 412.280, 272.272], ["M9", 412.280, 277.605], ["M9", 418.680, 266.939], ["M9", 418.680, 272.272], ["M9", 418.680, 277.605], ["M9", 425.080, 266.939], ["M9", 425.080, 272.272], ["M9", 425.080, 277.605],
-    ["M9", 463.480, 16.939], ["M9", 463.480, 22.272], ["M9", 463.480, 27.605], ["M9", 469.880, 16.939], ["M9", 469.880, 22.272], ["M9", 469.880, 27.605], ["M9", 476.280, 16.939], ["M9", 476.280, 22.272], ["M9", 476.280, 27.605],
-    ["M9", 463.480, 116.939], ["M9", 463.480, 122.272], ["M9", 463.480, 127.605], ["M9", 469.880, 116.939], ["M9", 469.880, 122.272], ["M9", 469.880, 127.605], ["M9", 476.280, 116.939], ["M9", 476.280, 122.272], ["M9", 476.280, 127.605],
-    ["M9", 463.480, 216.939], ["M9", 463.480, 222.272], ["M9", 463.480, 227.605], ["M9", 469.880, 216.939], ["M9", 469.880, 222.272], ["M9", 469.880, 227.605], ["M9", 476.280, 216.939], ["M9", 476.280, 222.272], ["M9", 476.280, 227.605],
-    ["M9", 463.480, 316.939], ["M9", 463.480, 322.272], ["M9", 463.480, 327.605], ["M9", 469.880, 316.939], ["M9", 469.880, 322.272], ["M9", 469.880, 327.605], ["M9", 476.280, 316.939], ["M9", 476.280, 322.272], ["M9", 476.280, 327.605],
-    ["M9", 514.680, 66.939], ["M9", 514.680, 72.272], ["M9", 514.680, 77.605], ["M9", 521.080, 66.939], ["M9", 521.080, 72.272], ["M9", 521.080, 77.605], ["M9", 527.480, 66.939], ["M9", 527.480, 72.272], ["M9", 527.480, 77.605],
-    ["M9", 514.680, 166.939], ["M9", 514.680, 172.272], ["M9", 514.680, 177.605], ["M9", 521.080, 166.939], ["M9", 521.080, 172.272], ["M9", 521.080, 177.605], ["M9", 527.480, 166.939], ["M9", 527.480, 172.272], ["M9", 527.480, 177.605],
-    ["M9", 514.680, 266.939], ["M9", 514.680, 272.272], ["M9", 514.680, 277.605], ["M9", 521.080, 266.939], ["M9", 521.080, 272.272], ["M9", 521.080, 277.605], ["M9", 527.480, 266.939], ["M9", 527.480, 272.272], ["M9", 527.480, 277.605],
-    ["M9", 565.880, 16.939], ["M9", 565.880, 22.272], ["M9", 565.880, 27.605], ["M9", 572.280, 16.939], ["M9", 572.280, 22.272], ["M9", 572.280, 27.605],
-    ["M9", 565.880, 116.939], ["M9", 565.880, 122.272], ["M9", 565.880, 127.605], ["M9", 572.280, 116.939], ["M9", 572.280, 122.272], ["M9", 572.280, 127.605],
-    ["M9", 565.880, 216.939], ["M9", 565.880, 222.272], ["M9", 565.880, 227.605], ["M9", 572.280, 216.939], ["M9", 572.280, 222.272], ["M9", 572.280, 227.605],
-    ["M9", 565.880, 316.939], ["M9", 565.880, 322.272], ["M9", 565.880, 327.605], ["M9", 572.280, 316.939], ["M9", 572.280, 322.272], ["M9", 572.280, 327.605],
-    ["M9", 617.080, 66.939], ["M9", 617.080, 72.272], ["M9", 617.080, 77.605], ["M9", 623.480, 66.939], ["M9", 623.480, 72.272], ["M9", 623.480, 77.605],
-    ["M9", 617.080, 166.939], ["M9", 617.080, 172.272], ["M9", 617.080, 177.605], ["M9", 623.480, 166.939], ["M9", 623.480, 172.272], ["M9", 623.480, 177.605],
-    ["M9", 617.080, 266.939], ["M9", 617.080, 272.272], ["M9", 617.080, 277.605], ["M9", 623.480, 266.939], ["M9", 623.480, 272.272], ["M9", 623.480, 277.605],
-    ["M9", 661.880, 16.939], ["M9", 661.880, 22.272], ["M9", 661.880, 27.605], ["M9", 668.280, 16.939], ["M9", 668.280, 22.272], ["M9", 668.280, 27.605], ["M9", 674.680, 16.939], ["M9", 674.680, 22.272], ["M9", 674.680, 27.605],
-    ["M9", 661.880, 116.939], ["M9", 661.880, 122.272], ["M9", 661.880, 127.605], ["M9", 668.280, 116.939], ["M9", 668.280, 122.272], ["M9", 668.280, 127.605], ["M9", 674.680, 116.939], ["M9", 674.680, 122.272], ["M9", 674.680, 127.605],
-    ["M9", 661.880, 216.939], ["M9", 661.880, 222.272], ["M9", 661.880, 227.605], ["M9", 668.280, 216.939], ["M9", 668.280, 222.272], ["M9", 668.280, 227.605], ["M9", 674.680, 216.939], ["M9", 674.680, 222.272], ["M9", 674.680, 227.605],
-    ["M9", 661.880, 316.939], ["M9", 661.880, 322.272], ["M9", 661.880, 327.605], ["M9", 668.280, 316.939], ["M9", 668.280, 322.272], ["M9", 668.280, 327.605], ["M9", 674.680, 316.939], ["M9", 674.680, 322.272], ["M9", 674.680, 327.605],
+    ["M9", 2.680, 62.379], ["M9", 2.680, 67.712], ["M9", 2.680, 73.045], ["M9", 9.080, 62.379], ["M9", 9.080, 67.712], ["M9", 9.080, 73.045], ["M9", 15.480, 62.379], ["M9", 15.480, 67.712], ["M9", 15.480, 73.045],
+    ["M9", 2.680, 162.379], ["M9", 2.680, 167.712], ["M9", 2.680, 173.045], ["M9", 9.080, 162.379], ["M9", 9.080, 167.712], ["M9", 9.080, 173.045], ["M9", 15.480, 162.379], ["M9", 15.480, 167.712], ["M9", 15.480, 173.045],
+    ["M9", 2.680, 262.379], ["M9", 2.680, 267.712], ["M9", 2.680, 273.045], ["M9", 9.080, 262.379], ["M9", 9.080, 267.712], ["M9", 9.080, 273.045], ["M9", 15.480, 262.379], ["M9", 15.480, 267.712], ["M9", 15.480, 273.045],
+    ["M9", 53.880, 12.379], ["M9", 53.880, 17.712], ["M9", 53.880, 23.045], ["M9", 60.280, 12.379], ["M9", 60.280, 17.712], ["M9", 60.280, 23.045], ["M9", 66.680, 12.379], ["M9", 66.680, 17.712], ["M9", 66.680, 23.045],
+    ["M9", 53.880, 112.379], ["M9", 53.880, 117.712], ["M9", 53.880, 123.045], ["M9", 60.280, 112.379], ["M9", 60.280, 117.712], ["M9", 60.280, 123.045], ["M9", 66.680, 112.379], ["M9", 66.680, 117.712], ["M9", 66.680, 123.045],
+    ["M9", 53.880, 212.379], ["M9", 53.880, 217.712], ["M9", 53.880, 223.045], ["M9", 60.280, 212.379], ["M9", 60.280, 217.712], ["M9", 60.280, 223.045], ["M9", 66.680, 212.379], ["M9", 66.680, 217.712], ["M9", 66.680, 223.045],
+    ["M9", 53.880, 312.379], ["M9", 53.880, 317.712], ["M9", 53.880, 323.045], ["M9", 60.280, 312.379], ["M9", 60.280, 317.712], ["M9", 60.280, 323.045], ["M9", 66.680, 312.379], ["M9", 66.680, 317.712], ["M9", 66.680, 323.045],
+    ["M9", 105.080, 62.379], ["M9", 105.080, 67.712], ["M9", 105.080, 73.045], ["M9", 111.480, 62.379], ["M9", 111.480, 67.712], ["M9", 111.480, 73.045], ["M9", 117.880, 62.379], ["M9", 117.880, 67.712], ["M9", 117.880, 73.045],
+    ["M9", 105.080, 162.379], ["M9", 105.080, 167.712], ["M9", 105.080, 173.045], ["M9", 111.480, 162.379], ["M9", 111.480, 167.712], ["M9", 111.480, 173.045], ["M9", 117.880, 162.379], ["M9", 117.880, 167.712], ["M9", 117.880, 173.045],
+    ["M9", 105.080, 262.379], ["M9", 105.080, 267.712], ["M9", 105.080, 273.045], ["M9", 111.480, 262.379], ["M9", 111.480, 267.712], ["M9", 111.480, 273.045], ["M9", 117.880, 262.379], ["M9", 117.880, 267.712], ["M9", 117.880, 273.045],
+    ["M9", 156.280, 12.379], ["M9", 156.280, 17.712], ["M9", 156.280, 23.045], ["M9", 162.680, 12.379], ["M9", 162.680, 17.712], ["M9", 162.680, 23.045],
+    ["M9", 156.280, 112.379], ["M9", 156.280, 117.712], ["M9", 156.280, 123.045], ["M9", 162.680, 112.379], ["M9", 162.680, 117.712], ["M9", 162.680, 123.045],
+    ["M9", 156.280, 212.379], ["M9", 156.280, 217.712], ["M9", 156.280, 223.045], ["M9", 162.680, 212.379], ["M9", 162.680, 217.712], ["M9", 162.680, 223.045],
+    ["M9", 156.280, 312.379], ["M9", 156.280, 317.712], ["M9", 156.280, 323.045], ["M9", 162.680, 312.379], ["M9", 162.680, 317.712], ["M9", 162.680, 323.045],
+    ["M9", 207.480, 62.379], ["M9", 207.480, 67.712], ["M9", 207.480, 73.045], ["M9", 213.880, 62.379], ["M9", 213.880, 67.712], ["M9", 213.880, 73.045],
+    ["M9", 207.480, 162.379], ["M9", 207.480, 167.712], ["M9", 207.480, 173.045], ["M9", 213.880, 162.379], ["M9", 213.880, 167.712], ["M9", 213.880, 173.045],
+    ["M9", 207.480, 262.379], ["M9", 207.480, 267.712], ["M9", 207.480, 273.045], ["M9", 213.880, 262.379], ["M9", 213.880, 267.712], ["M9", 213.880, 273.045],
+    ["M9", 258.680, 12.379], ["M9", 258.680, 17.712], ["M9", 258.680, 23.045], ["M9", 265.080, 12.379], ["M9", 265.080, 17.712], ["M9", 265.080, 23.045],
+    ["M9", 258.680, 112.379], ["M9", 258.680, 117.712], ["M9", 258.680, 123.045], ["M9", 265.080, 112.379], ["M9", 265.080, 117.712], ["M9", 265.080, 123.045],
+    ["M9", 258.680, 212.379], ["M9", 258.680, 217.712], ["M9", 258.680, 223.045], ["M9", 265.080, 212.379], ["M9", 265.080, 217.712], ["M9", 265.080, 223.045],
+    ["M9", 258.680, 312.379], ["M9", 258.680, 317.712], ["M9", 258.680, 323.045], ["M9", 265.080, 312.379], ["M9", 265.080, 317.712], ["M9", 265.080, 323.045],
+    ["M9", 303.480, 62.379], ["M9", 303.480, 67.712], ["M9", 303.480, 73.045], ["M9", 309.880, 62.379], ["M9", 309.880, 67.712], ["M9", 309.880, 73.045], ["M9", 316.280, 62.379], ["M9", 316.280, 67.712], ["M9", 316.280, 73.045],
+    ["M9", 303.480, 162.379], ["M9", 303.480, 167.712], ["M9", 303.480, 173.045], ["M9", 309.880, 162.379], ["M9", 309.880, 167.712], ["M9", 309.880, 173.045], ["M9", 316.280, 162.379], ["M9", 316.280, 167.712], ["M9", 316.280, 173.045],
+    ["M9", 303.480, 262.379], ["M9", 303.480, 267.712], ["M9", 303.480, 273.045], ["M9", 309.880, 262.379], ["M9", 309.880, 267.712], ["M9", 309.880, 273.045], ["M9", 316.280, 262.379], ["M9", 316.280, 267.712], ["M9", 316.280, 273.045],
+    ["M9", 354.680, 12.379], ["M9", 354.680, 17.712], ["M9", 354.680, 23.045], ["M9", 361.080, 12.379], ["M9", 361.080, 17.712], ["M9", 361.080, 23.045], ["M9", 367.480, 12.379], ["M9", 367.480, 17.712], ["M9", 367.480, 23.045],
+    ["M9", 354.680, 112.379], ["M9", 354.680, 117.712], ["M9", 354.680, 123.045], ["M9", 361.080, 112.379], ["M9", 361.080, 117.712], ["M9", 361.080, 123.045], ["M9", 367.480, 112.379], ["M9", 367.480, 117.712], ["M9", 367.480, 123.045],
+    ["M9", 354.680, 212.379], ["M9", 354.680, 217.712], ["M9", 354.680, 223.045], ["M9", 361.080, 212.379], ["M9", 361.080, 217.712], ["M9", 361.080, 223.045], ["M9", 367.480, 212.379], ["M9", 367.480, 217.712], ["M9", 367.480, 223.045],
+    ["M9", 354.680, 312.379], ["M9", 354.680, 317.712], ["M9", 354.680, 323.045], ["M9", 361.080, 312.379], ["M9", 361.080, 317.712], ["M9", 361.080, 323.045], ["M9", 367.480, 312.379], ["M9", 367.480, 317.712], ["M9", 367.480, 323.045],
+    ["M9", 405.880, 62.379], ["M9", 405.880, 67.712], ["M9", 405.880, 73.045], ["M9", 412.280, 62.379], ["M9", 412.280, 67.712], ["M9", 412.280, 73.045],
+    ["M9", 405.880, 162.379], ["M9", 405.880, 167.712], ["M9", 405.880, 173.045], ["M9", 412.280, 162.379], ["M9", 412.280, 167.712], ["M9", 412.280, 173.045],
+    ["M9", 405.880, 262.379], ["M9", 405.880, 267.712], ["M9", 405.880, 273.045], ["M9", 412.280, 262.379], ["M9", 412.280, 267.712], ["M9", 412.280, 273.045],
+    ["M9", 457.080, 12.379], ["M9", 457.080, 17.712], ["M9", 457.080, 23.045], ["M9", 463.480, 12.379], ["M9", 463.480, 17.712], ["M9", 463.480, 23.045],
+    ["M9", 457.080, 112.379], ["M9", 457.080, 117.712], ["M9", 457.080, 123.045], ["M9", 463.480, 112.379], ["M9", 463.480, 117.712], ["M9", 463.480, 123.045],
+    ["M9", 457.080, 212.379], ["M9", 457.080, 217.712], ["M9", 457.080, 223.045], ["M9", 463.480, 212.379], ["M9", 463.480, 217.712], ["M9", 463.480, 223.045],
+    ["M9", 457.080, 312.379], ["M9", 457.080, 317.712], ["M9", 457.080, 323.045], ["M9", 463.480, 312.379], ["M9", 463.480, 317.712], ["M9", 463.480, 323.045],
+    ["M9", 508.280, 62.379], ["M9", 508.280, 67.712], ["M9", 508.280, 73.045], ["M9", 514.680, 62.379], ["M9", 514.680, 67.712], ["M9", 514.680, 73.045],
+    ["M9", 508.280, 162.379], ["M9", 508.280, 167.712], ["M9", 508.280, 173.045], ["M9", 514.680, 162.379], ["M9", 514.680, 167.712], ["M9", 514.680, 173.045],
+    ["M9", 508.280, 262.379], ["M9", 508.280, 267.712], ["M9", 508.280, 273.045], ["M9", 514.680, 262.379], ["M9", 514.680, 267.712], ["M9", 514.680, 273.045],
+    ["M9", 553.080, 12.379], ["M9", 553.080, 17.712], ["M9", 553.080, 23.045], ["M9", 559.480, 12.379], ["M9", 559.480, 17.712], ["M9", 559.480, 23.045], ["M9", 565.880, 12.379], ["M9", 565.880, 17.712], ["M9", 565.880, 23.045],
+    ["M9", 553.080, 112.379], ["M9", 553.080, 117.712], ["M9", 553.080, 123.045], ["M9", 559.480, 112.379], ["M9", 559.480, 117.712], ["M9", 559.480, 123.045], ["M9", 565.880, 112.379], ["M9", 565.880, 117.712], ["M9", 565.880, 123.045],
+    ["M9", 553.080, 212.379], ["M9", 553.080, 217.712], ["M9", 553.080, 223.045], ["M9", 559.480, 212.379], ["M9", 559.480, 217.712], ["M9", 559.480, 223.045], ["M9", 565.880, 212.379], ["M9", 565.880, 217.712], ["M9", 565.880, 223.045],
+    ["M9", 553.080, 312.379], ["M9", 553.080, 317.712], ["M9", 553.080, 323.045], ["M9", 559.480, 312.379], ["M9", 559.480, 317.712], ["M9", 559.480, 323.045], ["M9", 565.880, 312.379], ["M9", 565.880, 317.712], ["M9", 565.880, 323.045],
+    ["M9", 604.280, 62.379], ["M9", 604.280, 67.712], ["M9", 604.280, 73.045], ["M9", 610.680, 62.379], ["M9", 610.680, 67.712], ["M9", 610.680, 73.045], ["M9", 617.080, 62.379], ["M9", 617.080, 67.712], ["M9", 617.080, 73.045],
+    ["M9", 604.280, 162.379], ["M9", 604.280, 167.712], ["M9", 604.280, 173.045], ["M9", 610.680, 162.379], ["M9", 610.680, 167.712], ["M9", 610.680, 173.045], ["M9", 617.080, 162.379], ["M9", 617.080, 167.712], ["M9", 617.080, 173.045],
+    ["M9", 604.280, 262.379], ["M9", 604.280, 267.712], ["M9", 604.280, 273.045], ["M9", 610.680, 262.379], ["M9", 610.680, 267.712], ["M9", 610.680, 273.045], ["M9", 617.080, 262.379], ["M9", 617.080, 267.712], ["M9", 617.080, 273.045],
+    ["M9", 655.480, 12.379], ["M9", 655.480, 17.712], ["M9", 655.480, 23.045], ["M9", 661.880, 12.379], ["M9", 661.880, 17.712], ["M9", 661.880, 23.045], ["M9", 668.280, 12.379], ["M9", 668.280, 17.712], ["M9", 668.280, 23.045],
+    ["M9", 655.480, 112.379], ["M9", 655.480, 117.712], ["M9", 655.480, 123.045], ["M9", 661.880, 112.379], ["M9", 661.880, 117.712], ["M9", 661.880, 123.045], ["M9", 668.280, 112.379], ["M9", 668.280, 117.712], ["M9", 668.280, 123.045],
+    ["M9", 655.480, 212.379], ["M9", 655.480, 217.712], ["M9", 655.480, 223.045], ["M9", 661.880, 212.379], ["M9", 661.880, 217.712], ["M9", 661.880, 223.045], ["M9", 668.280, 212.379], ["M9", 668.280, 217.712], ["M9", 668.280, 223.045],
+    ["M9", 655.480, 312.379], ["M9", 655.480, 317.712], ["M9", 655.480, 323.045], ["M9", 661.880, 312.379], ["M9", 661.880, 317.712], ["M9", 661.880, 323.045], ["M9", 668.280, 312.379], ["M9", 668.280, 317.712], ["M9", 668.280, 323.045],
 ]
 
 # CROSSINGS
