@@ -15,12 +15,12 @@ port.
 The design is not signed off. In a third pass both levels were built from
 an empty build folder by `make signoff` in a fresh clone, at the sizes that
 53% slice utilization gives (slice 147.912 x 127.752 um, top 670.872 x
-335.424 um), to GDS, and through their whole sign-off.
+335.424 um), to GDS, and into their whole sign-off runs.
 The slice's run ends SIGNOFF OPEN: 22 checks pass and five are open by
 small margins (rtl, ir, slack, clocks, electrical). At the top, 19 checks
 had passed and slack, clocks, electrical, ir and levels were open when the
-pass was recorded, with drc, routing (six M6 shorts in the router's own
-report) and rtl still running. Every miss stands in `signoff/pending` with
+pass was recorded, with drc and routing (six M6 shorts in the router's own
+report) still running; rtl is open, as at the slice. Every miss stands in `signoff/pending` with
 its figure and cause, and `runs/layout.rst` holds the run records (which
 stage ran on which commit, under Third pass).
 
@@ -31,8 +31,8 @@ stage ran on which commit, under Third pass).
 | throughput | 32 symbols per cycle | 32.000 | sign-off bench `test=workload`, 81b5dc5 |
 | latency, `sym_in` to `sym_out` | at most 112 cycles | 111 | sign-off bench `test=workload`, 81b5dc5 |
 | symbol clock, SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps uncertainty | slice: meets (0.0 ps); top: -96.7 ps on 107 endpoints (-1.54 ns in all; -389 ps in the second pass), gen_slice[5]'s ctl_clamp to u_regs_sym/clamp_any the worst; recovery -17.4 ps from rst_sym_n | sign-off of both levels, third pass at e93a92b (the slice's figures in `runs/signoff.csv`; the top's run writes its figures when it ends, which it had not) |
-| hold at FF | 8 ps uncertainty | slice -1.9 ps on two scan-input endpoints after the ECO's reroute; top -50.4 ps at FF on 39 endpoints (sym_reset to u_framing/pilot, whose clock leaf is late), -31.6 ps at SS; shift passes with the configuration crossing's exemption (-377 ps before), whose ground an own check proves | as above |
-| flat timing over both levels | no negative slack | func and idle: setup -412.3 ps, hold -20.0 ps; shift: hold -376.7 ps on fabric-to-symbol paths that end at D pins | `make check-flat-timing`, 5edb682 |
+| hold at FF | 8 ps uncertainty | slice -1.9 ps on two scan-input endpoints after the ECO's reroute; top -50.4 ps at FF on 39 endpoints (sym_reset to u_framing/pilot, whose clock leaf is late), -31.6 ps at SS; shift passes with the configuration crossing's exemption (-377 ps before), whose ground an own check proves (run on the second top; on the third it had not ended) | as above |
+| flat timing over both levels | no negative slack | func and idle: setup -106.3 ps at SS, hold -31.6 ps at SS and -58.8 ps at FF; shift: hold -341.7 ps at SS into a request synchronizer's first stage (the -376.7 ps D-pin paths of the second pass are exempt in shift now); shift at FF not ended when recorded | `make check-flat-timing`, third pass |
 | SLVT share | at most 32% of cells | slice 13.4%, top 11.8%, block 13.3% | `make check-slvt`, third pass |
 | slice utilization | 53% | 52.8% of the core (cells, taps and register files), within the check's 1-point tolerance | `make check-utilization` on the third slice (flow of d860948) |
 | plain channels between slices | at most 12 um | all six at 11.976 um; spine 30 um and side margins 21.648 um | `make check-channels`, third pass |
@@ -71,9 +71,9 @@ registers), which the balance step on placement estimates does not see and
 which leave hold misses behind; 84 scan inputs that the delay-cell step of
 that run missed (fixed since, not yet run); a reset net with 1.15 ns of
 slew; six M6 shorts at the slices' east edges; and 1.96% VDD drop at the
-west slices. The own checks flat timing, top scan shift and the shift
-exemption had not ended when the pass was recorded; their second-pass
-figures stand in the table.
+west slices. The own checks top scan shift and the shift exemption had not ended when
+the pass was recorded; the top scan shift figure in the table is the
+second pass's. Flat timing fails as the table says.
 
 ## RTL freeze
 
