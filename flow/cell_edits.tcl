@@ -22,7 +22,6 @@ proc insert_ahead {iterm master name} {
 # lock-up latch, which has half a period to spare in every mode. Repair leaves these pins because
 # a latch that borrows time reads zero setup slack.
 proc add_hold_cells {prefix} {
-    set block [ord::get_db_block]
     set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
     set added 0
     for {set round 0} {$round < 4} {incr round} {
