@@ -752,9 +752,7 @@ slack (u_framing's pilot, strobe and valid registers among them).
 What was not done in the third pass
 -----------------------------------
 
-- The top's drc and routing checks, the own checks scan shift at the top
-  and the shift exemption, and flat timing's shift run at FF had not ended
-  when this pass was recorded.
+- The top's drc check had not ended when this pass was recorded.
 - The slice's five open items (``signoff/pending``) need the slice built
   again, and the top after it: the latch feed tuned on extracted wires in
   the ECO, a second ECO round where the first leaves a miss, a narrower
@@ -804,11 +802,15 @@ channels all at most 12 um (the six plain ones 11.976 um); latency 111
 cycles; idle standard-cell power 1.2% of full load; clock-pin slew not
 applicable (no SDC limit); scan shift at the slice passes. Flat timing
 fails: func and idle setup -106.3 ps at SS, hold -31.6 ps at SS and -58.8 ps
-at FF; shift hold -341.7 ps at SS from u_regs_fab/u_config_initiator/request
+at FF; shift hold -341.7 ps at SS and -254.8 ps at FF from
+u_regs_fab/u_config_initiator/request
 to the first stage of u_regs_sym's request synchronizer, which the
 constraints exempt from hold only outside shift. Sign-off's shift mode does
 not report that path; its crossing entry for the synchronizers names no
 modes. rtl at the top: 443 of 6,389 next states and 96 slice inputs differ,
 181 RTL and 116 netlist registers unpaired, with the same cause as the
 slice's (the detector's arrays, u_detector/derotated_im[0][0] to [0][159]
-and [1][0] to [1][9] for 17 rows of 10 bits).
+and [1][0] to [1][9] for 17 rows of 10 bits). Routing: the six M6 shorts.
+Mutants pass. Scan shift at the top passes (8 chains, 50,898 flops), and
+``make check-shift-exemption`` passes on the third top (224 and 230 D
+pins).

@@ -17,10 +17,10 @@ an empty build folder by `make signoff` in a fresh clone, at the sizes that
 53% slice utilization gives (slice 147.912 x 127.752 um, top 670.872 x
 335.424 um), to GDS, and into their whole sign-off runs.
 The slice's run ends SIGNOFF OPEN: 22 checks pass and five are open by
-small margins (rtl, ir, slack, clocks, electrical). At the top, 19 checks
-had passed and slack, clocks, electrical, ir and levels were open when the
-pass was recorded, with drc and routing (six M6 shorts in the router's own
-report) still running; rtl is open, as at the slice. Every miss stands in `signoff/pending` with
+small margins (rtl, ir, slack, clocks, electrical). At the top, 20 checks
+had passed and slack, clocks, electrical, ir, rtl, routing and levels were open when the
+pass was recorded, with drc still running; rtl and routing (six M6 shorts at
+the slices' east edges) are open too. Every miss stands in `signoff/pending` with
 its figure and cause, and `runs/layout.rst` holds the run records (which
 stage ran on which commit, under Third pass).
 
@@ -31,8 +31,8 @@ stage ran on which commit, under Third pass).
 | throughput | 32 symbols per cycle | 32.000 | sign-off bench `test=workload`, 81b5dc5 |
 | latency, `sym_in` to `sym_out` | at most 112 cycles | 111 | sign-off bench `test=workload`, 81b5dc5 |
 | symbol clock, SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps uncertainty | slice: meets (0.0 ps); top: -96.7 ps on 107 endpoints (-1.54 ns in all; -389 ps in the second pass), gen_slice[5]'s ctl_clamp to u_regs_sym/clamp_any the worst; recovery -17.4 ps from rst_sym_n | sign-off of both levels, third pass at e93a92b (the slice's figures in `runs/signoff.csv`; the top's run writes its figures when it ends, which it had not) |
-| hold at FF | 8 ps uncertainty | slice -1.9 ps on two scan-input endpoints after the ECO's reroute; top -50.4 ps at FF on 39 endpoints (sym_reset to u_framing/pilot, whose clock leaf is late), -31.6 ps at SS; shift passes with the configuration crossing's exemption (-377 ps before), whose ground an own check proves (run on the second top; on the third it had not ended) | as above |
-| flat timing over both levels | no negative slack | func and idle: setup -106.3 ps at SS, hold -31.6 ps at SS and -58.8 ps at FF; shift: hold -341.7 ps at SS into a request synchronizer's first stage (the -376.7 ps D-pin paths of the second pass are exempt in shift now); shift at FF not ended when recorded | `make check-flat-timing`, third pass |
+| hold at FF | 8 ps uncertainty | slice -1.9 ps on two scan-input endpoints after the ECO's reroute; top -50.4 ps at FF on 39 endpoints (sym_reset to u_framing/pilot, whose clock leaf is late), -31.6 ps at SS; shift passes with the configuration crossing's exemption (-377 ps before), whose ground `make check-shift-exemption` proves on the third top (224 and 230 D pins) | as above |
+| flat timing over both levels | no negative slack | func and idle: setup -106.3 ps at SS, hold -31.6 ps at SS and -58.8 ps at FF; shift: hold -341.7 ps at SS and -254.8 ps at FF into a request synchronizer's first stage (the -376.7 ps D-pin paths of the second pass are exempt in shift now) | `make check-flat-timing`, third pass |
 | SLVT share | at most 32% of cells | slice 13.4%, top 11.8%, block 13.3% | `make check-slvt`, third pass |
 | slice utilization | 53% | 52.8% of the core (cells, taps and register files), within the check's 1-point tolerance | `make check-utilization` on the third slice (flow of d860948) |
 | plain channels between slices | at most 12 um | all six at 11.976 um; spine 30 um and side margins 21.648 um | `make check-channels`, third pass |
@@ -40,7 +40,7 @@ stage ran on which commit, under Third pass).
 | power virus | SRAM power read back at 1.5 mW each | slice 33.02 mW with its two register files at 1.5 mW each; the top's power check passes with each slice at 33.02 mW | sign-off power, third pass |
 | idle standard-cell power | at most 15% of full load | 1.2% (block: 9.5 mW idle against 811.5 mW); top 3.9%, slices 0.6% | `make check-idle-power`, third pass |
 | latency, own check | bench, RTL package and specification agree | 111 cycles in all three | `make check-latency`, third pass |
-| scan | every chain shifts | slice: 8 chains, 5,555 flops (third pass); top with its slices (second pass): 8 chains, 50,898 flops, all pass on the final netlists | `make scan-shift-slice` on the third slice, `make scan-shift-top` on 5edb682 |
+| scan | every chain shifts | slice: 8 chains, 5,555 flops; top with its slices: 8 chains, 50,898 flops; all pass on the final netlists | `make scan-shift-slice scan-shift-top`, third pass |
 | clock-pin slew, own check | where the SDC limits clock-path transition | not applicable: no SDC sets such a limit; sign-off's own clock slew check stands | `make check-clock-slew`, third pass |
 | slice size | about 26,000 cells (estimate) | 66,623 cells after synthesis | slice sign-off, third pass |
 | top size | about 15,000 cells (estimate) | 42,091 cells after synthesis | top sign-off, third pass |
@@ -49,11 +49,12 @@ What is closed: the bench runs at both levels, coverage (100% of lines at
 both levels, 99.6% of branches at the top and 100% at the slice), mutants
 (29 of 30 and 15 of 20 at the top, 27 of 30 and 16 of 20 at the slice), the
 model's tests, the four-state reset run, and the own checks for SLVT,
-channels, idle power, latency, slice utilization and the slice's scan
-shift. In the third slice's sign-off every check passes but rtl, ir, slack,
+channels, idle power, latency, slice utilization, scan shift at both
+levels and the shift exemption's ground. In the third slice's sign-off every check passes but rtl, ir, slack,
 clocks and electrical. In the third top's, lock, size, structure,
 placement, crossings, design, grid, equiv, macros, parasitics, corners,
-coverage, power, gatesim, bench, lvs, constrained, sdc and exceptions pass.
+coverage, power, gatesim, bench, lvs, constrained, sdc, exceptions and
+mutants pass; drc had not ended.
 
 The open items have known causes (`runs/layout.rst`). In the slice, each by
 a small margin: the ECO's full reroute leaves two scan-input endpoints
@@ -71,9 +72,7 @@ registers), which the balance step on placement estimates does not see and
 which leave hold misses behind; 84 scan inputs that the delay-cell step of
 that run missed (fixed since, not yet run); a reset net with 1.15 ns of
 slew; six M6 shorts at the slices' east edges; and 1.96% VDD drop at the
-west slices. The own checks top scan shift and the shift exemption had not ended when
-the pass was recorded; the top scan shift figure in the table is the
-second pass's. Flat timing fails as the table says.
+west slices. Flat timing fails as the table says.
 
 ## RTL freeze
 
