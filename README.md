@@ -18,9 +18,9 @@ an empty build folder by `make signoff` in a fresh clone, at the sizes that
 335.424 um), to GDS, and into their whole sign-off runs.
 The slice's run ends SIGNOFF OPEN: 22 checks pass and five are open by
 small margins (rtl, ir, slack, clocks, electrical). At the top, 20 checks
-had passed and slack, clocks, electrical, ir, rtl, routing and levels were open when the
-pass was recorded, with drc still running; rtl and routing (six M6 shorts at
-the slices' east edges) are open too. Every miss stands in `signoff/pending` with
+had passed and slack, clocks, electrical, ir, rtl, routing (six M6 shorts
+at the slices' east edges) and levels were open when the pass was recorded,
+with drc still running. Every miss stands in `signoff/pending` with
 its figure and cause, and `runs/layout.rst` holds the run records (which
 stage ran on which commit, under Third pass).
 
