@@ -28,7 +28,7 @@ SLICE_SDC := flow/jtr_slice/constraints.sdc flow/jtr_slice/func.sdc
 
 synth-slice:
 	$(STAGE) synth-slice --log $(SLICE)/logs/1_synth.log --outputs $(SLICE)/synth.v \
-	    --inputs $(SLICE_RTL) flow/synthesize.sh flow/jtr_slice/config.mk $(SLICE_SDC) scripts/cell_report.py \
+	    --inputs $(SLICE_RTL) flow/synthesize.sh flow/synth_arrays.tcl flow/jtr_slice/config.mk $(SLICE_SDC) scripts/cell_report.py \
 	    -- $(PINNED) flow/synthesize.sh jtr_slice $(THREADS)
 
 slice-floorplan: synth-slice
@@ -83,7 +83,7 @@ TOP_SDC := flow/jtr_top/constraints.sdc flow/jtr_top/func.sdc
 
 synth-top:
 	$(STAGE) synth-top --log $(TOP)/logs/1_synth.log --outputs $(TOP)/synth.v \
-	    --inputs $(TOP_RTL) flow/synthesize.sh flow/jtr_top/config.mk $(TOP_SDC) scripts/cell_report.py \
+	    --inputs $(TOP_RTL) flow/synthesize.sh flow/synth_arrays.tcl flow/jtr_top/config.mk $(TOP_SDC) scripts/cell_report.py \
 	    -- $(PINNED) flow/synthesize.sh jtr_top $(THREADS)
 
 top-floorplan: synth-top views-slice
@@ -171,10 +171,11 @@ top: top-finish
 
 # SIGN-OFF
 # Both levels from their committed sources to GDS, the whole sign-off of each level with its
-# figures recorded, then the project's own checks on the final databases. The slice's sign-off runs
-# on the other cores while the top is built; the top's bump table is written from its grid before
-# its sign-off (a changed table shows as a change to signoff/jtr_top.toml). Every step runs, and
-# the target fails if any of them failed.
+# figures recorded, and the project's own checks on the final databases. The slice's sign-off runs
+# on the other cores while the top is built, and the own checks there while the top's sign-off
+# runs (log in build/own_checks.log); the top's bump table is written from its grid before its
+# sign-off (a changed table shows as a change to signoff/jtr_top.toml). Every step runs, and the
+# target fails if any of them failed.
 SIGNOFF_CPUS ?= 8-14
 SIGNOFF_THREADS := 7
 
@@ -185,10 +186,12 @@ signoff: slice
 	$(MAKE) top top-bumps || status=1; \
 	wait $$slice_run || status=1; \
 	tail -n 1 build/signoff_jtr_slice.log; \
+	taskset -c $(SIGNOFF_CPUS) $(MAKE) own-checks FLOW_CPUS=$(SIGNOFF_CPUS) > build/own_checks.log 2>&1 & own_run=$$!; \
 	if [ $$status = 0 ]; then \
-	    signoff run signoff/jtr_top.toml -j $(THREADS) --record || status=1; \
+	    $(PINNED) signoff run signoff/jtr_top.toml -j $(THREADS) --record || status=1; \
 	fi; \
-	$(MAKE) own-checks || status=1; \
+	wait $$own_run || status=1; \
+	tail -n 5 build/own_checks.log; \
 	exit $$status
 
 # The own checks read one SPEF a corner. The kit has one set of extraction rules, so every corner

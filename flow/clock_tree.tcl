@@ -228,77 +228,8 @@ if {[llength [info procs balance_level_tree]]} {
 # the leaf's edge past the clock slew limit. With latch_feed set, the latches of each clock hang on
 # one buffer of their own at their centre, fed from the clock's port net through a chain of
 # buffers that brings their mean arrival at SS to within 8 ps of the port registers' mean.
-# The port registers: those that an input port reaches through logic alone, and those that reach
-# an output port so; the clock, reset and test ports are left out.
-proc port_register_ids {} {
-    set block [ord::get_db_block]
-    set ids {}
-    set forward {}
-    set backward {}
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [regexp {^(clk_|rst_|scan_|test_mode)} [$bterm getName]]} {
-            continue
-        }
-        if {[$bterm getIoType] eq "INPUT"} {
-            lappend forward $net
-        } else {
-            lappend backward $net
-        }
-    }
-    foreach {direction pending} [list forward $forward backward $backward] {
-        set seen {}
-        while {[llength $pending]} {
-            set net [lindex $pending end]
-            set pending [lrange $pending 0 end-1]
-            if {[dict exists $seen [$net getId]]} {
-                continue
-            }
-            dict set seen [$net getId] 1
-            foreach iterm [$net getITerms] {
-                if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-                    continue
-                }
-                set inst [$iterm getInst]
-                set master [$inst getMaster]
-                if {[$master isBlock]} {
-                    continue
-                }
-                if {[$master isSequential]} {
-                    if {![string match scan_lockup_* [$inst getName]]} {
-                        dict set ids [$inst getId] 1
-                    }
-                    continue
-                }
-                foreach other [$inst getITerms] {
-                    set next [$other getNet]
-                    if {$next ne "NULL" && ($direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal])} {
-                        lappend pending $next
-                    }
-                }
-            }
-        }
-    }
-    return $ids
-}
-
-# The mean arrival at SS (ps) of the clock's sinks whose instance ids are keys of the given dict.
-proc mean_arrival {clock ids} {
-    set total 0.0
-    set count 0
-    dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        if {$inst ne "NULL" && [dict exists $ids [$inst getId]]} {
-            set total [expr {$total + [dict get $corners slow] * 1e12}]
-            incr count
-        }
-    }
-    if {!$count} {
-        error "latch feed: no sink of $clock among the [dict size $ids] instances asked for"
-    }
-    return [expr {$total / $count}]
-}
-
+# The port registers and the mean arrival are found by procedures that the ECO shares
+# (flow/cell_edits.tcl).
 proc feed_latches {latch_iterms} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]

@@ -16,12 +16,13 @@ global_route -congestion_iterations 50 -congestion_report_file build/$level/repo
 # Every mode holds the scan enable constant, and repair leaves a constant net alone, so its tree
 # from the first repair kept 0.41 ns of slew at the routed slice's SE pins. The enable is freed for
 # the electrical repair and held again for timing repair. Repaired to the 0.32 ns limit less 10%,
-# the enable's pins came out of detailed routing at 0.35 to 0.37 ns, so this repair keeps a
-# margin of 25%. OpenSTA takes a slew limit on ports, clocks and the design only, not on the
-# enable's pins, so the margin holds for every net.
+# the enable's pins came out of detailed routing at 0.35 to 0.37 ns; with a margin of 25%, 15 to
+# 21 of them still came out at 0.332 to 0.360 ns (third pass), half as much again as the repair's
+# 0.24 ns target, so this repair keeps a margin of 40%. OpenSTA takes a slew limit on ports, clocks
+# and the design only, not on the enable's pins, so the margin holds for every net.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 25 -cap_margin 10
+repair_design -slew_margin 40 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

@@ -22,7 +22,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # REGISTER FILES
 # The supply rails of a register file run across it on M4. Close M5 straps join them to the core's M6.
-define_pdn_grid -name register_files -macro -cells fakeregfile_128x64 -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+# The halo is 1 um, narrower than a core strap pair's gap to the file's edge: at 2 um it cut the
+# core's M5 pair at x = 136.3 um short of the north-east file, and the rows beside it, fed from the
+# pairs at 131 and 139 um, dropped 0.502% VDD and 0.578% VSS (limit 0.5%) in the third pass.
+define_pdn_grid -name register_files -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
 add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.5
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}

@@ -16,6 +16,8 @@ export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 
 # SYNTHESIS
+# Register arrays keep one register per row and bit (flow/synth_arrays.tcl).
+export SYNTH_CANONICALIZE_TCL = $(abspath flow/synth_arrays.tcl)
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
