@@ -136,7 +136,7 @@ $(1)-clock-tree: $(1)-detail-place
 
 $(1)-global-route: $(1)-clock-tree
 	$$(STAGE) $(1)-global-route --log $(2)/logs/10_global_route.log --outputs $(2)/global_route.odb \
-	    --inputs $(2)/clock_tree.odb flow/global_route.tcl flow/cell_edits.tcl $$(COMMON_TCL) $(3) \
+	    --inputs $(2)/clock_tree.odb flow/global_route.tcl flow/cell_edits.tcl $$(wildcard flow/$(4)/global_route.tcl) $$(COMMON_TCL) $(3) \
 	    -- env LEVEL=$(4) $$(OPENROAD) flow/global_route.tcl
 
 $(1)-detail-route: $(1)-global-route

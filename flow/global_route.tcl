@@ -12,6 +12,12 @@ file mkdir build/$level/reports
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file build/$level/reports/congestion.rpt -verbose
 
+# A level's own step on the first global route's wires (flow/LEVEL/global_route.tcl), ahead of
+# repair.
+if {[file exists flow/$level/global_route.tcl]} {
+    source flow/$level/global_route.tcl
+}
+
 # REPAIR ON ROUTED WIRES
 # Every mode holds the scan enable constant, and repair leaves a constant net alone, so its tree
 # from the first repair kept 0.41 ns of slew at the routed slice's SE pins. The enable is freed for
