@@ -119,4 +119,49 @@ foreach column {0 2} {
     }
 }
 
+# TIE CELLS
+# Synthesis drives every use of a constant from one tie cell, and electrical repair never buffers
+# a tie net. The constant 1 on the resets of the fabric side's ready synchronizer was shared with
+# the index pins of all eight slices, so one TIEHIx1 drove 1.1 mm of wire and the resets saw
+# 1.15 ns of slew. Each load gets a tie cell of its own beside it.
+#
+# A buffer that synthesis put on a tie net is out of repair's reach as well (u_coef drove the
+# constant coefficient bit to all eight slices through a BUFx2, 0.70 ns of slew): its loads move to
+# the tie net and the buffer goes, ahead of the split.
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} {
+        continue
+    }
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    foreach sink [$output getITerms] {
+        if {[$sink getInst] ne $inst} {
+            $sink disconnect
+            $sink connect $input
+        }
+    }
+    puts "tie buffer [$inst getName] removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+foreach {tie_cell tie_port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
+    set tie_library [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
+    repair_tie_fanout -separation 1.0 $tie_library/$tie_cell/$tie_port
+}
+
+# The new ties stand off the rows, next to their loads, and the grid check stops on them (PSM-0039),
+# so they wait for global placement like every other cell.
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus UNPLACED
+    }
+}
+
 write_db build/jtr_top/2_floorplan.odb
