@@ -25,8 +25,12 @@ fi
 "$PYTHON_EXE" "$FLOW_HOME/util/generate_klayout_tech.py" --template "$platform/KLayout/asap7.lyt" \
     --output "$build/klayout.lyt" --lef-files "${lefs[@]}" --reference-dir "$build"
 
+# KLayout joins a path that ends in a segment of a few nm and drops that end's extension, so the
+# stream reads a copy without such segments, which add nothing to a wire (flow/def_paths.py).
+python3 flow/def_paths.py "$build/final.def" "$build/final_stream.def"
+
 # The register file has no layout in the kit. Its cell stays empty in the stream.
-GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name="$level" -rd in_def="$build/final.def" \
+GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name="$level" -rd in_def="$build/final_stream.def" \
     -rd in_files="${layouts[*]}" -rd seal_file="" -rd out_file="$build/final.gds" \
     -rd tech_file="$build/klayout.lyt" -rd layer_map="" -r "$FLOW_HOME/util/def2stream.py"
 test -s "$build/final.gds"
