@@ -146,8 +146,8 @@ $(1)-detail-route: $(1)-global-route
 
 $(1)-eco: $(1)-detail-route
 	$$(STAGE) $(1)-eco --log $(2)/logs/12_eco.log --outputs $(2)/eco.odb \
-	    --inputs $(2)/route.odb flow/eco.tcl flow/cell_edits.tcl $$(COMMON_TCL) $(3) \
-	    -- env LEVEL=$(4) $$(OPENROAD) flow/eco.tcl
+	    --inputs $(2)/route.odb flow/eco.sh flow/eco.tcl flow/cell_edits.tcl $$(COMMON_TCL) $(3) \
+	    -- env LEVEL=$(4) flow/eco.sh $$(OPENROAD)
 
 $(1)-finish: $(1)-$(7)
 	$$(STAGE) $(1)-finish --log $(2)/logs/13_finish.log \
