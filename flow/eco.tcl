@@ -33,8 +33,8 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_c
 # REPAIR
 # Repair on routed wires leaves the design to be routed again. The resizer cannot build new
 # buffer trees there (RSZ-0074), so setup is repaired by sizing and threshold swaps alone, and hold
-# by delay cells, taken at a hold margin of 4 ps since the reroute moved hold by up to 2 ps in the
-# third pass. The entry latches' feed, sized on placement estimates at the clock tree, is tuned on
+# by delay cells, at margins of 10 ps and 4 ps, since the reroute took setup from 0.0 to -7.1 ps and
+# moved hold by up to 2 ps. The entry latches' feed, sized on placement estimates at the clock tree, is tuned on
 # the extracted wires. Incremental routing of the touched nets broke connectivity on this
 # database, so every signal wire is removed and the design is routed again from a fresh global
 # route. The second round repeats this where the first leaves a miss; what it leaves stands.
@@ -44,10 +44,8 @@ set feed_changes [retune_latch_feed eco$round]
 if {$setup_slack >= 0 && $hold_slack >= 0 && !$feed_changes} {
     global_route -end_incremental
 } else {
-    if {$setup_slack < 0} {
-        repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffering -skip_gate_cloning \
-            -skip_buffer_removal -skip_pin_swap
-    }
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal -skip_pin_swap
     add_hold_cells eco${round}_hold 4.0
     detailed_placement
     global_route -end_incremental
