@@ -8,9 +8,22 @@ import sys
 import time
 
 
+# The cores that a stage is pinned to do not change what it writes, so the hash reads the Makefile's
+# default list (FLOW_CPUS) in their place, and a stage run on other cores keeps its stamp.
+DEFAULT_CORES = "0-7"
+
+
+def hashed_command(command):
+    words = list(command)
+    for index in range(len(words) - 2):
+        if words[index] == "taskset" and words[index + 1] == "-c":
+            words[index + 2] = DEFAULT_CORES
+    return words
+
+
 def inputs_hash(paths, command):
     digest = hashlib.sha256()
-    digest.update("\0".join(command).encode())
+    digest.update("\0".join(hashed_command(command)).encode())
     for path in sorted(set(paths)):
         digest.update(path.encode() + b"\0")
         file = pathlib.Path(path)
