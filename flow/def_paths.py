@@ -42,6 +42,9 @@ def resolve(points):
 
 def trim(statement):
     """The path statement without a short last or first segment of no extension, and a count."""
+    # Patches (RECT), virtual points and masks stay as they are.
+    if re.search(r"\b(RECT|VIRTUAL|MASK|STYLE|TAPERRULE)\b", statement):
+        return statement, 0
     items = tokens(statement)
     points = [item for item in items if item[0] == "point"]
     if len(points) < 3:
