@@ -814,3 +814,89 @@ and [1][0] to [1][9] for 17 rows of 10 bits). Routing: the six M6 shorts.
 Mutants pass. Scan shift at the top passes (8 chains, 50,898 flops), and
 ``make check-shift-exemption`` passes on the third top (224 and 230 D
 pins).
+
+Fourth pass
+===========
+
+The fourth pass started at commit e0d4612 in the clone of the third, whose
+build folder still held the third pass's databases. The synthesis hook
+changed both netlists, so every stage ran again. Faults met on the way were
+fixed in commits of their own:
+
+- a5df1d6: the slice's first run of sign-off found eight M2 shapes of the
+  database missing from the GDS (lvs, ``gds/wires``). KLayout had joined
+  eight paths that end in a segment of 3 nm with no extension (``Warning:
+  Joining path (or parts of it) because of short-edged begin or end
+  segments``) and dropped their ends. The stream now reads a copy of the
+  DEF without such segments (flow/def_paths.py), which lie inside the
+  segment before them. 0091cfb leaves statements with patches alone, after
+  the rebuilt slice's DEF stopped the copy at a RECT patch.
+- 8982621 and 0a2e541: the same run found 14,968 M2 min-area misses in
+  routing and 13,760 V1 enclosure misses in drc, and the final DEF held
+  59,580 M2 path statements against 656,361 in the third pass, although
+  both detailed routes of the ECO had reported 0 violations. The ECO's
+  second round had run its detailed route in the session of the first,
+  which wrote back only part of the wiring. Each round now runs in a session
+  of its own (flow/eco.sh), and every round that reroutes repairs setup at
+  a 10 ps margin, since the first reroute took setup from 0.0 to -7.1 ps.
+- dc1b940: that run's ir check read 0.717% VDD at regfile_clock_buffer_1
+  (136.0, 125.0). The 1 um register-file halo kept the core's M5 pair at
+  x = 136.3 um, but the rows there end at 136.458 um, so the pair's VDD
+  strap took no via (its VSS strap did). The M5 straps moved to an offset of
+  0.1 um, which puts both straps of that pair on the rails.
+- df63e56: the stage stamps hashed the cores a stage was pinned to, so a
+  stage run beside another on cores 8 to 14 would have been run again by
+  ``make``; the core list is now hashed as the default one.
+
+The slice was then built again from its grid stage in a second clone
+(commit dc1b940 for the stages, 0091cfb for the GDS and its views), on cores
+8 to 14, while the top's build went on in the first. A scratch run of the
+first ECO on the third slice had been stopped by the kernel's memory killer
+(20.5 GB) beside the slice's detailed route: each detailed route of the
+slice takes about 20 GB.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - notes
+   * - clock tree
+     - 0.0
+     - -0.4
+     - latch feed of 10 buffers, latches at 336.0 ps against 334.8 ps
+   * - global route
+     - 0.0
+     - +2.7
+     - 0 overflow
+   * - detailed route (extracted)
+     - 0.0
+     - -31.4
+     - 0 violations; latches at 337.2 ps against 297.6 ps
+   * - ECO round 1 (extracted)
+     - 0.0
+     - +5.4
+     - 2 feed buffers out, 10 delay cells, rerouted
+   * - ECO round 2, final (extracted)
+     - 0.0
+     - +4.8
+     - latches at 278.9 ps against 298.2 ps: 1 feed buffer in, 8 delay cells, rerouted
+
+Sign-off at commit 0091cfb (``runs/signoff.csv``): SIGNOFF PASS, 27 checks
+passed, frozen, antenna, rebuilt, levels, goals, faults and record not
+applicable. Its figures: setup 0.0 ps (the entry latch at scan_in[0], which
+borrows), hold +4.8 ps at FF in func and shift; port registers within
+35.3 ps of their mean at SS (limit 45.45 ps, 0 of 633 over); clock slew
+33.0 ps; no pin over the 0.32 ns slew limit (worst 0.221 ns); IR drop
+0.256% VDD at clkbuf_leaf_505_clk_gated (146.3, 46.2) and 0.250% VSS (map
+``runs/slice_ir_vdd_fourth.png``); power 33.007 mW; cell area 9,042 um2;
+wire 285.4 mm; 66,718 cells after synthesis; rtl passes, with 28 of 17,334
+compare points resting on 20,000 random cycles rather than a proof.
+
+Own checks on the fourth slice: utilization 52.8% (cells 9,042 um2, taps
+61 um2, register files 562 um2 in an 18,298 um2 core), scan shift through
+its 8 chains (5,555 flops) passes.

@@ -12,17 +12,16 @@ port.
 
 ![Routed top: eight slices in a ring, the spine with the estimator between the rows](runs/top_final.png)
 
-The design is not signed off. In a third pass both levels were built from
-an empty build folder by `make signoff` in a fresh clone, at the sizes that
-53% slice utilization gives (slice 147.912 x 127.752 um, top 670.872 x
-335.424 um), to GDS, and into their whole sign-off runs.
-The slice's run ends SIGNOFF OPEN: 22 checks pass and five are open by
-small margins (rtl, ir, slack, clocks, electrical). At the top, 20 checks
-had passed and slack, clocks, electrical, ir, rtl, routing (six M6 shorts
-at the slices' east edges) and levels were open when the pass was recorded,
-with drc still running. Every miss stands in `signoff/pending` with
-its figure and cause, and `runs/layout.rst` holds the run records (which
-stage ran on which commit, under Third pass).
+The slice is signed off: its whole sign-off run ends SIGNOFF PASS (27
+checks) on the fourth pass's layout, commit 0091cfb. The top is not. In
+the third pass both levels were built from an empty build folder by `make
+signoff` in a fresh clone; in the fourth the slice was built again with the
+fixes that its third run called for, and the top with the fixes for its
+shorts, supply drop and constant nets. The sizes are those that 53% slice
+utilization gives (slice 147.912 x 127.752 um, top 670.872 x 335.424 um).
+Every miss of the top stands in `signoff/pending` with its figure and cause,
+and `runs/layout.rst` holds the run records (which stage ran on which
+commit, under Third pass and Fourth pass).
 
 ## Targets against results
 
@@ -30,49 +29,43 @@ stage ran on which commit, under Third pass).
 |---|---|---|---|
 | throughput | 32 symbols per cycle | 32.000 | sign-off bench `test=workload`, 81b5dc5 |
 | latency, `sym_in` to `sym_out` | at most 112 cycles | 111 | sign-off bench `test=workload`, 81b5dc5 |
-| symbol clock, SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps uncertainty | slice: meets (0.0 ps); top: -96.7 ps on 107 endpoints (-1.54 ns in all; -389 ps in the second pass), gen_slice[5]'s ctl_clamp to u_regs_sym/clamp_any the worst; recovery -17.4 ps from rst_sym_n | sign-off of both levels, third pass at e93a92b (the slice's figures in `runs/signoff.csv`; the top's run writes its figures when it ends, which it had not) |
-| hold at FF | 8 ps uncertainty | slice -1.9 ps on two scan-input endpoints after the ECO's reroute; top -50.4 ps at FF on 39 endpoints (sym_reset to u_framing/pilot, whose clock leaf is late), -31.6 ps at SS; shift passes with the configuration crossing's exemption (-377 ps before), whose ground `make check-shift-exemption` proves on the third top (224 and 230 D pins) | as above |
+| symbol clock, SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps uncertainty | slice: meets (0.0 ps, an entry latch that borrows); top (third pass): -96.7 ps on 107 endpoints (-1.54 ns in all), gen_slice[5]'s ctl_clamp to u_regs_sym/clamp_any the worst; recovery -17.4 ps from rst_sym_n | slice: sign-off, fourth pass at 0091cfb (`runs/signoff.csv`); top: sign-off, third pass at e93a92b (its run ended without writing figures) |
+| hold at FF | 8 ps uncertainty | slice +4.8 ps in func and shift; top (third pass) -50.4 ps at FF on 39 endpoints (sym_reset to u_framing/pilot, whose clock leaf is late), -31.6 ps at SS; shift passes with the configuration crossing's exemption, whose ground `make check-shift-exemption` proves on the third top (224 and 230 D pins) | as above |
 | flat timing over both levels | no negative slack | func and idle: setup -106.3 ps at SS, hold -31.6 ps at SS and -58.8 ps at FF; shift: hold -341.7 ps at SS and -254.8 ps at FF into a request synchronizer's first stage (the -376.7 ps D-pin paths of the second pass are exempt in shift now) | `make check-flat-timing`, third pass |
 | SLVT share | at most 32% of cells | slice 13.4%, top 11.8%, block 13.3% | `make check-slvt`, third pass |
-| slice utilization | 53% | 52.8% of the core (cells, taps and register files), within the check's 1-point tolerance | `make check-utilization` on the third slice (flow of d860948) |
+| slice utilization | 53% | 52.8% of the core (cells 9,042 um2, taps and register files), within the check's 1-point tolerance | `make check-utilization` on the fourth slice (0091cfb) |
 | plain channels between slices | at most 12 um | all six at 11.976 um; spine 30 um and side margins 21.648 um | `make check-channels`, third pass |
-| static IR drop at 1.25 times power-virus power | 3% per rail, split 1.9% top and 0.5% slice | slice 0.502% VDD, 0.578% VSS beside the north-east register file, whose grid halo removes an M5 strap pair (maps `runs/slice_ir_vdd.png`, first, 81b5dc5; `runs/slice_ir_vdd_second.png`; `runs/slice_ir_vdd_third.png`); top 1.96% VDD at the west slices, VSS within 1.9% (21.1% and 32.8% in the second pass, first map `runs/top_ir_vdd.png`; third `runs/top_ir_vdd_third.png`) | sign-off of both levels, third pass |
-| power virus | SRAM power read back at 1.5 mW each | slice 33.02 mW with its two register files at 1.5 mW each; the top's power check passes with each slice at 33.02 mW | sign-off power, third pass |
+| static IR drop at 1.25 times power-virus power | 3% per rail, split 1.9% top and 0.5% slice | slice 0.256% VDD, 0.250% VSS (map `runs/slice_ir_vdd_fourth.png`; the first map, before hot-spot repair, `runs/slice_ir_vdd.png` at 81b5dc5); top (third pass) 1.96% VDD at the west slices, VSS within 1.9% (first map `runs/top_ir_vdd.png`; third `runs/top_ir_vdd_third.png`) | slice: sign-off, fourth pass at 0091cfb; top: third pass |
+| power virus | SRAM power read back at 1.5 mW each | slice 33.007 mW with its two register files at 1.5 mW each; the top's power check (third pass) passes with each slice at 33.02 mW | sign-off power, slice fourth pass, top third pass |
 | idle standard-cell power | at most 15% of full load | 1.2% (block: 9.5 mW idle against 811.5 mW); top 3.9%, slices 0.6% | `make check-idle-power`, third pass |
 | latency, own check | bench, RTL package and specification agree | 111 cycles in all three | `make check-latency`, third pass |
-| scan | every chain shifts | slice: 8 chains, 5,555 flops; top with its slices: 8 chains, 50,898 flops; all pass on the final netlists | `make scan-shift-slice scan-shift-top`, third pass |
+| scan | every chain shifts | slice: 8 chains, 5,555 flops (fourth pass); top with its slices: 8 chains, 50,898 flops (third pass); all pass on the final netlists | `make scan-shift-slice` on the fourth slice, `make scan-shift-top`, third pass |
 | clock-pin slew, own check | where the SDC limits clock-path transition | not applicable: no SDC sets such a limit; sign-off's own clock slew check stands | `make check-clock-slew`, third pass |
-| slice size | about 26,000 cells (estimate) | 66,623 cells after synthesis | slice sign-off, third pass |
+| slice size | about 26,000 cells (estimate) | 66,718 cells after synthesis | slice sign-off, fourth pass |
 | top size | about 15,000 cells (estimate) | 42,091 cells after synthesis | top sign-off, third pass |
 
-What is closed: the bench runs at both levels, coverage (100% of lines at
-both levels, 99.6% of branches at the top and 100% at the slice), mutants
-(29 of 30 and 15 of 20 at the top, 27 of 30 and 16 of 20 at the slice), the
-model's tests, the four-state reset run, and the own checks for SLVT,
-channels, idle power, latency, slice utilization, scan shift at both
-levels and the shift exemption's ground. In the third slice's sign-off every check passes but rtl, ir, slack,
-clocks and electrical. In the third top's, lock, size, structure,
+What is closed: the slice's whole sign-off (fourth pass), the bench runs at
+both levels, coverage (100% of lines at both levels, 99.6% of branches at
+the top and 100% at the slice), mutants (29 of 30 and 15 of 20 at the top,
+27 of 30 and 16 of 20 at the slice), the model's tests, the four-state
+reset run, and the own checks for SLVT, channels, idle power, latency,
+slice utilization, scan shift at both levels and the shift exemption's
+ground (third pass). In the third top's sign-off, lock, size, structure,
 placement, crossings, design, grid, equiv, macros, parasitics, corners,
 coverage, power, gatesim, bench, lvs, constrained, sdc, exceptions and
-mutants pass; drc had not ended.
+mutants pass; its drc had not ended when the session that ran it ended.
 
-The open items have known causes (`runs/layout.rst`). In the slice, each by
-a small margin: the ECO's full reroute leaves two scan-input endpoints
-1.9 ps short of hold; the entry lock-up latches, now on a feed of their
-own, sit 46.0 ps after the port registers' mean (limit 45.45 ps), since the
-feed is tuned on placement estimates that read the tree 40 ps slow; 15 to
-21 scan-enable pins reach 0.332 to 0.360 ns; the rows beside the north-east
-register file drop 0.502% and 0.578% (limit 0.5%), as its grid halo removes
-an M5 strap pair; and rtl pairs registers by name, which synthesis gives
-the rows of an unpacked array by their place in one flattened vector (the
-same synthesized netlist passed rtl in the second pass, and equiv proves
-the final netlist equal to it). At the top: clock leaves that routing
-makes late, the u_framing registers' most of all (279 ps at the port
-registers), which the balance step on placement estimates does not see and
-which leave hold misses behind; 84 scan inputs that the delay-cell step of
-that run missed (fixed since, not yet run); a reset net with 1.15 ns of
-slew; six M6 shorts at the slices' east edges; and 1.96% VDD drop at the
-west slices. Flat timing fails as the table says.
+The top's open items have known causes (`runs/layout.rst`). Its clock
+leaves come out of global routing several hundred ps later than the clock
+tree stage estimated them: the global router lays long clock nets on M2 and
+M3 although their layers are set to M4 to M8, while the tree stage estimates
+every clock wire on M5. Hold repair then fills the paths into the early
+leaves with delay cells, which breaks their setup. The fourth top's global
+route reads setup -362.6 ps and hold -214.4 ps for this cause, against
+-95.3 ps and -83.3 ps in the third. Its other fixes (own tie cells for
+constant loads, M7 straps on each slice's centre line, M6 and M7 kept out of
+the gcells that a slice edge cuts) have not yet reached a sign-off run.
+Flat timing fails as the table says.
 
 ## RTL freeze
 
