@@ -900,3 +900,43 @@ compare points resting on 20,000 random cycles rather than a proof.
 Own checks on the fourth slice: utilization 52.8% (cells 9,042 um2, taps
 61 um2, register files 562 um2 in an 18,298 um2 core), scan shift through
 its 8 chains (5,555 flops) passes.
+
+Top
+---
+
+The top's stages from floorplan to detailed route ran in the first clone
+on the views of the first fourth-pass slice, whose ECO had lost part of its
+wiring (above); the views of the rebuilt slice replaced them there after the
+top's global route, so the top's finish stage, GDS and sign-off read those
+of the signed-off slice. Its abstract is the same file (no line differs).
+
+- Floorplan: 34 TIEHI and 23 TIELO cells, one a constant load, and the
+  buffer that u_coef put on a tie net removed (u_coef/_3208_).
+- Clock tree: setup -13.3 ps (TNS -47.1 ps), hold +10.0 ps, 159,664 um2 with
+  the slices (72%). The balance step took clk_sym's sinks from 656.4-885.3 ps
+  to 778.9-886.8 ps at SS with 191 buffers, and clk_fab's from
+  313.0-485.0 ps to 341.3-489.6 ps with 9.
+- Global route: 0 overflow after 50 congestion rounds, 1,493 mm. On its
+  first route the clk_sym registers spread from 507.3 to 1,328.5 ps, with
+  the u_framing and sym_reset registers at 1,328 ps against a port-register
+  mean of 879.8 ps (100 of 2,053 port registers beyond 45 ps). The repeater
+  step of flow/jtr_top/global_route.tcl found no clock net that crosses a
+  slice within its row: the late leaf's net runs from the spine (wire31750
+  at 408.7, 179.6 um) to the column channel at (334.2, 244.9 um), which no
+  slice lies across. The first repair found 1,805 slew violations (40%
+  margin) and put in 2,060 buffers; timing repair then met -540 ps setup and
+  -381 ps hold, and the stage (99 minutes) ended at setup -362.6 ps (TNS
+  -271 ns) and hold -214.4 ps, against -95.3 ps and -83.3 ps in the third
+  pass, with 129 delay cells from add_hold_cells and many paths left to
+  hold repair's delay cells: the worst, u_fit/fit_scaled[14] to
+  u_fit/product_high_high[16], is launched at 1,269 ps and captured at
+  813 ps, and carries two HB4 cells.
+
+The clock nets' layers on that global route (a script over the database's
+guides): of 38,638 um of clock guides, 16,149 um lie on M2 and M3, although
+flow/settings.tcl sets the clock layers to M4-M8 for the router; net31766
+has 143 um on M3, net31762 129 um. The tree stage estimates every clock wire
+on M5 (set_wire_rc -clock -layer M5), which is why it sees the tree
+balanced and the global route does not. This is the cause behind the top's
+clock, hold and setup misses of both passes; the repeater step answered
+only the geometry of the third pass.

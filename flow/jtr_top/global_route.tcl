@@ -301,11 +301,24 @@ proc report_clock_arrivals {title} {
     }
 }
 
+# RESISTANCE-AWARE ROUTE
+# The first route lays long clock nets on M2 and M3 whatever the clock layers are set to (fourth
+# pass: 16.1 of 38.6 mm of clock guides), while the tree stage estimated every clock wire on M5,
+# so leaves came out up to 450 ps late (u_framing at 1,328 ps against a port-register mean of
+# 880 ps). The top is routed again with the router's resistance-aware mode, which in a scratch
+# route of the fourth top's tree database kept clk_sym's sinks within 448 to 824 ps, with setup
+# -46.5 ps and hold -0.8 ps before any repair. The slice, routed without it, is signed off as it
+# stands.
+estimate_parasitics -global_routing
+report_clock_arrivals "first route"
+global_route -resistance_aware -congestion_iterations 50 \
+    -congestion_report_file build/$level/reports/congestion_resistance_aware.rpt -verbose
+
 estimate_parasitics -global_routing
 set report build/$level/reports/global_route_clocks.txt
 report_clock_skew -digits 1 > $report
 report_clock_latency -digits 1 >> $report
-report_clock_arrivals "first route"
+report_clock_arrivals "resistance-aware route"
 
 global_route -start_incremental
 set chains [repeat_across_slices [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] 100]
