@@ -940,3 +940,11 @@ on M5 (set_wire_rc -clock -layer M5), which is why it sees the tree
 balanced and the global route does not. This is the cause behind the top's
 clock, hold and setup misses of both passes; the repeater step answered
 only the geometry of the third pass.
+
+A scratch first route of the same tree database with ``global_route
+-resistance_aware`` (3 threads, 36 minutes, 0 overflow, 1,438 mm) laid
+12.3 of 40.5 mm of clock guides on M2 and M3, and kept clk_sym's sinks
+within 448.4 to 824.0 ps at SS (u_framing/strobe_west at 852 ps, from
+1,328), with setup -46.5 ps and hold -0.8 ps before any repair. Commit
+544df69 routes the top again in that mode after its first route; it has not
+yet run as a stage.
