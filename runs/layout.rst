@@ -948,3 +948,13 @@ within 448.4 to 824.0 ps at SS (u_framing/strobe_west at 852 ps, from
 1,328), with setup -46.5 ps and hold -0.8 ps before any repair. Commit
 544df69 routes the top again in that mode after its first route; it has not
 yet run as a stage.
+
+- Detailed route: 14,399 violations after the first iteration, 1,117,
+  455, 8 and 0 after the fifth; the stage took 67 minutes (90 in the third
+  pass, whose six M6 shorts held it to 64 iterations). Wire 1,374 mm. The
+  M6 and M7 blockages over the gcells that a slice edge cuts left the router
+  no short to clear.
+- Finish (extracted, with the rebuilt slice's views): setup -412.3 ps (TNS
+  -400 ns), hold -243.4 ps (TNS -5.5 ns).
+
+Picture ``runs/top_final.png`` is the fourth top as routed.
