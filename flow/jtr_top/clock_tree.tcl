@@ -227,7 +227,46 @@ proc balance_clock {clock percentile insertion} {
         $clock $added [lindex $times 0] [lindex $times end]]
 }
 
+# CLOCK PINS LEFT BY THE TREE BUILDER
+# In the fourth pass the builder's latency balancing left one register's clock pin on no net
+# (CTS-0179, no paths found for u_valid_delay/strobe_line[50]), which sign-off's structure check
+# found undriven. Each register's clock net is noted before the build, and a pin that the build
+# leaves on no net joins the leaf net of the nearest register that had the same net before.
+set ::clock_nets_before {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set pin [$inst findITerm CLK]
+    if {[[$inst getMaster] isSequential] && $pin ne "NULL" && [$pin getNet] ne "NULL"} {
+        dict set ::clock_nets_before [$inst getId] [[$pin getNet] getName]
+    }
+}
+
+proc reconnect_clock_pins {} {
+    set block [ord::get_db_block]
+    set lost {}
+    set by_net {}
+    dict for {id name} $::clock_nets_before {
+        set inst [odb::dbInst_getInst $block $id]
+        if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+            lappend lost $inst
+        } else {
+            dict lappend by_net $name $inst
+        }
+    }
+    foreach inst $lost {
+        set name [dict get $::clock_nets_before [$inst getId]]
+        if {![dict exists $by_net $name]} {
+            error "clock pins: [$inst getName] lost its clock net $name, which no other register kept"
+        }
+        lassign [nearest_flop [$inst findITerm CLK] [dict get $by_net $name]] nearest best
+        set leaf [[$nearest findITerm CLK] getNet]
+        [$inst findITerm CLK] connect $leaf
+        puts "clock pins: [$inst getName] joined [$leaf getName], [expr {$best / 1000.0}] um from [$nearest getName]"
+    }
+    puts "clock pins: [llength $lost] left on no net by the tree builder"
+}
+
 proc balance_level_tree {} {
+    reconnect_clock_pins
     set insertion [slice_insertion]
     puts [format "clock balance: slice insertion %.1f ps at SS" $insertion]
     balance_clock clk_sym 0.98 $insertion
