@@ -958,3 +958,51 @@ yet run as a stage.
   -400 ns), hold -243.4 ps (TNS -5.5 ns).
 
 Picture ``runs/top_final.png`` is the fourth top as routed.
+
+Top sign-off
+------------
+
+The recipe of ``make signoff`` runs the top's sign-off only when every step
+before it passed, and the slice's first run (before its ECO and GDS fixes)
+had failed, so the top's run was started by hand at commit 4afe843, with
+the rebuilt slice's views, GDS and passing sign-off report in the build
+folder. The checks that had ended when this record was written:
+
+- pass: lock, size, design, placement, crossings, grid, bench, macros,
+  coverage, parasitics, corners, lvs;
+- fail, one defect: structure (``undriven: u_valid_delay.strobe_line[50]$_SDFF_PP0_.CLK``),
+  equiv (that register's clock differs from the synthesized netlist's) and
+  gatesim (``sym_out_strobe is 0 in cycle 402, expected 1`` in every run of
+  the final netlist). The tree builder's latency balancing had left that
+  pin on no net (``[WARNING CTS-0179] No paths found for pin
+  u_valid_delay/strobe_line\[50\]$_SDFF_PP0_/CLK``). Commit 6d7c1ee joins
+  such a pin to the leaf net of its nearest register of the same clock; a
+  scratch rerun of the tree stage on the fourth top's placed database met
+  the same warning and joined the pin to clknet_leaf_72_clk_sym_regs.
+- open: slack (setup -412.3 ps at SS on 2,037 endpoints; hold -85.8 ps at
+  SS and -215.0 ps at FF), electrical (11 pins at SS, the clk_sym_regs leaf
+  buffers' inputs at 1.361 ns). The constant nets of the third pass are
+  gone from the electrical list.
+
+Own checks on the fourth pass's layouts (``make own-checks``, beside the
+sign-off): SLVT 13.7% slice, 10.7% top, 13.4% block (613,999 cells with the
+eight slices); slice utilization 52.8%; the six plain channels at most
+12 um; latency 111 cycles; idle standard-cell power 1.2% of full load
+(top 4.8%, slices 0.6%); clock-pin slew not applicable. Flat timing fails:
+func and idle setup -415.9 ps at SS, hold -85.8 ps at SS and -240.9 ps at
+FF; shift hold -322.4 ps at SS, from rst_fab_n into the removal check of
+u_fab_reset_sym_sync's second stage.
+
+What was not done in the fourth pass
+------------------------------------
+
+- The top was not built again with the resistance-aware route (544df69)
+  and the clock-pin guard (6d7c1ee); both were tried on the fourth top's
+  databases in scratch sessions only.
+- The top's sign-off had not ended when the pass was recorded (drc, ir,
+  clocks, rtl, routing, power and mutants among the checks still running),
+  so ``runs/signoff.csv`` holds the second pass's top figures.
+- ``make`` at the last commit rebuilds the top from its floorplan (its
+  stages read the first fourth-pass slice's views, and its global-route step
+  has changed), and reruns the slice's GDS stage (its input list now names
+  flow/def_paths.py).

@@ -31,16 +31,16 @@ commit, under Third pass and Fourth pass).
 | latency, `sym_in` to `sym_out` | at most 112 cycles | 111 | sign-off bench `test=workload`, 81b5dc5 |
 | symbol clock, SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps uncertainty | slice: meets (0.0 ps, an entry latch that borrows); top (third pass): -96.7 ps on 107 endpoints (-1.54 ns in all), gen_slice[5]'s ctl_clamp to u_regs_sym/clamp_any the worst; recovery -17.4 ps from rst_sym_n | slice: sign-off, fourth pass at 0091cfb (`runs/signoff.csv`); top: sign-off, third pass at e93a92b (its run ended without writing figures) |
 | hold at FF | 8 ps uncertainty | slice +4.8 ps in func and shift; top (third pass) -50.4 ps at FF on 39 endpoints (sym_reset to u_framing/pilot, whose clock leaf is late), -31.6 ps at SS; shift passes with the configuration crossing's exemption, whose ground `make check-shift-exemption` proves on the third top (224 and 230 D pins) | as above |
-| flat timing over both levels | no negative slack | func and idle: setup -106.3 ps at SS, hold -31.6 ps at SS and -58.8 ps at FF; shift: hold -341.7 ps at SS and -254.8 ps at FF into a request synchronizer's first stage (the -376.7 ps D-pin paths of the second pass are exempt in shift now) | `make check-flat-timing`, third pass |
-| SLVT share | at most 32% of cells | slice 13.4%, top 11.8%, block 13.3% | `make check-slvt`, third pass |
+| flat timing over both levels | no negative slack | fourth pass: func and idle setup -415.9 ps at SS, hold -85.8 ps at SS and -240.9 ps at FF; shift hold -322.4 ps at SS from rst_fab_n into a reset synchronizer's second stage (the request synchronizer's first stage of the third pass is exempt in shift now) | `make check-flat-timing`, fourth pass |
+| SLVT share | at most 32% of cells | slice 13.7%, top 10.7%, block 13.4% | `make check-slvt`, fourth pass |
 | slice utilization | 53% | 52.8% of the core (cells 9,042 um2, taps and register files), within the check's 1-point tolerance | `make check-utilization` on the fourth slice (0091cfb) |
-| plain channels between slices | at most 12 um | all six at 11.976 um; spine 30 um and side margins 21.648 um | `make check-channels`, third pass |
+| plain channels between slices | at most 12 um | all six at 11.976 um; spine 30 um and side margins 21.648 um | `make check-channels`, fourth pass |
 | static IR drop at 1.25 times power-virus power | 3% per rail, split 1.9% top and 0.5% slice | slice 0.256% VDD, 0.250% VSS (map `runs/slice_ir_vdd_fourth.png`; the first map, before hot-spot repair, `runs/slice_ir_vdd.png` at 81b5dc5); top (third pass) 1.96% VDD at the west slices, VSS within 1.9% (first map `runs/top_ir_vdd.png`; third `runs/top_ir_vdd_third.png`) | slice: sign-off, fourth pass at 0091cfb; top: third pass |
 | power virus | SRAM power read back at 1.5 mW each | slice 33.007 mW with its two register files at 1.5 mW each; the top's power check (third pass) passes with each slice at 33.02 mW | sign-off power, slice fourth pass, top third pass |
-| idle standard-cell power | at most 15% of full load | 1.2% (block: 9.5 mW idle against 811.5 mW); top 3.9%, slices 0.6% | `make check-idle-power`, third pass |
-| latency, own check | bench, RTL package and specification agree | 111 cycles in all three | `make check-latency`, third pass |
+| idle standard-cell power | at most 15% of full load | 1.2% (block: 9.4 mW idle against 777.5 mW); top 4.8%, slices 0.6% | `make check-idle-power`, fourth pass |
+| latency, own check | bench, RTL package and specification agree | 111 cycles in all three | `make check-latency`, fourth pass |
 | scan | every chain shifts | slice: 8 chains, 5,555 flops (fourth pass); top with its slices: 8 chains, 50,898 flops (third pass); all pass on the final netlists | `make scan-shift-slice` on the fourth slice, `make scan-shift-top`, third pass |
-| clock-pin slew, own check | where the SDC limits clock-path transition | not applicable: no SDC sets such a limit; sign-off's own clock slew check stands | `make check-clock-slew`, third pass |
+| clock-pin slew, own check | where the SDC limits clock-path transition | not applicable: no SDC sets such a limit; sign-off's own clock slew check stands | `make check-clock-slew`, fourth pass |
 | slice size | about 26,000 cells (estimate) | 66,718 cells after synthesis | slice sign-off, fourth pass |
 | top size | about 15,000 cells (estimate) | 42,091 cells after synthesis | top sign-off, third pass |
 
@@ -55,17 +55,24 @@ placement, crossings, design, grid, equiv, macros, parasitics, corners,
 coverage, power, gatesim, bench, lvs, constrained, sdc, exceptions and
 mutants pass; its drc had not ended when the session that ran it ended.
 
-The top's open items have known causes (`runs/layout.rst`). Its clock
-leaves come out of global routing several hundred ps later than the clock
-tree stage estimated them: the global router lays long clock nets on M2 and
-M3 although their layers are set to M4 to M8, while the tree stage estimates
-every clock wire on M5. Hold repair then fills the paths into the early
-leaves with delay cells, which breaks their setup. The fourth top's global
-route reads setup -362.6 ps and hold -214.4 ps for this cause, against
--95.3 ps and -83.3 ps in the third. Its other fixes (own tie cells for
-constant loads, M7 straps on each slice's centre line, M6 and M7 kept out of
-the gcells that a slice edge cuts) have not yet reached a sign-off run.
-Flat timing fails as the table says.
+The top's open items have known causes (`runs/layout.rst`, Fourth pass).
+Its clock leaves come out of global routing several hundred ps later than
+the clock-tree stage estimated them: the global router lays long clock nets
+on M2 and M3 although their layers are set to M4 to M8, while the tree
+stage estimates every clock wire on M5. Hold repair then fills the paths
+into the early leaves with delay cells, which breaks their setup: the
+fourth top's sign-off reads setup -412.3 ps and hold -215.0 ps at FF
+(-96.7 ps and -50.4 ps in the third). A scratch route in the router's
+resistance-aware mode kept the clock sinks within 448 to 824 ps (1,328 ps
+at u_framing without it), and the flow routes the top so since 544df69,
+not yet built. The fourth top also has one register whose clock pin the
+tree builder left on no net, which fails structure, equiv and gatesim;
+the flow has joined such pins to a leaf since 6d7c1ee, also not yet built.
+Its other fixes worked: detailed routing ended with no violation (six M6
+shorts in the third pass), and the constant nets no longer break the slew
+limit. The top's fourth sign-off had not ended when the pass was recorded
+(ir, drc and clocks among the checks still running). Flat timing fails as
+the table says.
 
 ## RTL freeze
 
