@@ -970,9 +970,10 @@ folder. The checks that had ended when this record was written:
 
 - pass: lock, size, design, placement, crossings, grid, bench, macros,
   coverage, parasitics, corners, lvs;
+- pass, later: exceptions, sdc;
 - fail, one defect: structure (``undriven: u_valid_delay.strobe_line[50]$_SDFF_PP0_.CLK``),
-  equiv (that register's clock differs from the synthesized netlist's) and
-  gatesim (``sym_out_strobe is 0 in cycle 402, expected 1`` in every run of
+  equiv (that register's clock differs from the synthesized netlist's),
+  constrained (that register is clocked in no mode) and gatesim (``sym_out_strobe is 0 in cycle 402, expected 1`` in every run of
   the final netlist). The tree builder's latency balancing had left that
   pin on no net (``[WARNING CTS-0179] No paths found for pin
   u_valid_delay/strobe_line\[50\]$_SDFF_PP0_/CLK``). Commit 6d7c1ee joins
@@ -981,7 +982,9 @@ folder. The checks that had ended when this record was written:
   the same warning and joined the pin to clknet_leaf_72_clk_sym_regs.
 - open: slack (setup -412.3 ps at SS on 2,037 endpoints; hold -85.8 ps at
   SS and -215.0 ps at FF), electrical (11 pins at SS, the clk_sym_regs leaf
-  buffers' inputs at 1.361 ns). The constant nets of the third pass are
+  buffers' inputs at 1.361 ns), clocks (395 of 2,055 port registers over
+  the 45 ps window at SS, u_framing/pilot at 1.313 ns against a mean of
+  0.770 ns; 195.3 ps of clock slew at sym_out_data[1023] at TT). The constant nets of the third pass are
   gone from the electrical list.
 
 Own checks on the fourth pass's layouts (``make own-checks``, beside the

@@ -66,12 +66,12 @@ fourth top's sign-off reads setup -412.3 ps and hold -215.0 ps at FF
 resistance-aware mode kept the clock sinks within 448 to 824 ps (1,328 ps
 at u_framing without it), and the flow routes the top so since 544df69,
 not yet built. The fourth top also has one register whose clock pin the
-tree builder left on no net, which fails structure, equiv and gatesim;
+tree builder left on no net, which fails structure, equiv, constrained and gatesim;
 the flow has joined such pins to a leaf since 6d7c1ee, also not yet built.
 Its other fixes worked: detailed routing ended with no violation (six M6
 shorts in the third pass), and the constant nets no longer break the slew
 limit. The top's fourth sign-off had not ended when the pass was recorded
-(ir, drc and clocks among the checks still running). Flat timing fails as
+(ir, drc, rtl and routing among the checks still running). Flat timing fails as
 the table says.
 
 ## RTL freeze
