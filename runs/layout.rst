@@ -970,7 +970,7 @@ folder. The checks that had ended when this record was written:
 
 - pass: lock, size, design, placement, crossings, grid, bench, macros,
   coverage, parasitics, corners, lvs;
-- pass, later: exceptions, sdc;
+- pass, later: exceptions, sdc, routing (no short);
 - fail, one defect: structure (``undriven: u_valid_delay.strobe_line[50]$_SDFF_PP0_.CLK``),
   equiv (that register's clock differs from the synthesized netlist's),
   constrained (that register is clocked in no mode) and gatesim (``sym_out_strobe is 0 in cycle 402, expected 1`` in every run of
@@ -984,7 +984,11 @@ folder. The checks that had ended when this record was written:
   SS and -215.0 ps at FF), electrical (11 pins at SS, the clk_sym_regs leaf
   buffers' inputs at 1.361 ns), clocks (395 of 2,055 port registers over
   the 45 ps window at SS, u_framing/pilot at 1.313 ns against a mean of
-  0.770 ns; 195.3 ps of clock slew at sym_out_data[1023] at TT). The constant nets of the third pass are
+  0.770 ns; 195.3 ps of clock slew at sym_out_data[1023] at TT).
+- rtl fails: besides strobe_line[50]'s clock, 2 of 6,534 registers' next
+  states differ (u_regs_fab.hreadyout_q and hresp_q), which this pass did
+  not examine; the detector's array rows, 443 next states in the third
+  pass, now pair by name. The constant nets of the third pass are
   gone from the electrical list.
 
 Own checks on the fourth pass's layouts (``make own-checks``, beside the
@@ -1003,7 +1007,7 @@ What was not done in the fourth pass
   and the clock-pin guard (6d7c1ee); both were tried on the fourth top's
   databases in scratch sessions only.
 - The top's sign-off had not ended when the pass was recorded (drc, ir,
-  clocks, rtl, routing, power and mutants among the checks still running),
+  power and mutants among the checks still running),
   so ``runs/signoff.csv`` holds the second pass's top figures.
 - ``make`` at the last commit rebuilds the top from its floorplan (its
   stages read the first fourth-pass slice's views, and its global-route step
