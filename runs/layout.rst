@@ -970,7 +970,7 @@ folder. The checks that had ended when this record was written:
 
 - pass: lock, size, design, placement, crossings, grid, bench, macros,
   coverage, parasitics, corners, lvs;
-- pass, later: exceptions, sdc, routing (no short);
+- pass, later: exceptions, sdc, routing (no short), mutants;
 - fail, one defect: structure (``undriven: u_valid_delay.strobe_line[50]$_SDFF_PP0_.CLK``),
   equiv (that register's clock differs from the synthesized netlist's),
   constrained (that register is clocked in no mode) and gatesim (``sym_out_strobe is 0 in cycle 402, expected 1`` in every run of
@@ -1007,7 +1007,7 @@ What was not done in the fourth pass
   and the clock-pin guard (6d7c1ee); both were tried on the fourth top's
   databases in scratch sessions only.
 - The top's sign-off had not ended when the pass was recorded (drc, ir,
-  power and mutants among the checks still running),
+  and power among the checks still running),
   so ``runs/signoff.csv`` holds the second pass's top figures.
 - ``make`` at the last commit rebuilds the top from its floorplan (its
   stages read the first fourth-pass slice's views, and its global-route step
