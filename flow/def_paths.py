@@ -16,7 +16,6 @@ POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+(\S+))?\s*\)")
 def tokens(text):
     """Points and names of one path statement, with their spans in the text."""
     found = []
-    position = 0
     for match in re.finditer(r"\([^)]*\)|[^\s()]+", text):
         if match.group().startswith("("):
             point = POINT.fullmatch(match.group())
@@ -25,7 +24,6 @@ def tokens(text):
             found.append(("point", point.groups(), match.span()))
         else:
             found.append(("name", match.group(), match.span()))
-        position = match.end()
     return found
 
 
@@ -50,24 +48,23 @@ def trim(statement):
     if len(points) < 3:
         return statement, 0
     absolute = resolve([item[1] for item in points])
-    removed = []
+    # Edits are (start, end, text) on the statement as read, applied from its end.
+    edits = []
     last, before = items[-1], items[-2]
     if last[0] == "point" and before[0] == "point" and absolute[-1][2] == "0" and absolute[-2][2] is None:
         (x1, y1, _), (x2, y2, _), (x0, y0, _) = absolute[-2], absolute[-1], absolute[-3]
         if abs(x2 - x1) + abs(y2 - y1) <= SHORT and (x0, y0) != (x1, y1):
-            removed.append(last[2])
+            edits.append((*last[2], ""))
     first, after = items[0], items[1]
     if first[0] == "point" and after[0] == "point" and absolute[0][2] == "0" and absolute[1][2] is None:
         (x1, y1, _), (x2, y2, _), (x3, y3, _) = absolute[0], absolute[1], absolute[2]
         if abs(x2 - x1) + abs(y2 - y1) <= SHORT and (x2, y2) != (x3, y3) and items[2][0] == "point":
             # The second point keeps its coordinates written out, since * would refer to the first.
-            removed.append(first[2])
-            statement_second = f"( {x2} {y2} )"
-            start, end = after[2]
-            statement = statement[:start] + statement_second + statement[end:]
-    for start, end in sorted(removed, reverse=True):
-        statement = statement[:start] + statement[end:]
-    return statement, len(removed)
+            edits.append((*after[2], f"( {x2} {y2} )"))
+            edits.append((*first[2], ""))
+    for start, end, text in sorted(edits, reverse=True):
+        statement = statement[:start] + text + statement[end:]
+    return statement, sum(1 for edit in edits if not edit[2])
 
 
 def main(source, target):

@@ -1010,6 +1010,8 @@ What was not done in the fourth pass
   and power among the checks still running),
   so ``runs/signoff.csv`` holds the second pass's top figures.
 - ``make`` at the last commit rebuilds the top from its floorplan (its
-  stages read the first fourth-pass slice's views, and its global-route step
-  has changed), and reruns the slice's GDS stage (its input list now names
-  flow/def_paths.py).
+  stages read the first fourth-pass slice's views, and its global-route and
+  clock-tree steps have changed), and reruns the slice's GDS stage, since
+  flow/def_paths.py changed after it ran (edits at both ends of one path
+  statement are now applied from its end; its copy of the signed-off
+  slice's DEF is the same file as before).
