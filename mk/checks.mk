@@ -77,9 +77,15 @@ check-idle-power:
 	env $(IDLE_POWER_ENV) IDLE_PLUSARGS=+test=idle SCRATCH=$(CHECK_SCRATCH)/idle_power scripts/own_idle_power.sh
 
 # The top's shift-mode hold exemption rests on every exempted D pin belonging to a mux-scan flop
-# whose enable follows scan_en (flow/jtr_top/constraints.sdc, CROSSINGS).
+# whose enable follows scan_en (flow/jtr_top/constraints.sdc, CROSSINGS), and the fabric reset's
+# removal exemption in shift on the symbol-side synchronizer's bypass (flow/jtr_top/shift.sdc).
+CHECK_STA := sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+RESET_BYPASS_ENV = SLICE_LIBERTY=$(SLICE_VIEW_STEM)_slow.lib LIBERTY_SCRATCH=$(CHECK_LIBERTY) \
+    SYNCHRONIZER=u_fab_reset_sym_sync
+
 check-shift-exemption:
 	env TOP_ODB=$(TOP_FINAL_ODB) $(CHECK_OPENROAD) scripts/own_shift_exemption.tcl
+	env $(RESET_BYPASS_ENV) TOP_NETLIST=$(TOP_FINAL_NETLIST) $(CHECK_STA) scripts/own_reset_bypass.tcl
 
 check-own: check-slvt check-utilization check-channels check-clock-slew check-latency check-idle-power check-flat-timing \
     check-shift-exemption
@@ -116,4 +122,8 @@ check-own-bad:
 	env TOP_ODB=$(TOP_FINAL_ODB) BAD_ODB=$(CHECK_BAD)/shift_exemption_top.odb $(CHECK_OPENROAD) tests/cases/own_shift_exemption_rewired.tcl
 	$(EXPECT_FAILURE) "^SHIFT EXEMPTION FAIL: [0-9]+ exempted" \
 	    env TOP_ODB=$(CHECK_BAD)/shift_exemption_top.odb $(CHECK_OPENROAD) scripts/own_shift_exemption.tcl
+	env $(RESET_BYPASS_ENV) TOP_NETLIST=$(TOP_FINAL_NETLIST) BAD_NETLIST=$(CHECK_BAD)/reset_bypass_top.v \
+	    $(CHECK_STA) tests/cases/own_reset_bypass_tapped.tcl
+	$(EXPECT_FAILURE) "^RESET BYPASS FAIL: in shift the stages" \
+	    env $(RESET_BYPASS_ENV) TOP_NETLIST=$(CHECK_BAD)/reset_bypass_top.v $(CHECK_STA) scripts/own_reset_bypass.tcl
 	@echo "check-own-bad: every own check failed on its bad case"

@@ -974,7 +974,9 @@ folder. The checks that had ended when this record was written:
 - fail, one defect: structure (``undriven: u_valid_delay.strobe_line[50]$_SDFF_PP0_.CLK``),
   equiv (that register's clock differs from the synthesized netlist's),
   constrained (that register is clocked in no mode) and gatesim (``sym_out_strobe is 0 in cycle 402, expected 1`` in every run of
-  the final netlist). The tree builder's latency balancing had left that
+  the final netlist). power and ir stopped with an error for the same
+  reason (``the workload test=workload fails on the final netlist``), so
+  they gave no figure. The tree builder's latency balancing had left that
   pin on no net (``[WARNING CTS-0179] No paths found for pin
   u_valid_delay/strobe_line\[50\]$_SDFF_PP0_/CLK``). Commit 6d7c1ee joins
   such a pin to the leaf net of its nearest register of the same clock; a
@@ -998,7 +1000,11 @@ eight slices); slice utilization 52.8%; the six plain channels at most
 (top 4.8%, slices 0.6%); clock-pin slew not applicable. Flat timing fails:
 func and idle setup -415.9 ps at SS, hold -85.8 ps at SS and -240.9 ps at
 FF; shift hold -322.4 ps at SS, from rst_fab_n into the removal check of
-u_fab_reset_sym_sync's second stage.
+u_fab_reset_sym_sync's second stage (the same path is among the slack
+check's shift items). Scan shift at the top fails on chain 5 of 8
+(``u_valid_delay/strobe_line[50]$_SDFF_PP0_ changes from clk_sym to no
+clock``), the register that the tree builder left unclocked; the other
+seven chains shift.
 
 What was not done in the fourth pass
 ------------------------------------
@@ -1006,9 +1012,9 @@ What was not done in the fourth pass
 - The top was not built again with the resistance-aware route (544df69)
   and the clock-pin guard (6d7c1ee); both were tried on the fourth top's
   databases in scratch sessions only.
-- The top's sign-off had not ended when the pass was recorded (drc, ir,
-  and power among the checks still running),
-  so ``runs/signoff.csv`` holds the second pass's top figures.
+- The top's sign-off did not end: drc was still running when the session
+  ended, and power and ir had stopped with the error above, so
+  ``runs/signoff.csv`` holds the second pass's top figures.
 - ``make`` at the last commit rebuilds the top from its floorplan (its
   stages read the first fourth-pass slice's views, and its global-route and
   clock-tree steps have changed), and reruns the slice's GDS stage, since

@@ -29,3 +29,12 @@ proc own_read_liberty {corner scratch} {
     # The register file has a typical view only, which serves every corner.
     read_liberty $kit/fakeregfile_128x64.lib
 }
+
+# The final top netlist at the slow corner, with the slice as its timing view.
+proc own_link_top {netlist slice_liberty scratch} {
+    suppress_msg 1212
+    own_read_liberty slow $scratch
+    read_liberty $slice_liberty
+    read_verilog $netlist
+    link_design jtr_top
+}

@@ -71,7 +71,7 @@ the flow has joined such pins to a leaf since 6d7c1ee, also not yet built.
 Its other fixes worked: detailed routing ended with no violation (six M6
 shorts in the third pass), and the constant nets no longer break the slew
 limit. The top's fourth sign-off had not ended when the pass was recorded
-(ir, drc and power among the checks still running); routing passes, and rtl fails on two AHB response registers besides the unclocked one. Flat timing fails as
+(drc still running; power and ir stopped with an error because the workload fails on the final netlist, as gatesim does); routing passes, and rtl fails on two AHB response registers besides the unclocked one. Flat timing fails as
 the table says.
 
 ## RTL freeze
