@@ -7,3 +7,10 @@ yosys proc
 yosys memory_collect
 yosys memory_map
 yosys opt_clean
+
+# The register port's state machine keeps its RTL encoding. Re-encoded one-hot (the top's only
+# extracted machine, u_regs_fab.state), it left a binary copy of the old state on three unnamed
+# flops, and the sign-off's comparison with the RTL, which pairs registers by name, could not pair
+# hreadyout_q and hresp_q. The flow's first coarse pass of a hierarchical synthesis runs without
+# SYNTH_ARGS, so -nofsm there would not reach it.
+yosys setattr -set fsm_encoding {"none"} w:state
