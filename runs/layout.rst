@@ -1021,3 +1021,69 @@ What was not done in the fourth pass
   flow/def_paths.py changed after it ran (edits at both ends of one path
   statement are now applied from its end; its copy of the signed-off
   slice's DEF is the same file as before).
+
+Fifth pass
+==========
+
+The fifth pass built the top again from its floorplan, in the clone of the
+fourth at commit fa363f7, on the signed-off slice's views and GDS (the
+slice's stages were all current; its GDS stage ran again for the new
+flow/def_paths.py and wrote the same DEF copy, and the GDS that the slice's
+passing sign-off run read was put back, since KLayout stamps each stream
+with its date). It was the first build with the resistance-aware route
+(544df69) and the clock-pin guard (6d7c1ee).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - notes
+   * - clock tree (estimate)
+     - -9.2
+     - +9.8
+     - no pin left on no net (the guard found nothing to join)
+   * - first global route
+     - not reported
+     - not reported
+     - 0 overflow, 1,488.9 mm; clk_sym sinks 509.3 to 1,595.5 ps at SS,
+       46 of 2,053 port registers beyond 45.45 ps of their mean (851.3 ps),
+       u_framing's at 1,595 ps
+   * - resistance-aware route
+     - not reported
+     - not reported
+     - 0 overflow, 1,432.1 mm, 20.7 minutes; clk_sym sinks 435.5 to
+       786.7 ps, 1 of 2,053 port registers beyond the window (mean
+       750.9 ps); clk_fab 299.8 to 434.6 ps, 0 of 92 beyond
+   * - first repair (electrical)
+     - -1,629.6
+     - -94.3
+     - 1,497 slew misses, 1,641 buffers in 1,294 nets; setup read before
+       timing repair, at sym_out_data[7]'s D pin
+   * - timing repair
+     - -821.8
+     - -9.7 (margin 8)
+     - 8 endpoints still missing setup, sym_out_data[57] the worst
+   * - incremental route after the entry latches' delay cell
+     - stopped
+     - stopped
+     - ``[ERROR GRT-0232] Routing congestion too high``
+
+The resistance-aware route did what the scratch route of the fourth pass
+showed: the leaves that came out up to 744 ps after the port registers'
+mean on the first route now lie within 36 ps of it but for one register.
+
+The stage then stopped in the incremental route that follows the entry
+latches' one delay cell, an hour after it started. Its congestion report
+lists 15 gcells, each with a capacity of 0 and a usage of 1, on five nets,
+all at x = 326.6 to 328.9 um: the last 3 um of slice 1's east edge, where
+the top has no horizontal layer (the slice blocks M2 to M6, and the top
+blocks M6 and M7 over the gcells that a slice edge cuts). The nets run from
+placement repair buffers in the plain channel between slices 1 and 2 to
+loads in the spine (net20375: place20376 at (332.2, 217.4) to
+u_detector/_19115_ at (240.7, 168.8)); the router took their turn west over
+the slice's edge. The same nets had routed without overflow in the full
+route before, so it is the incremental routes after the resistance-aware
+route that could not clear them. In the fourth pass, routed without that
+mode, every incremental route of the stage had ended.

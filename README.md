@@ -64,15 +64,28 @@ into the early leaves with delay cells, which breaks their setup: the
 fourth top's sign-off reads setup -412.3 ps and hold -215.0 ps at FF
 (-96.7 ps and -50.4 ps in the third). A scratch route in the router's
 resistance-aware mode kept the clock sinks within 448 to 824 ps (1,328 ps
-at u_framing without it), and the flow routes the top so since 544df69,
-not yet built. The fourth top also has one register whose clock pin the
-tree builder left on no net, which fails structure, equiv, constrained and gatesim;
-the flow has joined such pins to a leaf since 6d7c1ee, also not yet built.
-Its other fixes worked: detailed routing ended with no violation (six M6
-shorts in the third pass), and the constant nets no longer break the slew
-limit. The top's fourth sign-off had not ended when the pass was recorded
-(drc still running; power and ir stopped with an error because the workload fails on the final netlist, as gatesim does); routing passes, and rtl fails on two AHB response registers besides the unclocked one. Flat timing fails as
-the table says.
+at u_framing without it), and the flow routes the top so since 544df69.
+The fourth top also has one register whose clock pin the tree builder left
+on no net, which fails structure, equiv, constrained and gatesim, and with
+them power and ir, whose workload fails on the final netlist; the flow has
+joined such pins to a leaf since 6d7c1ee. Its other fixes worked: detailed
+routing ended with no violation (six M6 shorts in the third pass), and the
+constant nets no longer break the slew limit. Its sign-off did not end (drc
+was still running). rtl fails on the unclocked register and on two AHB
+response registers, which differ only in name: synthesis re-encoded the
+port's state machine, and since 4eccd7e keeps its RTL encoding (not yet
+built). Flat timing fails as the table says.
+
+The fifth pass built the top again with both fixes. The resistance-aware
+route did what the scratch route showed (2,052 of 2,053 port registers
+within the window, clk_sym sinks 435.5 to 786.7 ps, no pin left unclocked),
+but the global-route stage stopped in an incremental route after timing
+repair with `GRT-0232` (routing congestion too high), on 15 gcells at slice
+1's east edge where the top has no horizontal layer, so the fifth top has
+no detailed route and no sign-off (`runs/layout.rst`, Fifth pass). In
+shift, the removal check from rst_fab_n into the symbol side's fabric-reset
+synchronizer is dropped since dfae7d0, on the ground that
+`make check-shift-exemption` proves on the final netlist.
 
 ## RTL freeze
 
