@@ -50,7 +50,8 @@ the top and 100% at the slice), mutants (29 of 30 and 15 of 20 at the top,
 27 of 30 and 16 of 20 at the slice), the model's tests, the four-state
 reset run, and the own checks for SLVT, channels, idle power, latency,
 slice utilization, scan shift at both levels and the shift exemption's
-ground (third pass). In the third top's sign-off, lock, size, structure,
+ground (third pass), and the fabric reset's bypass in shift (fourth top's
+netlist, dfae7d0). In the third top's sign-off, lock, size, structure,
 placement, crossings, design, grid, equiv, macros, parasitics, corners,
 coverage, power, gatesim, bench, lvs, constrained, sdc, exceptions and
 mutants pass; its drc had not ended when the session that ran it ended.
