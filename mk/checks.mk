@@ -24,6 +24,7 @@ UTILIZATION_TOLERANCE_PTS := 1
 CHECK_THREADS := 4
 CHECK_SCRATCH := build/checks
 CHECK_OPENROAD := openroad -no_init -threads $(CHECK_THREADS) -exit
+CHECK_STA := sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_LIBERTY := $(CHECK_SCRATCH)/liberty
 EXPECT_FAILURE := scripts/own_expect_failure.sh
 
@@ -79,7 +80,6 @@ check-idle-power:
 # The top's shift-mode hold exemption rests on every exempted D pin belonging to a mux-scan flop
 # whose enable follows scan_en (flow/jtr_top/constraints.sdc, CROSSINGS), and the fabric reset's
 # removal exemption in shift on the symbol-side synchronizer's bypass (flow/jtr_top/shift.sdc).
-CHECK_STA := sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
 RESET_BYPASS_ENV = SLICE_LIBERTY=$(SLICE_VIEW_STEM)_slow.lib LIBERTY_SCRATCH=$(CHECK_LIBERTY) \
     SYNCHRONIZER=u_fab_reset_sym_sync
 
