@@ -31,7 +31,7 @@ commit, under Third pass and Fourth pass).
 | latency, `sym_in` to `sym_out` | at most 112 cycles | 111 | sign-off bench `test=workload`, 81b5dc5 |
 | symbol clock, SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps uncertainty | slice: meets (0.0 ps, an entry latch that borrows); top (third pass): -96.7 ps on 107 endpoints (-1.54 ns in all), gen_slice[5]'s ctl_clamp to u_regs_sym/clamp_any the worst; recovery -17.4 ps from rst_sym_n | slice: sign-off, fourth pass at 0091cfb (`runs/signoff.csv`); top: sign-off, third pass at e93a92b (its run ended without writing figures) |
 | hold at FF | 8 ps uncertainty | slice +4.8 ps in func and shift; top (third pass) -50.4 ps at FF on 39 endpoints (sym_reset to u_framing/pilot, whose clock leaf is late), -31.6 ps at SS; shift passes with the configuration crossing's exemption, whose ground `make check-shift-exemption` proves on the third top (224 and 230 D pins) | as above |
-| flat timing over both levels | no negative slack | fourth pass: func and idle setup -415.9 ps at SS, hold -85.8 ps at SS and -240.9 ps at FF; shift hold -322.4 ps at SS from rst_fab_n into a reset synchronizer's second stage (the request synchronizer's first stage of the third pass is exempt in shift now) | `make check-flat-timing`, fourth pass |
+| flat timing over both levels | no negative slack | fourth pass: func and idle setup -415.9 ps at SS, hold -85.8 ps at SS and -240.9 ps at FF; shift hold -322.4 ps at SS from rst_fab_n into a reset synchronizer's second stage; with that removal check exempt in shift (dfae7d0), the same netlists read shift hold -177.6 ps at SS (rst_fab_n to config_clear's D pin) and -258.4 ps at FF (rst_sym_n to sym_reset's D pin) | `make check-flat-timing`, fourth pass; shift figures under the exemption from its shift sessions at dfae7d0 |
 | SLVT share | at most 32% of cells | slice 13.7%, top 10.7%, block 13.4% | `make check-slvt`, fourth pass |
 | slice utilization | 53% | 52.8% of the core (cells 9,042 um2, taps and register files), within the check's 1-point tolerance | `make check-utilization` on the fourth slice (0091cfb) |
 | plain channels between slices | at most 12 um | all six at 11.976 um; spine 30 um and side margins 21.648 um | `make check-channels`, fourth pass |
