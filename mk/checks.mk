@@ -77,15 +77,18 @@ IDLE_POWER_ENV = THREADS=$(CHECK_THREADS) LIBERTY_SCRATCH=$(CHECK_LIBERTY) TOP_D
 check-idle-power:
 	env $(IDLE_POWER_ENV) IDLE_PLUSARGS=+test=idle SCRATCH=$(CHECK_SCRATCH)/idle_power scripts/own_idle_power.sh
 
-# The top's shift-mode hold exemption rests on every exempted D pin belonging to a mux-scan flop
-# whose enable follows scan_en (flow/jtr_top/constraints.sdc, CROSSINGS), and the fabric reset's
-# removal exemption in shift on the symbol-side synchronizer's bypass (flow/jtr_top/shift.sdc).
+# The top's shift-mode hold exemptions rest on every exempted D pin belonging to a mux-scan flop
+# whose enable follows scan_en (flow/jtr_top/constraints.sdc, CROSSINGS), the removal exemptions
+# in shift on the bypass of the two reset synchronizers, and the exemption of the reset ports'
+# paths into config_clear and sym_reset on those registers' enables (flow/jtr_top/shift.sdc).
 RESET_BYPASS_ENV = SLICE_LIBERTY=$(SLICE_VIEW_STEM)_slow.lib LIBERTY_SCRATCH=$(CHECK_LIBERTY) \
     SYNCHRONIZER=u_fab_reset_sym_sync
 
 check-shift-exemption:
 	env TOP_ODB=$(TOP_FINAL_ODB) $(CHECK_OPENROAD) scripts/own_shift_exemption.tcl
 	env $(RESET_BYPASS_ENV) TOP_NETLIST=$(TOP_FINAL_NETLIST) $(CHECK_STA) scripts/own_reset_bypass.tcl
+	env $(RESET_BYPASS_ENV) SYNCHRONIZER=u_sym_reset_sync TOP_NETLIST=$(TOP_FINAL_NETLIST) $(CHECK_STA) scripts/own_reset_bypass.tcl
+	env $(RESET_BYPASS_ENV) TOP_NETLIST=$(TOP_FINAL_NETLIST) $(CHECK_STA) scripts/own_shift_reset_capture.tcl
 
 check-own: check-slvt check-utilization check-channels check-clock-slew check-latency check-idle-power check-flat-timing \
     check-shift-exemption
@@ -126,4 +129,13 @@ check-own-bad:
 	    $(CHECK_STA) tests/cases/own_reset_bypass_tapped.tcl
 	$(EXPECT_FAILURE) "^RESET BYPASS FAIL: in shift the stages" \
 	    env $(RESET_BYPASS_ENV) TOP_NETLIST=$(CHECK_BAD)/reset_bypass_top.v $(CHECK_STA) scripts/own_reset_bypass.tcl
+	env $(RESET_BYPASS_ENV) SYNCHRONIZER=u_sym_reset_sync TOP_NETLIST=$(TOP_FINAL_NETLIST) \
+	    BAD_NETLIST=$(CHECK_BAD)/reset_bypass_symbol_top.v $(CHECK_STA) tests/cases/own_reset_bypass_tapped.tcl
+	$(EXPECT_FAILURE) "^RESET BYPASS FAIL: in shift the stages" \
+	    env $(RESET_BYPASS_ENV) SYNCHRONIZER=u_sym_reset_sync TOP_NETLIST=$(CHECK_BAD)/reset_bypass_symbol_top.v \
+	    $(CHECK_STA) scripts/own_reset_bypass.tcl
+	env $(RESET_BYPASS_ENV) TOP_NETLIST=$(TOP_FINAL_NETLIST) BAD_NETLIST=$(CHECK_BAD)/shift_reset_capture_top.v \
+	    $(CHECK_STA) tests/cases/own_shift_reset_capture_enable_cut.tcl
+	$(EXPECT_FAILURE) "^SHIFT RESET CAPTURE FAIL: in shift the SE pin" \
+	    env $(RESET_BYPASS_ENV) TOP_NETLIST=$(CHECK_BAD)/shift_reset_capture_top.v $(CHECK_STA) scripts/own_shift_reset_capture.tcl
 	@echo "check-own-bad: every own check failed on its bad case"

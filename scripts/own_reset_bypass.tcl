@@ -1,8 +1,8 @@
 # RESET BYPASS IN SHIFT
-# In shift the top's constraints (flow/jtr_top/shift.sdc) drop the removal check from rst_fab_n into
-# the stages of u_fab_reset_sym_sync, as the other modes do for this crossing. The ground in shift:
-# test_mode is 1, the synchronizer's output then follows rst_fab_n itself, and what its stages hold
-# reaches nothing outside it.
+# In shift the top's constraints (flow/jtr_top/shift.sdc) drop the removal check from a reset port
+# into the stages of its synchronizer (rst_fab_n into u_fab_reset_sym_sync, rst_sym_n into
+# u_sym_reset_sync). The ground in shift: test_mode is 1, the synchronizer's output then follows
+# the port itself, and what its stages hold reaches nothing outside it.
 #
 # This check times the final top netlist with scan_en and test_mode free, where the stages must
 # reach some register or port outside the synchronizer, and then with both at 1 as in shift, where
