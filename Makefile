@@ -155,7 +155,7 @@ $(1)-finish: $(1)-$(7)
 	    --inputs $(2)/$(8) flow/finish.tcl $$(COMMON_TCL) $(3) \
 	    -- env LEVEL=$(4) FINISH_SOURCE=$(8) $$(OPENROAD) flow/finish.tcl
 	$$(STAGE) $(1)-gds --log $(2)/logs/13_gds.log --outputs $(2)/final.gds \
-	    --inputs $(2)/final.def flow/gds.sh flow/def_paths.py $(5) \
+	    --inputs $(2)/final.def flow/gds.sh flow/def_paths.py flow/gds_dates.py $(5) \
 	    -- flow/gds.sh $(4)
 endef
 

@@ -34,3 +34,8 @@ GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name="$level" -rd in_def=
     -rd in_files="${layouts[*]}" -rd seal_file="" -rd out_file="$build/final.gds" \
     -rd tech_file="$build/klayout.lyt" -rd layer_map="" -r "$FLOW_HOME/util/def2stream.py"
 test -s "$build/final.gds"
+
+# KLayout stamps the library and every cell with the time of the run, so a rerun of an unchanged
+# layout gave a new file, and the top's check of the slice's stream then wanted the slice signed
+# off again. The dates are cleared to zero, as KLayout writes them when told to leave timestamps out.
+python3 flow/gds_dates.py "$build/final.gds"
