@@ -4,14 +4,15 @@
 # propagated.
 set tree_options {-distance_between_buffers 80 -obstruction_aware}
 
-# OUTER COLUMN CHANNELS
-# Repair puts buffers on the Steiner points of long nets, and some of them land in the outer column
-# channels beside the slices despite their soft blockages. A net from there to a port register
-# in a side margin can only cross the slice, where the top has no horizontal layer: such nets made
-# about a fifth of the first global route's overflow. Every movable cell in those channels goes to
-# the nearer end of its channel, into a data channel or the spine, before the tree is built, and
-# the stage's detailed placement legalizes it there.
-proc clear_outer_channels {} {
+# COLUMN CHANNELS
+# Repair puts buffers on the Steiner points of long nets, and some of them land in the column
+# channels beside the slices despite their soft blockages. A net from there can only leave along
+# the channel, since the top has no horizontal layer over a slice: such nets made about a fifth of
+# the first global route's overflow in the first pass, and stopped the fifth pass's route in the
+# middle channel. Every movable cell in a channel goes to the nearer end of its channel, into a
+# data channel or the spine, before the tree is built, and the stage's detailed placement
+# legalizes it there.
+proc clear_column_channels {} {
     set block [ord::get_db_block]
     set boxes {}
     foreach blockage [$block getBlockages] {
@@ -20,8 +21,8 @@ proc clear_outer_channels {} {
             lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
-    if {[llength $boxes] != 4} {
-        error "clear_outer_channels: [llength $boxes] soft blockages, not the four of the outer channels"
+    if {[llength $boxes] != 6} {
+        error "clear_column_channels: [llength $boxes] soft blockages, not the six of the column channels"
     }
     set gap [ord::microns_to_dbu 0.54]
     set moved 0
@@ -44,9 +45,9 @@ proc clear_outer_channels {} {
             }
         }
     }
-    puts "outer column channels: $moved cells moved to the channel ends"
+    puts "column channels: $moved cells moved to the channel ends"
 }
-clear_outer_channels
+clear_column_channels
 
 #
 # The tree builder's H-tree leaves its taps over the slices, and its clock-net repair then adds one

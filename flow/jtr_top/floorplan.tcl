@@ -104,11 +104,19 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # COLUMN CHANNELS
 # Over a slice the top has no horizontal layer. A cell in a column channel beside a slice reaches
-# its neighbours only by way of the spine or a data channel, so the outer channels hold no cells
-# there. The neighbour links cross them as plain wires. The middle channel stays open for the
-# buffers between the register port and the spine. The blockages are soft: the placer keeps out,
-# but repair may still put a buffer on a wire that crosses a channel.
-foreach column {0 2} {
+# its neighbours only along the channel, from the spine or a data channel, so no channel holds
+# cells there. The neighbour links and the register port's nets cross or run down the channels as
+# plain wires, and their buffers stand at the channel ends.
+#
+# The middle channel used to stay open for the register port's buffers, and in the fifth pass the
+# global placer put 3,978 cells in it. A lane of slice 0 then ran from a wire buffer north
+# of slice 1 to a placement repair buffer in that channel over 770 um of guides (604.8 ps), and
+# the incremental route after timing repair stopped with GRT-0232 at the channel's west side.
+# Every channel now has a blockage over both slice rows. They are soft, because repair puts
+# buffers on the Steiner points of long nets and a buffer in the middle of a hard blockage lies
+# beyond the legalizer's reach (DPL-0036 on 90 cells). The tree stage moves such buffers to the
+# channel ends (flow/jtr_top/clock_tree.tcl).
+foreach column {0 1 2} {
     set channel_left [expr {$side_margin + ($column + 1) * $slice_width + $column * $column_channel}]
     set channel_right [expr {$channel_left + $column_channel}]
     foreach row_bottom [list $south_row $north_row] {
