@@ -13,15 +13,15 @@ port.
 ![Routed top: eight slices in a ring, the spine with the estimator between the rows](runs/top_final.png)
 
 The slice is signed off: its whole sign-off run ends SIGNOFF PASS (27
-checks) on the fourth pass's layout, commit 0091cfb. The top is not. In
-the third pass both levels were built from an empty build folder by `make
-signoff` in a fresh clone; in the fourth the slice was built again with the
-fixes that its third run called for, and the top with the fixes for its
-shorts, supply drop and constant nets. The sizes are those that 53% slice
-utilization gives (slice 147.912 x 127.752 um, top 670.872 x 335.424 um).
-Every miss of the top stands in `signoff/pending` with its figure and cause,
-and `runs/layout.rst` holds the run records (which stage ran on which
-commit, under Third pass and Fourth pass).
+checks) on the fourth pass's layout, commit 0091cfb, and again on the
+date-free stream of the same layout (40263e7). The top is not. Its sixth
+pass (built at f83a110, `runs/layout.rst`, Sixth pass) is routed, with
+sign-off open on slack, clocks and electrical and six shorts on one net
+from detailed routing; its drc had not ended when these records were
+written. The sizes are those that 53% slice utilization gives (slice
+147.912 x 127.752 um, top 670.872 x 335.424 um). Every miss of the top
+stands in `signoff/pending` with its figure and cause, and
+`runs/layout.rst` holds the run records (which stage ran on which commit).
 
 ## Targets against results
 
@@ -29,18 +29,18 @@ commit, under Third pass and Fourth pass).
 |---|---|---|---|
 | throughput | 32 symbols per cycle | 32.000 | sign-off bench `test=workload`, 81b5dc5 |
 | latency, `sym_in` to `sym_out` | at most 112 cycles | 111 | sign-off bench `test=workload`, 81b5dc5 |
-| symbol clock, SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps uncertainty | slice: meets (0.0 ps, an entry latch that borrows); top (third pass): -96.7 ps on 107 endpoints (-1.54 ns in all), gen_slice[5]'s ctl_clamp to u_regs_sym/clamp_any the worst; recovery -17.4 ps from rst_sym_n | slice: sign-off, fourth pass at 0091cfb (`runs/signoff.csv`); top: sign-off, third pass at e93a92b (its run ended without writing figures) |
-| hold at FF | 8 ps uncertainty | slice +4.8 ps in func and shift; top (third pass) -50.4 ps at FF on 39 endpoints (sym_reset to u_framing/pilot, whose clock leaf is late), -31.6 ps at SS; shift passes with the configuration crossing's exemption, whose ground `make check-shift-exemption` proves on the third top (224 and 230 D pins) | as above |
-| flat timing over both levels | no negative slack | fourth pass: func and idle setup -415.9 ps at SS, hold -85.8 ps at SS and -240.9 ps at FF; shift hold -322.4 ps at SS from rst_fab_n into a reset synchronizer's second stage; with that removal check exempt in shift (dfae7d0), the same netlists read shift hold -177.6 ps at SS (rst_fab_n to config_clear's D pin) and -258.4 ps at FF (rst_sym_n to sym_reset's D pin) | `make check-flat-timing`, fourth pass; shift figures under the exemption from its shift sessions at dfae7d0 |
-| SLVT share | at most 32% of cells | slice 13.7%, top 10.7%, block 13.4% | `make check-slvt`, fourth pass |
-| slice utilization | 53% | 52.8% of the core (cells 9,042 um2, taps and register files), within the check's 1-point tolerance | `make check-utilization` on the fourth slice (0091cfb) |
-| plain channels between slices | at most 12 um | all six at 11.976 um; spine 30 um and side margins 21.648 um | `make check-channels`, fourth pass |
-| static IR drop at 1.25 times power-virus power | 3% per rail, split 1.9% top and 0.5% slice | slice 0.256% VDD, 0.250% VSS (map `runs/slice_ir_vdd_fourth.png`; the first map, before hot-spot repair, `runs/slice_ir_vdd.png` at 81b5dc5); top (third pass) 1.96% VDD at the west slices, VSS within 1.9% (first map `runs/top_ir_vdd.png`; third `runs/top_ir_vdd_third.png`) | slice: sign-off, fourth pass at 0091cfb; top: third pass |
+| symbol clock, SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps uncertainty | slice: meets (0.0 ps, an entry latch that borrows); top (sixth pass): -191.1 ps at SS on 43 of 15,574 endpoints (-2.11 ns in all), west_data[419] to slice 3's in_data[35] the worst, and -52.5 ps at TT on 2 | slice: sign-off, fourth pass at 0091cfb (`runs/signoff.csv`); top: sign-off, sixth pass built at f83a110 |
+| hold at FF | 8 ps uncertainty | slice +4.8 ps in func and shift; top (sixth pass) -3.7 ps at FF on 1 endpoint (u_regs_fab/copy_counts[1][13] to [1][11]'s SI), -21.3 ps at SS on 2 (sym_in_valid to u_framing/pilot) | as above |
+| flat timing over both levels | no negative slack | sixth pass: func and idle setup -210.3 ps at SS (west_data[419] to slice 3), +17.1 ps at FF; hold -16.8 ps at SS (sym_in_valid to u_framing/pilot), -3.7 ps at FF; shift hold -16.8 ps at SS and -9.8 ps at FF (rst_fab_n into u_regs_fab's acknowledge synchronizers), with the reset-bypass exemptions of dfae7d0 and c53b1e3, whose ground `make check-shift-exemption` proves on the same netlists | `make own-checks`, sixth pass built at f83a110 |
+| SLVT share | at most 32% of cells | slice 13.7%, top 12.3%, block 13.6% | `make own-checks`, sixth pass |
+| slice utilization | 53% | 52.8% of the core (cells 9,042 um2, taps and register files), within the check's 1-point tolerance | `make check-utilization` on the fourth slice (0091cfb), again in the sixth pass |
+| plain channels between slices | at most 12 um | all six at 11.976 um; spine 30 um and side margins 21.648 um | `make check-channels`, sixth pass |
+| static IR drop at 1.25 times power-virus power | 3% per rail, split 1.9% top and 0.5% slice | slice 0.256% VDD, 0.250% VSS (map `runs/slice_ir_vdd_fourth.png`; the first map, before hot-spot repair, `runs/slice_ir_vdd.png` at 81b5dc5); top (sixth pass) 1.313% VDD (9.19 mV) at the centres of slices 4 and 7 and at the wire buffer wire33260 in the middle column channel, 1.265% VSS, both within 1.9% (map `runs/top_ir_vdd_sixth.png`; the first top map, before hot-spot repair, `runs/top_ir_vdd.png`) | slice: sign-off, fourth pass at 0091cfb; top: sign-off ir, sixth pass |
 | power virus | SRAM power read back at 1.5 mW each | slice 33.007 mW with its two register files at 1.5 mW each; the top's power check (third pass) passes with each slice at 33.02 mW | sign-off power, slice fourth pass, top third pass |
-| idle standard-cell power | at most 15% of full load | 1.2% (block: 9.4 mW idle against 777.5 mW); top 4.8%, slices 0.6% | `make check-idle-power`, fourth pass |
-| latency, own check | bench, RTL package and specification agree | 111 cycles in all three | `make check-latency`, fourth pass |
-| scan | every chain shifts | slice: 8 chains, 5,555 flops (fourth pass); top with its slices: 8 chains, 50,898 flops (third pass); all pass on the final netlists | `make scan-shift-slice` on the fourth slice, `make scan-shift-top`, third pass |
-| clock-pin slew, own check | where the SDC limits clock-path transition | not applicable: no SDC sets such a limit; sign-off's own clock slew check stands | `make check-clock-slew`, fourth pass |
+| idle standard-cell power | at most 15% of full load | 1.2% (block: 9.1 mW idle against 777.3 mW); top 4.5% (5.0 mW against 111.4 mW) | `make own-checks`, sixth pass |
+| latency, own check | bench, RTL package and specification agree | 111 cycles in all three | `make check-latency`, sixth pass |
+| scan | every chain shifts | slice: 8 chains, 5,555 flops; top with its slices: 8 chains, 50,892 flops; all pass on the final netlists | `make scan-shift-slice` and `make scan-shift-top`, sixth pass |
+| clock-pin slew, own check | where the SDC limits clock-path transition | not applicable: no SDC sets such a limit; sign-off's own clock slew check stands | `make check-clock-slew`, sixth pass |
 | slice size | about 26,000 cells (estimate) | 66,718 cells after synthesis | slice sign-off, fourth pass |
 | top size | about 15,000 cells (estimate) | 42,091 cells after synthesis | top sign-off, third pass |
 
@@ -48,45 +48,28 @@ What is closed: the slice's whole sign-off (fourth pass), the bench runs at
 both levels, coverage (100% of lines at both levels, 99.6% of branches at
 the top and 100% at the slice), mutants (29 of 30 and 15 of 20 at the top,
 27 of 30 and 16 of 20 at the slice), the model's tests, the four-state
-reset run, and the own checks for SLVT, channels, idle power, latency,
-slice utilization, scan shift at both levels and the shift exemption's
-ground (third pass), and the fabric reset's bypass in shift (fourth top's
-netlist, dfae7d0). In the third top's sign-off, lock, size, structure,
-placement, crossings, design, grid, equiv, macros, parasitics, corners,
-coverage, power, gatesim, bench, lvs, constrained, sdc, exceptions and
-mutants pass; its drc had not ended when the session that ran it ended.
+reset run, and on the sixth pass the own checks for SLVT, channels, idle
+power, latency, slice utilization, scan shift at both levels and the
+grounds of the top's shift-mode exemptions. In the sixth top's sign-off,
+lock, size, placement, design, grid, parasitics, corners, crossings,
+macros, bench, coverage, power, lvs, exceptions, sdc, ir and mutants pass,
+and routing fails on the six shorts. structure, equiv, rtl, constrained and gatesim failed there only on their
+pending rows, which the fourth pass had called for and which nothing
+fails under any more (the register that the tree builder left unclocked
+is gone since 6d7c1ee, and the port's state machine keeps its RTL
+encoding since 4eccd7e); the rows went.
 
-The top's open items have known causes (`runs/layout.rst`, Fourth pass).
-Its clock leaves come out of global routing several hundred ps later than
-the clock-tree stage estimated them: the global router lays long clock nets
-on M2 and M3 although their layers are set to M4 to M8, while the tree
-stage estimates every clock wire on M5. Hold repair then fills the paths
-into the early leaves with delay cells, which breaks their setup: the
-fourth top's sign-off reads setup -412.3 ps and hold -215.0 ps at FF
-(-96.7 ps and -50.4 ps in the third). A scratch route in the router's
-resistance-aware mode kept the clock sinks within 448 to 824 ps (1,328 ps
-at u_framing without it), and the flow routes the top so since 544df69.
-The fourth top also has one register whose clock pin the tree builder left
-on no net, which fails structure, equiv, constrained and gatesim, and with
-them power and ir, whose workload fails on the final netlist; the flow has
-joined such pins to a leaf since 6d7c1ee. Its other fixes worked: detailed
-routing ended with no violation (six M6 shorts in the third pass), and the
-constant nets no longer break the slew limit. Its sign-off did not end (drc
-was still running). rtl fails on the unclocked register and on two AHB
-response registers, which differ only in name: synthesis re-encoded the
-port's state machine, and since 4eccd7e keeps its RTL encoding (not yet
-built). Flat timing fails as the table says.
-
-The fifth pass built the top again with both fixes. The resistance-aware
-route did what the scratch route showed (2,052 of 2,053 port registers
-within the window, clk_sym sinks 435.5 to 786.7 ps, no pin left unclocked),
-but the global-route stage stopped in an incremental route after timing
-repair with `GRT-0232` (routing congestion too high), on 15 gcells at slice
-1's east edge where the top has no horizontal layer, so the fifth top has
-no detailed route and no sign-off (`runs/layout.rst`, Fifth pass). In
-shift, the removal check from rst_fab_n into the symbol side's fabric-reset
-synchronizer is dropped since dfae7d0, on the ground that
-`make check-shift-exemption` proves on the final netlist.
+The top's open items have known causes (`runs/layout.rst`, Sixth pass).
+Setup misses by 191.1 ps at SS on 43 endpoints, on lanes that the global
+router spilled out of the north data channel into a column channel and the spine, and
+whose wire buffers the electrical repair on global-route wires placed
+along the detour. Hold misses by 21.3 ps at SS and 3.7 ps at FF. Eight
+port registers lie beyond the skew window (395 in the fourth pass),
+test_mode's net breaks the slew limit because repair leaves constant nets
+alone, and detailed routing left six shorts on one ring link at the
+slices' west edge. The fifth pass had stopped in global routing with
+`GRT-0232` at the middle column channel, which the placer had filled; the
+sixth keeps every column channel clear at placement (f83a110).
 
 ## RTL freeze
 
