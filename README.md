@@ -16,9 +16,8 @@ The slice is signed off: its whole sign-off run ends SIGNOFF PASS (27
 checks) on the fourth pass's layout, commit 0091cfb, and again on the
 date-free stream of the same layout (40263e7). The top is not. Its sixth
 pass (built at f83a110, `runs/layout.rst`, Sixth pass) is routed, with
-sign-off open on slack, clocks and electrical and six shorts on one net
-from detailed routing; its drc had not ended when these records were
-written. The sizes are those that 53% slice utilization gives (slice
+sign-off open on slack, clocks and electrical, and failing routing on
+six shorts of one net that detailed routing left; drc passes. The sizes are those that 53% slice utilization gives (slice
 147.912 x 127.752 um, top 670.872 x 335.424 um). Every miss of the top
 stands in `signoff/pending` with its figure and cause, and
 `runs/layout.rst` holds the run records (which stage ran on which commit).
@@ -36,13 +35,13 @@ stands in `signoff/pending` with its figure and cause, and
 | slice utilization | 53% | 52.8% of the core (cells 9,042 um2, taps and register files), within the check's 1-point tolerance | `make check-utilization` on the fourth slice (0091cfb), again in the sixth pass |
 | plain channels between slices | at most 12 um | all six at 11.976 um; spine 30 um and side margins 21.648 um | `make check-channels`, sixth pass |
 | static IR drop at 1.25 times power-virus power | 3% per rail, split 1.9% top and 0.5% slice | slice 0.256% VDD, 0.250% VSS (map `runs/slice_ir_vdd_fourth.png`; the first map, before hot-spot repair, `runs/slice_ir_vdd.png` at 81b5dc5); top (sixth pass) 1.313% VDD (9.19 mV) at the centres of slices 4 and 7 and at the wire buffer wire33260 in the middle column channel, 1.265% VSS, both within 1.9% (map `runs/top_ir_vdd_sixth.png`; the first top map, before hot-spot repair, `runs/top_ir_vdd.png`) | slice: sign-off, fourth pass at 0091cfb; top: sign-off ir, sixth pass |
-| power virus | SRAM power read back at 1.5 mW each | slice 33.007 mW with its two register files at 1.5 mW each; the top's power check (third pass) passes with each slice at 33.02 mW | sign-off power, slice fourth pass, top third pass |
+| power virus | SRAM power read back at 1.5 mW each | slice 33.007 mW with its two register files at 1.5 mW each; the top's power check (sixth pass) passes, 301.0 mW in all with each slice at 33.01 mW | sign-off power, slice fourth pass, top sixth pass (`runs/signoff.csv`) |
 | idle standard-cell power | at most 15% of full load | 1.2% (block: 9.1 mW idle against 777.3 mW); top 4.5% (5.0 mW against 111.4 mW) | `make own-checks`, sixth pass |
 | latency, own check | bench, RTL package and specification agree | 111 cycles in all three | `make check-latency`, sixth pass |
 | scan | every chain shifts | slice: 8 chains, 5,555 flops; top with its slices: 8 chains, 50,892 flops; all pass on the final netlists | `make scan-shift-slice` and `make scan-shift-top`, sixth pass |
 | clock-pin slew, own check | where the SDC limits clock-path transition | not applicable: no SDC sets such a limit; sign-off's own clock slew check stands | `make check-clock-slew`, sixth pass |
 | slice size | about 26,000 cells (estimate) | 66,718 cells after synthesis | slice sign-off, fourth pass |
-| top size | about 15,000 cells (estimate) | 42,091 cells after synthesis | top sign-off, third pass |
+| top size | about 15,000 cells (estimate) | 41,650 cells after synthesis | top sign-off, sixth pass |
 
 What is closed: the slice's whole sign-off (fourth pass), the bench runs at
 both levels, coverage (100% of lines at both levels, 99.6% of branches at
@@ -50,19 +49,21 @@ the top and 100% at the slice), mutants (29 of 30 and 15 of 20 at the top,
 27 of 30 and 16 of 20 at the slice), the model's tests, the four-state
 reset run, and on the sixth pass the own checks for SLVT, channels, idle
 power, latency, slice utilization, scan shift at both levels and the
-grounds of the top's shift-mode exemptions. In the sixth top's sign-off,
-lock, size, placement, design, grid, parasitics, corners, crossings,
-macros, bench, coverage, power, lvs, exceptions, sdc, ir and mutants pass,
-and routing fails on the six shorts. structure, equiv, rtl, constrained and gatesim failed there only on their
-pending rows, which the fourth pass had called for and which nothing
-fails under any more (the register that the tree builder left unclocked
-is gone since 6d7c1ee, and the port's state machine keeps its RTL
-encoding since 4eccd7e); the rows went.
+grounds of the top's shift-mode exemptions. The sixth top's whole
+sign-off run (recorded in `runs/signoff.csv`) passes lock, size,
+placement, design, grid, parasitics, corners, crossings, macros, bench,
+coverage, power, lvs, exceptions, sdc, ir, drc (463 of the die's 2,312
+windows), levels, goals, faults and mutants. It failed structure, equiv,
+rtl, constrained and gatesim only on their pending rows, which the fourth
+pass had called for and under which nothing fails any more (the register
+that the tree builder left unclocked is gone since 6d7c1ee, and the
+port's state machine keeps its RTL encoding since 4eccd7e). With the rows
+gone, a second run of those checks on the same layout passes all five.
 
 The top's open items have known causes (`runs/layout.rst`, Sixth pass).
 Setup misses by 191.1 ps at SS on 43 endpoints, on lanes that the global
-router spilled out of the north data channel into a column channel and the spine, and
-whose wire buffers the electrical repair on global-route wires placed
+router spilled out of the north data channel into a column channel and
+the spine, and whose wire buffers the electrical repair on global-route wires placed
 along the detour. Hold misses by 21.3 ps at SS and 3.7 ps at FF. Eight
 port registers lie beyond the skew window (395 in the fourth pass),
 test_mode's net breaks the slew limit because repair leaves constant nets
