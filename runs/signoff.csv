@@ -21,16 +21,16 @@ jtr_top,bench_latency_cycles,111
 jtr_top,bench_symbols_per_cycle,32
 jtr_top,bench_workload_end_ns,583.578
 jtr_top,bench_workload_start_ns,261.337
-jtr_top,cell_area_um2,8613.11
+jtr_top,cell_area_um2,8633.28
 jtr_top,core_area_um2,222791
 jtr_top,die_area_um2,225027
 jtr_top,excepted_endpoints,2331
 jtr_top,exceptions,21
-jtr_top,hold_slack_ns,-0.004005
+jtr_top,hold_slack_ns,0.004544
 jtr_top,max_delays_ns,2.727
 jtr_top,period_ns,0.909
-jtr_top,power_mw,301.005
-jtr_top,setup_slack_ns,-0.106649
+jtr_top,power_mw,301.085
+jtr_top,setup_slack_ns,-0.000219
 jtr_top,synth_cells,41650
 jtr_top,timed_endpoints,49968
-jtr_top,wire_length_um,1.31793e+06
+jtr_top,wire_length_um,1.31835e+06

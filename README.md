@@ -14,11 +14,12 @@ port.
 
 The slice is signed off: its whole sign-off run ends SIGNOFF PASS (27
 checks) on the fourth pass's layout, commit 0091cfb, and again on the
-date-free stream of the same layout (40263e7). The top is not. Its seventh
-pass (the sixth pass's routed top through the routed ECO stage of
-`flow/jtr_top/eco.tcl`, `runs/layout.rst`, Seventh pass) is routed with no
-violation, and its sign-off is open on slack and electrical and fails the
-clock-pin slew of nine registers that the ECO moved. The sizes are those
+date-free stream of the same layout (40263e7). The top is not. Its eighth
+pass (the sixth pass's routed top through the four rounds of the routed ECO
+stage of `flow/jtr_top/eco.tcl`, 0b65c66, `runs/layout.rst`, Eighth pass)
+is routed with no violation, and its whole sign-off ends SIGNOFF OPEN: 29
+checks pass, and slack is open on one clock-gating check that misses setup
+by 0.219 ps at SS. The sizes are those
 that 53% slice utilization gives (slice 147.912 x 127.752 um, top
 670.872 x 335.424 um). Every miss of the top
 stands in `signoff/pending` with its figure and cause, and
@@ -30,45 +31,43 @@ stands in `signoff/pending` with its figure and cause, and
 |---|---|---|---|
 | throughput | 32 symbols per cycle | 32.000 | sign-off bench `test=workload`, 81b5dc5 |
 | latency, `sym_in` to `sym_out` | at most 112 cycles | 111 | sign-off bench `test=workload`, 81b5dc5 |
-| symbol clock, SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps uncertainty | slice: meets (0.0 ps, an entry latch that borrows); top (seventh pass): -106.6 ps at SS on 31 of 15,574 endpoints (1.383 ns in all), u_regs_sym/gain[0] to u_fit/product_high_low[20] the worst, met at TT and FF | slice: sign-off, fourth pass at 0091cfb (`runs/signoff.csv`); top: sign-off, seventh pass (ECO of 2bc4fc3 and 2646fbc) |
-| hold at FF | 8 ps uncertainty | slice +4.8 ps in func and shift; top (seventh pass) -4.0 ps at FF on 4 endpoints (scan links between u_regs_sym pilots registers), met at SS and TT | as above |
-| flat timing over both levels | no negative slack | seventh pass: func and idle setup -106.6 ps at SS (gain[0] to u_fit), +62.0 ps at FF; hold +13.3 ps at SS, -4.0 ps at FF; shift setup +3,376.0 ps, hold +13.3 ps at SS and -4.0 ps at FF (the same scan links), with the reset-bypass exemptions of dfae7d0 and c53b1e3 | `make own-checks`, seventh pass |
-| SLVT share | at most 32% of cells | slice 13.7%, top 12.9%, block 13.6% | `make own-checks`, seventh pass |
-| slice utilization | 53% | 52.8% of the core (cells 9,042 um2, taps and register files), within the check's 1-point tolerance | `make check-utilization` on the fourth slice (0091cfb), again in the seventh pass |
-| plain channels between slices | at most 12 um | all six at 11.976 um; spine 30 um and side margins 21.648 um | `make check-channels`, seventh pass |
-| static IR drop at 1.25 times power-virus power | 3% per rail, split 1.9% top and 0.5% slice | slice 0.256% VDD, 0.250% VSS (map `runs/slice_ir_vdd_fourth.png`; the first map, before hot-spot repair, `runs/slice_ir_vdd.png` at 81b5dc5); top (seventh pass) 1.313% VDD (9.19 mV) at the centres of slices 4 and 7 and at the wire buffer wire33260 in the middle column channel, 1.263% VSS, both within 1.9% (the sixth pass's map `runs/top_ir_vdd_sixth.png` shows the same hot spots; the first top map, before hot-spot repair, `runs/top_ir_vdd.png`) | slice: sign-off, fourth pass at 0091cfb; top: sign-off ir, seventh pass |
-| power virus | SRAM power read back at 1.5 mW each | slice 33.007 mW with its two register files at 1.5 mW each; the top's power check (seventh pass) passes, 301.0 mW in all with each slice at 33.01 mW | sign-off power, slice fourth pass, top seventh pass (`runs/signoff.csv`) |
-| idle standard-cell power | at most 15% of full load | 1.2% (block); top 4.6% (5.1 mW against 111.4 mW) | `make own-checks`, seventh pass |
-| latency, own check | bench, RTL package and specification agree | 111 cycles in all three | `make check-latency`, seventh pass |
-| scan | every chain shifts | slice: 8 chains, 5,555 flops; top with its slices: 8 chains, 50,892 flops; all pass on the final netlists | `make scan-shift-slice` and `make scan-shift-top`, seventh pass |
-| clock-pin slew, own check | where the SDC limits clock-path transition | not applicable: no SDC sets such a limit; sign-off's own clock slew check stands | `make check-clock-slew`, seventh pass |
+| symbol clock, SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps uncertainty | slice: meets (0.0 ps, an entry latch that borrows); top (eighth pass): -0.219 ps at SS on 1 of 15,574 endpoints, the clock-gating check from sym_reset to the datapath gate's enable; met at TT (+112.4 ps) and FF (+163.7 ps) | slice: sign-off, fourth pass at 0091cfb (`runs/signoff.csv`); top: sign-off, eighth pass (ECO of 0b65c66) |
+| hold at FF | 8 ps uncertainty | slice +4.8 ps in func and shift; top (eighth pass) +4.5 ps at FF, +9.5 ps at SS, +11.3 ps at TT | as above |
+| flat timing over both levels | no negative slack | eighth pass: func and idle setup -33.9 ps at SS on 5 slice inputs (west_data[485] to slice 3's row_q[101] the worst), which sign-off passes on the slices' Liberty views, +130.9 ps at FF; hold +9.5 ps at SS, +0.9 ps at FF; shift setup +3,377.3 ps, hold as in func, with the reset-bypass exemptions of dfae7d0 and c53b1e3 | `make own-checks`, eighth pass |
+| SLVT share | at most 32% of cells | slice 13.7%, top 12.9%, block 13.6% | `make own-checks`, eighth pass |
+| slice utilization | 53% | 52.8% of the core (cells 9,042 um2, taps and register files), within the check's 1-point tolerance | `make check-utilization` on the fourth slice (0091cfb), again in the eighth pass |
+| plain channels between slices | at most 12 um | all six at 11.976 um; spine 30 um and side margins 21.648 um | `make check-channels`, eighth pass |
+| static IR drop at 1.25 times power-virus power | 3% per rail, split 1.9% top and 0.5% slice | slice 0.256% VDD, 0.250% VSS (map `runs/slice_ir_vdd_fourth.png`; the first map, before hot-spot repair, `runs/slice_ir_vdd.png` at 81b5dc5); top (eighth pass) 1.313% VDD (9.19 mV) at the centre of slice 4, 1.266% VSS (8.86 mV) at the wire buffer wire33260 in the middle column channel, both within 1.9% (the sixth pass's map `runs/top_ir_vdd_sixth.png` shows the same hot spots; the first top map, before hot-spot repair, `runs/top_ir_vdd.png`) | slice: sign-off, fourth pass at 0091cfb; top: sign-off ir, eighth pass |
+| power virus | SRAM power read back at 1.5 mW each | slice 33.007 mW with its two register files at 1.5 mW each; the top's power check (eighth pass) passes, 301.1 mW in all with each slice at 33.01 mW | sign-off power, slice fourth pass, top eighth pass (`runs/signoff.csv`) |
+| idle standard-cell power | at most 15% of full load | 1.2% (block); top 4.6% (5.2 mW against 111.6 mW) | `make own-checks`, eighth pass |
+| latency, own check | bench, RTL package and specification agree | 111 cycles in all three | `make check-latency`, eighth pass |
+| scan | every chain shifts | slice: 8 chains, 5,555 flops; top with its slices: 8 chains, 50,892 flops; all pass on the final netlists | `make scan-shift-slice` and `make scan-shift-top`, eighth pass |
+| clock-pin slew, own check | where the SDC limits clock-path transition | not applicable: no SDC sets such a limit; sign-off's own clock slew check stands | `make check-clock-slew`, eighth pass |
 | slice size | about 26,000 cells (estimate) | 66,718 cells after synthesis | slice sign-off, fourth pass |
-| top size | about 15,000 cells (estimate) | 41,650 cells after synthesis; 39,637 at sign-off, buffers and ties aside | top sign-off, seventh pass |
+| top size | about 15,000 cells (estimate) | 41,650 cells after synthesis; 39,637 at sign-off, buffers and ties aside | top sign-off, eighth pass |
 
 What is closed: the slice's whole sign-off (fourth pass), the bench runs at
 both levels, coverage (100% of lines at both levels, 99.6% of branches at
 the top and 100% at the slice), mutants (29 of 30 and 15 of 20 at the top,
 27 of 30 and 16 of 20 at the slice), the model's tests, the four-state
-reset run, and on the seventh pass the own checks for SLVT, channels, idle
+reset run, and on the eighth pass the own checks for SLVT, channels, idle
 power, latency, slice utilization and scan shift at both levels. The
-seventh top's whole sign-off run (recorded in `runs/signoff.csv`) passes
-lock, size, design, placement, structure, crossings, grid, bench,
-parasitics, corners, coverage, equiv, macros, rtl, lvs, gatesim, power,
-exceptions, constrained, sdc, ir, routing, mutants, drc, levels, goals and
-faults. The routed ECO stage (2bc4fc3, 2646fbc) closed every lane, the
-port-register window, test_mode's slew, the shift-mode removal miss and
-the six ring-link shorts of the sixth pass.
+eighth top's whole sign-off run (recorded in `runs/signoff.csv`) passes
+lock, size, design, structure, placement, grid, macros, bench, coverage,
+crossings, equiv, power, parasitics, electrical, corners, gatesim, rtl,
+mutants, lvs, ir, clocks, exceptions, constrained, sdc, routing, drc,
+levels, goals and faults. The ECO's third and fourth rounds (0b65c66)
+closed u_fit's setup misses, the clock-pin slew of the nine lifted gain
+registers, the 17 slow lane wires and the seventh pass's hold misses.
 
-The top's open items have known causes (`runs/layout.rst`, Seventh pass).
-Setup misses by 106.6 ps at SS on 31 endpoints of u_fit's multiplier,
-whose gain registers in u_regs_sym are clocked late; the ECO moved nine of
-them ahead of their leaf buffers, which closed their paths but left their
-clock pins over the 60 ps slew limit at TT (the clocks fail), and gain[0],
-gain[6] and gain[8] were not moved. Hold misses by 4.0 ps at FF on four
-scan links inside u_regs_sym, and 17 lane buffers' inputs stay over the
-0.32 ns slew limit, since the ECO has no electrical repair. Lanes are
-still buffered along the global router's detours before the ECO mends
-them; the floorplan-level fixes are listed in the record.
+The top's open items have known causes (`runs/layout.rst`, Eighth pass).
+Setup misses by 0.219 ps at SS on one clock-gating check, from sym_reset,
+on the register bank's tree, to the datapath gate's enable; that tree came
+about 9 ps later than in the seventh pass, most likely from the load of
+the early clock branch on its root net. Flat timing over both levels
+misses by 33.9 ps at SS on five slice inputs that sign-off passes on the
+slices' Liberty views, on lanes still buffered along the global router's
+detours; the floorplan-level fixes are listed in the record.
 
 ## RTL freeze
 
