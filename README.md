@@ -66,8 +66,9 @@ on the register bank's tree, to the datapath gate's enable; that tree came
 about 9 ps later than in the seventh pass, most likely from the load of
 the early clock branch on its root net. Flat timing over both levels
 misses by 33.9 ps at SS on five slice inputs that sign-off passes on the
-slices' Liberty views, on lanes still buffered along the global router's
-detours; the floorplan-level fixes are listed in the record.
+slices' Liberty views: on the worst, the lane reaches slice 3 through four
+BUFx3 hops of 62 to 122 ps and an INVx2; the floorplan-level fixes are
+listed in the record.
 
 ## RTL freeze
 
