@@ -33,18 +33,20 @@ stands in `signoff/pending` with its figure and cause, and
 | latency, `sym_in` to `sym_out` | at most 112 cycles | 111 | sign-off bench `test=workload`, 81b5dc5 |
 | symbol clock, SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps uncertainty | slice: meets (0.0 ps, an entry latch that borrows); top (eighth pass): -0.219 ps at SS on 1 of 15,574 endpoints, the clock-gating check from sym_reset to the datapath gate's enable; met at TT (+112.4 ps) and FF (+163.7 ps) | slice: sign-off, fourth pass at 0091cfb (`runs/signoff.csv`); top: sign-off, eighth pass (ECO of 0b65c66) |
 | hold at FF | 8 ps uncertainty | slice +4.8 ps in func and shift; top (eighth pass) +4.5 ps at FF, +9.5 ps at SS, +11.3 ps at TT | as above |
-| flat timing over both levels | no negative slack | eighth pass: func and idle setup -33.9 ps at SS on 5 slice inputs (west_data[485] to slice 3's row_q[101] the worst), which sign-off passes on the slices' Liberty views, +130.9 ps at FF; hold +9.5 ps at SS, +0.9 ps at FF; shift setup +3,377.3 ps, hold as in func, with the reset-bypass exemptions of dfae7d0 and c53b1e3 | `make own-checks`, eighth pass |
-| SLVT share | at most 32% of cells | slice 13.7%, top 12.9%, block 13.6% | `make own-checks`, eighth pass |
-| slice utilization | 53% | 52.8% of the core (cells 9,042 um2, taps and register files), within the check's 1-point tolerance | `make check-utilization` on the fourth slice (0091cfb), again in the eighth pass |
-| plain channels between slices | at most 12 um | all six at 11.976 um; spine 30 um and side margins 21.648 um | `make check-channels`, eighth pass |
-| static IR drop at 1.25 times power-virus power | 3% per rail, split 1.9% top and 0.5% slice | slice 0.256% VDD, 0.250% VSS (map `runs/slice_ir_vdd_fourth.png`; the first map, before hot-spot repair, `runs/slice_ir_vdd.png` at 81b5dc5); top (eighth pass) 1.313% VDD (9.19 mV) at the centre of slice 4, 1.266% VSS (8.86 mV) at the wire buffer wire33260 in the middle column channel, both within 1.9% (the sixth pass's map `runs/top_ir_vdd_sixth.png` shows the same hot spots; the first top map, before hot-spot repair, `runs/top_ir_vdd.png`) | slice: sign-off, fourth pass at 0091cfb; top: sign-off ir, eighth pass |
-| power virus | SRAM power read back at 1.5 mW each | slice 33.007 mW with its two register files at 1.5 mW each; the top's power check (eighth pass) passes, 301.1 mW in all with each slice at 33.01 mW | sign-off power, slice fourth pass, top eighth pass (`runs/signoff.csv`) |
-| idle standard-cell power | at most 15% of full load | 1.2% (block); top 4.6% (5.2 mW against 111.6 mW) | `make own-checks`, eighth pass |
-| latency, own check | bench, RTL package and specification agree | 111 cycles in all three | `make check-latency`, eighth pass |
-| scan | every chain shifts | slice: 8 chains, 5,555 flops; top with its slices: 8 chains, 50,892 flops; all pass on the final netlists | `make scan-shift-slice` and `make scan-shift-top`, eighth pass |
-| clock-pin slew, own check | where the SDC limits clock-path transition | not applicable: no SDC sets such a limit; sign-off's own clock slew check stands | `make check-clock-slew`, eighth pass |
+| flat timing over both levels | no negative slack | eighth pass: func and idle setup -33.9 ps at SS on 5 slice inputs (west_data[485] to slice 3's row_q[101] the worst), which sign-off passes on the slices' Liberty views, +130.9 ps at FF; hold +9.5 ps at SS, +0.9 ps at FF; shift setup +3,377.3 ps, hold as in func, with the reset-bypass exemptions of dfae7d0 and c53b1e3 | `make own-checks`, eighth pass, 0b65c66 |
+| SLVT share | at most 32% of cells | slice 13.7%, top 12.9%, block 13.6% | `make own-checks`, eighth pass, 0b65c66 |
+| slice utilization | 53% | 52.8% of the core (cells 9,042 um2, taps and register files), within the check's 1-point tolerance | `make check-utilization` on the fourth slice (0091cfb), again in the eighth pass, 0b65c66 |
+| plain channels between slices | at most 12 um | all six at 11.976 um; spine 30 um and side margins 21.648 um | `make check-channels`, eighth pass, 0b65c66 |
+| static IR drop at 1.25 times power-virus power | 3% per rail, split 1.9% top and 0.5% slice | slice 0.256% VDD, 0.250% VSS (map `runs/slice_ir_vdd_fourth.png`; the first map, before hot-spot repair, `runs/slice_ir_vdd.png` at 81b5dc5); top (eighth pass) 1.313% VDD (9.19 mV) at the centre of slice 4, 1.266% VSS (8.86 mV) at the wire buffer wire33260 in the middle column channel, both within 1.9% (the sixth pass's map `runs/top_ir_vdd_sixth.png` shows the same hot spots; the first top map, before hot-spot repair, `runs/top_ir_vdd.png`) | slice: sign-off, fourth pass at 0091cfb; top: sign-off ir, eighth pass, 0b65c66 |
+| power virus | SRAM power read back at 1.5 mW each | slice 33.007 mW with its two register files at 1.5 mW each; the top's power check (eighth pass) passes, 301.1 mW in all with each slice at 33.01 mW | sign-off power, slice fourth pass, top eighth pass at 0b65c66 (`runs/signoff.csv`) |
+| idle standard-cell power | at most 15% of full load | 1.2% (block); top 4.6% (5.2 mW against 111.6 mW) | `make own-checks`, eighth pass, 0b65c66 |
+| latency, own check | bench, RTL package and specification agree | 111 cycles in all three | `make check-latency`, eighth pass, 0b65c66 |
+| scan | every chain shifts | slice: 8 chains, 5,555 flops; top with its slices: 8 chains, 50,892 flops; all pass on the final netlists | `make scan-shift-slice` and `make scan-shift-top`, eighth pass, 0b65c66 |
+| clock-pin slew, own check | where the SDC limits clock-path transition | not applicable: no SDC sets such a limit; sign-off's own clock slew check stands | `make check-clock-slew`, eighth pass, 0b65c66 |
 | slice size | about 26,000 cells (estimate) | 66,718 cells after synthesis | slice sign-off, fourth pass |
-| top size | about 15,000 cells (estimate) | 41,650 cells after synthesis; 39,637 at sign-off, buffers and ties aside | top sign-off, eighth pass |
+| top size | about 15,000 cells (estimate) | 41,650 cells after synthesis; 39,637 at sign-off, buffers and ties aside | top sign-off, eighth pass, 0b65c66 |
+
+The eighth pass's sign-off and own checks ran in a build clone whose flow files equal 0b65c66, with the pending slack row of af5710d.
 
 What is closed: the slice's whole sign-off (fourth pass), the bench runs at
 both levels, coverage (100% of lines at both levels, 99.6% of branches at
