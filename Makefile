@@ -170,12 +170,23 @@ top_ECO := flow/jtr_top/eco.sh flow/jtr_top/eco.tcl
 TOP_ECO_CPUS ?= 0-11
 top_ECO_OPENROAD := taskset -c $(TOP_ECO_CPUS) openroad -no_init -threads 12 -exit
 $(eval $(call layout_stages,slice,$(SLICE),$(SLICE_SDC),jtr_slice,,,eco,eco.odb))
-$(eval $(call layout_stages,top,$(TOP),$(TOP_SDC) $(SLICE_VIEWS),jtr_top,$(SLICE)/final.gds $(SLICE)/jtr_slice.lef,,eco,eco.odb))
+$(eval $(call layout_stages,top,$(TOP),$(TOP_SDC) $(SLICE_VIEWS),jtr_top,$(SLICE)/final.gds $(SLICE)/jtr_slice.lef,,eco-vt,eco_vt.odb))
+
+# After the top's ECO rounds, threshold swaps chosen on the flat timing of the whole block and on
+# the top's own timing (flow/jtr_top/vt_swap.sh). A swap keeps the cell's outline and pins, so the
+# stage routes nothing.
+top-eco-vt: top-eco
+	$(STAGE) top-eco-vt --log $(TOP)/logs/12_eco_vt.log --outputs $(TOP)/eco_vt.odb \
+	    --inputs $(TOP)/eco.odb flow/jtr_top/vt_swap.sh flow/jtr_top/vt_swap.tcl flow/jtr_top/vt_flat.tcl \
+	        scripts/own_flat_design.tcl scripts/own_liberty.tcl $(SLICE)/final.v $(SLICE)/final.spef \
+	        $(COMMON_TCL) $(TOP_SDC) flow/jtr_top/shift.sdc $(SLICE_VIEWS) \
+	    -- env LEVEL=jtr_top VT_STA="sta -no_init -no_splash -threads $(THREADS) -exit" \
+	        $(PINNED) flow/jtr_top/vt_swap.sh openroad -no_init -threads $(THREADS) -exit
 
 slice: slice-finish views-slice
 top: top-finish
 .PHONY: slice top slice-clock-tree slice-global-route slice-detail-route slice-eco slice-finish
-.PHONY: top-clock-tree top-global-route top-detail-route top-eco top-finish
+.PHONY: top-clock-tree top-global-route top-detail-route top-eco top-eco-vt top-finish
 
 # SIGN-OFF
 # Both levels from their committed sources to GDS, the whole sign-off of each level with its

@@ -96,6 +96,10 @@ check-own: check-slvt check-utilization check-channels check-clock-slew check-la
 # BAD CASES
 # Each check runs once on a case built to break it, and must fail with its own verdict line.
 CHECK_BAD := $(CHECK_SCRATCH)/bad
+# The threshold-swap stage's flat check (flow/jtr_top/vt_swap.sh) on the final netlists at the fast
+# corner, given swaps on the worst hold paths.
+VT_BAD_ENV = $(FLAT_TIMING_ENV) MODE=func CORNER=fast TOP_SDC=flow/jtr_top/func.sdc \
+    TOP_SPEF=$(TOP_FINAL_SPEF)_fast.spef SLICE_SPEF=$(SLICE_FINAL_SPEF)_fast.spef
 
 check-own-bad:
 	env SLICE_ODB=$(SLICE_FINAL_ODB) BAD_ODB=$(CHECK_BAD)/slvt_slice.odb $(CHECK_OPENROAD) tests/cases/own_slvt_swapped.tcl
@@ -122,6 +126,10 @@ check-own-bad:
 	$(EXPECT_FAILURE) "^FLAT TIMING FAIL: negative slack" \
 	    env $(FLAT_TIMING_ENV) TOP_SDC_DIR=tests/cases/own_flat_timing_uncertain REPORT_DIR=$(CHECK_BAD)/flat_timing \
 	    scripts/own_flat_timing.sh func slow
+	env $(VT_BAD_ENV) BAD_SWAPS=$(CHECK_BAD)/vt_swaps.txt $(CHECK_STA) tests/cases/vt_swaps_on_hold_paths.tcl
+	$(EXPECT_FAILURE) "^VT FAIL check func fast: the swaps take hold" \
+	    env $(VT_BAD_ENV) VT_STEP=check VT_SWAPS=$(CHECK_BAD)/vt_swaps.txt VT_SETUP_MARGIN_PS=5 VT_HOLD_GUARD_PS=4 \
+	    $(CHECK_STA) flow/jtr_top/vt_flat.tcl
 	env TOP_ODB=$(TOP_FINAL_ODB) BAD_ODB=$(CHECK_BAD)/shift_exemption_top.odb $(CHECK_OPENROAD) tests/cases/own_shift_exemption_rewired.tcl
 	$(EXPECT_FAILURE) "^SHIFT EXEMPTION FAIL: [0-9]+ exempted" \
 	    env TOP_ODB=$(CHECK_BAD)/shift_exemption_top.odb $(CHECK_OPENROAD) scripts/own_shift_exemption.tcl
