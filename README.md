@@ -72,7 +72,11 @@ the INVx5 into the slice sits at the far end of a 48.7 fF net, and slice
 0's output into the port register sym_out_data[2] (-2.4 ps), where the
 slice's BUFx2 output buffer drives 28 fF of the top's wire. Every top cell
 on both paths is SLVT already, so each wants a routed repeater at the
-slice pin. `make signoff` has not yet run end to end at one commit: the
+slice pin. Sign-off passes them because the slice's Liberty view gives
+each input a scalar setup constraint, written at no input transition, so
+the slew that the top brings to the pin does not reach it; the lasting fix
+is an input transition that the views are written at and the top's SDC
+holds at the slice pins. `make signoff` has not yet run end to end at one commit: the
 top comes from the sixth pass's clone through the ECO rounds and the
 threshold-swap stage, the slice from the fourth pass's stages.
 
