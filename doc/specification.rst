@@ -21,7 +21,7 @@ Symbol k of a cycle (k = 0 is the earliest) occupies
 complement sample, with X I in the low byte. The output uses the same
 packing. Slice s handles symbols 4s to 4s+3, its lanes 0 to 3.
 
-We index the stream continuously: symbol n = 32r + k is symbol k of row r,
+The stream is indexed continuously: symbol n = 32r + k is symbol k of row r,
 where a row is the 32 symbols of one cycle.
 
 Framing
@@ -34,7 +34,7 @@ counted in cycles, not in valid cycles.
 
 * A strobe counts only when ``sym_in_valid`` is high in the same cycle.
 * While the datapath is disabled, nothing is framed and no output is valid.
-* After enable, the first counted strobe starts block 0. We call this the
+* After enable, the first counted strobe starts block 0. This is the
   framing start. A strobe counts from the fourth ``clk_sym`` cycle after
   ``ENABLE`` is applied, once every slice gate is open for the row ahead of
   the pilot row.
@@ -217,7 +217,7 @@ Farrow interpolator
 Every real stream (X I, X Q, Y I, Y Q of each lane, 16 per slice) has a cubic
 Lagrange interpolator on the taps a = x[n-2], b = x[n-1], c = x[n] and
 d = x[n+1]. The sub-filters are derived on the nodes mu = -3/2, -1/2, 1/2 and
-3/2, which put tap n at mu = 1/2. We evaluate the polynomial in v = mu - 1/2,
+3/2, which put tap n at mu = 1/2. The polynomial is evaluated in v = mu - 1/2,
 in which the nodes are -2, -1, 0 and 1, so that v = 0 (tau = 0) returns tap
 n exactly and the output sits at n + tau. Coefficients are in units of 2^-4
 of a sample:

@@ -1,7 +1,7 @@
 Slice size and the spline evaluations
 =====================================
 
-We synthesized the complete slice before fixing ``SPLINE_EVALS``, to set it
+The complete slice was synthesized before fixing ``SPLINE_EVALS``, to set it
 from the cell count as the specification asks.
 
 .. list-table::
