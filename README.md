@@ -104,9 +104,10 @@ commit message.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. It also uses OpenROAD and
-OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), Python 3 with numpy
-and pytest, and GNU make.
+OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA (`sta`, for the flat timing
+of both levels in the own checks and the top's threshold-swap stage),
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python module
+(`$PYTHON_EXE`), Python 3 with numpy and pytest, and GNU make.
 
 ## Use
 
