@@ -76,9 +76,15 @@ slice pin. Sign-off passes them because the slice's Liberty view gives
 each input a scalar setup constraint, written at no input transition, so
 the slew that the top brings to the pin does not reach it; the lasting fix
 is an input transition that the views are written at and the top's SDC
-holds at the slice pins. `make signoff` has not yet run end to end at one commit: the
-top comes from the sixth pass's clone through the ECO rounds and the
-threshold-swap stage, the slice from the fourth pass's stages.
+holds at the slice pins.
+
+`make signoff` has not yet run end to end at one commit: the top comes
+from the sixth pass's clone through the ECO rounds and the threshold-swap
+stage. A clean run of it at de13be2 rebuilt the slice with the same
+hand-off files as the signed-off one, and the slice's sign-off in that run
+ended SIGNOFF PASS with the same recorded figures; its top part had
+reached the clock tree when this was written (`runs/layout.rst`, Clean
+rebuild at de13be2).
 
 ## RTL freeze
 
