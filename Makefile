@@ -172,12 +172,13 @@ top_ECO_OPENROAD := taskset -c $(TOP_ECO_CPUS) openroad -no_init -threads 12 -ex
 $(eval $(call layout_stages,slice,$(SLICE),$(SLICE_SDC),jtr_slice,,,eco,eco.odb))
 $(eval $(call layout_stages,top,$(TOP),$(TOP_SDC) $(SLICE_VIEWS),jtr_top,$(SLICE)/final.gds $(SLICE)/jtr_slice.lef,,eco-vt,eco_vt.odb))
 
-# After the top's ECO rounds, threshold swaps chosen on the flat timing of the whole block and on
-# the top's own timing (flow/jtr_top/vt_swap.sh). A swap keeps the cell's outline and pins, so the
-# stage routes nothing.
+# After the top's ECO rounds, threshold swaps chosen on the flat timing of the whole block (data
+# paths, then the clock buffers of the paths that still miss) and on the top's own timing
+# (flow/jtr_top/vt_swap.sh). A swap keeps the cell's outline and pins, so the stage routes nothing.
 top-eco-vt: top-eco
 	$(STAGE) top-eco-vt --log $(TOP)/logs/12_eco_vt.log --outputs $(TOP)/eco_vt.odb \
 	    --inputs $(TOP)/eco.odb flow/jtr_top/vt_swap.sh flow/jtr_top/vt_swap.tcl flow/jtr_top/vt_flat.tcl \
+	        flow/jtr_top/vt_common.tcl flow/cell_edits.tcl \
 	        scripts/own_flat_design.tcl scripts/own_liberty.tcl $(SLICE)/final.v $(SLICE)/final.spef \
 	        $(COMMON_TCL) $(TOP_SDC) flow/jtr_top/shift.sdc $(SLICE_VIEWS) \
 	    -- env LEVEL=jtr_top VT_STA="sta -no_init -no_splash -threads $(THREADS) -exit" \

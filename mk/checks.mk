@@ -97,7 +97,9 @@ check-own: check-slvt check-utilization check-channels check-clock-slew check-la
 # Each check runs once on a case built to break it, and must fail with its own verdict line.
 CHECK_BAD := $(CHECK_SCRATCH)/bad
 # The threshold-swap stage's flat check (flow/jtr_top/vt_swap.sh) on the final netlists at the fast
-# corner, given swaps on the worst hold paths.
+# corner, given swaps on the worst hold paths. Its apply step on the ECO database, given a flat swap
+# list (tests/cases/vt_flat_swaps_early_capture.txt) that gives the clock buffers above slices 2 to
+# 5 their super-low-threshold twins, so that the slices capture early in the top's own timing.
 VT_BAD_ENV = $(FLAT_TIMING_ENV) MODE=func CORNER=fast TOP_SDC=flow/jtr_top/func.sdc \
     TOP_SPEF=$(TOP_FINAL_SPEF)_fast.spef SLICE_SPEF=$(SLICE_FINAL_SPEF)_fast.spef
 
@@ -128,8 +130,14 @@ check-own-bad:
 	    scripts/own_flat_timing.sh func slow
 	env $(VT_BAD_ENV) BAD_SWAPS=$(CHECK_BAD)/vt_swaps.txt $(CHECK_STA) tests/cases/vt_swaps_on_hold_paths.tcl
 	$(EXPECT_FAILURE) "^VT FAIL check func fast: the swaps take hold" \
-	    env $(VT_BAD_ENV) VT_STEP=check VT_SWAPS=$(CHECK_BAD)/vt_swaps.txt VT_SETUP_MARGIN_PS=5 VT_HOLD_GUARD_PS=4 \
+	    env $(VT_BAD_ENV) VT_STEP=check VT_SWAPS=$(CHECK_BAD)/vt_swaps.txt VT_SETUP_MARGIN_PS=5 VT_HOLD_GUARD_PS=4 VT_PORT_WINDOW_PS=44 \
 	    $(CHECK_STA) flow/jtr_top/vt_flat.tcl
+	rm -rf $(CHECK_BAD)/vt_apply && mkdir -p $(CHECK_BAD)/vt_apply
+	cp tests/cases/vt_flat_swaps_early_capture.txt $(CHECK_BAD)/vt_apply/flat_swaps.txt
+	env LEVEL=jtr_top VT_STEP=extract VT_WORK=$(CHECK_BAD)/vt_apply $(CHECK_OPENROAD) flow/jtr_top/vt_swap.tcl
+	$(EXPECT_FAILURE) "the flat step's swaps take the top's setup" \
+	    env LEVEL=jtr_top VT_STEP=apply VT_WORK=$(CHECK_BAD)/vt_apply VT_HOLD_GUARD_PS=4 \
+	    $(CHECK_OPENROAD) flow/jtr_top/vt_swap.tcl
 	env TOP_ODB=$(TOP_FINAL_ODB) BAD_ODB=$(CHECK_BAD)/shift_exemption_top.odb $(CHECK_OPENROAD) tests/cases/own_shift_exemption_rewired.tcl
 	$(EXPECT_FAILURE) "^SHIFT EXEMPTION FAIL: [0-9]+ exempted" \
 	    env TOP_ODB=$(CHECK_BAD)/shift_exemption_top.odb $(CHECK_OPENROAD) scripts/own_shift_exemption.tcl

@@ -1,8 +1,9 @@
 #!/bin/bash
 # The top's threshold-swap stage, after its ECO rounds. The flat timing of the whole block (both
 # final netlists with their parasitics, as the flat timing check reads it) chooses the swaps that
-# the top's own timing, which reads the slices through their views, cannot see; the top's own
-# timing then adds the launch leaves. The arguments are the OpenROAD command line; VT_STA is the
+# the top's own timing, which reads the slices through their views, cannot see: threshold swaps
+# on the data paths first, then on the clock buffers of the paths that still miss, which move
+# their clock edges. The top's own timing then adds the launch leaves. The arguments are the OpenROAD command line; VT_STA is the
 # OpenSTA one. The database is written only when the flat timing with every swap shows no new miss.
 set -euo pipefail
 work=build/jtr_top/vt_swap
@@ -10,11 +11,15 @@ rm -rf "$work"
 mkdir -p "$work"
 export VT_WORK=$work
 # A flat path is swapped while its slack is under the margin; no swap may take the worst hold
-# slack below the guard (or lower than it was, where it was below already).
+# slack below the guard (or more than 0.1 ps lower than it was, where it was below already).
 export VT_SETUP_MARGIN_PS=5 VT_HOLD_GUARD_PS=4
+# Sign-off's window for the port registers is 5% of the period (45.45 ps) on either side of their
+# mean arrival; a clock swap may not take a register past 44 ps, or farther than it was.
+export VT_PORT_WINDOW_PS=44
 export LIBERTY_SCRATCH=$work/liberty TOP_DESIGN=jtr_top SLICE_DESIGN=jtr_slice
 export TOP_NETLIST=$work/top.v TOP_SPEF=$work/top.spef
 export SLICE_NETLIST=build/jtr_slice/final.v SLICE_SPEF=build/jtr_slice/final.spef
+export VT_PORT_REGISTERS=$work/port_registers.txt
 
 flat() {
     local step=$1 mode=$2 corner=$3 swaps=$4

@@ -2,22 +2,33 @@
 # database. A swap between a cell's low- and super-low-threshold twins keeps its outline and pins
 # (their abstracts differ only in the threshold implant layers), so no wire changes and the
 # parasitics extracted before the swaps hold after them.
-#   VT_STEP extract: the database's netlist and parasitics, for the flat timing.
-#   VT_STEP apply:   the flat step's swaps, then, on the top's own timing with both corners, a
-#                    super-low-threshold leaf buffer for each register that launches a setup miss,
-#                    kept only where it mends the miss without taking hold below the guard. Writes
-#                    the swapped database and the full swap list.
+#   VT_STEP extract: the database's netlist, parasitics and port registers, for the flat timing.
+#   VT_STEP apply:   the flat step's swaps, which must not make the top's own timing miss where it
+#                    met; then, on the top's own timing with both corners, a super-low-threshold
+#                    leaf buffer for each register that launches a setup miss, kept only where it
+#                    mends the miss without taking hold below the guard. Writes the swapped
+#                    database and the full swap list.
 source flow/libraries.tcl
 read_db build/jtr_top/eco.odb
 source flow/settings.tcl
+source flow/cell_edits.tcl
+source flow/jtr_top/vt_common.tcl
 
 set work $::env(VT_WORK)
 set step $::env(VT_STEP)
+set block [ord::get_db_block]
+set db [ord::get_db]
 
 if {$step eq "extract"} {
     write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $work/top.v
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $work/top.spef
+    # The netlist drops the backslashes that the database keeps in escaped bus indices.
+    set stream [open $work/port_registers.txt w]
+    foreach id [dict keys [port_register_ids]] {
+        puts $stream [string map {\\ ""} [[odb::dbInst_getInst $block $id] getName]]
+    }
+    close $stream
     exit
 }
 if {$step ne "apply"} {
@@ -30,14 +41,7 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
     read_spef -corner $corner $work/top.spef
 }
-set block [ord::get_db_block]
-set db [ord::get_db]
 set hold_guard $::env(VT_HOLD_GUARD_PS)
-
-# Names with bus indices are matched literally.
-proc literal {name} {
-    return [string map {\[ \\\[ \] \\\]} $name]
-}
 
 proc report_slack {tag} {
     puts [format "VT apply %s: setup %.1f ps (slow) %.1f ps (fast), hold %.1f ps (slow) %.1f ps (fast)" $tag \
@@ -53,26 +57,25 @@ proc swap {inst master_name} {
     $inst swapMaster $master
 }
 
+# The super-low-threshold twin of a master, or "" when the libraries hold none.
 proc twin {master_name} {
-    if {![regsub {_ASAP7_75t_(L|R)$} $master_name {_ASAP7_75t_SL} twin]} {
-        return ""
-    }
-    if {[$::db findMaster $twin] eq "NULL"} {
+    set twin [twin_name $master_name faster]
+    if {$twin eq "" || [$::db findMaster $twin] eq "NULL"} {
         return ""
     }
     return $twin
 }
 
 report_slack "before the swaps"
+set setup_before [worst_slack -max -corner slow]
+set hold_before [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
 
 # FLAT STEP'S SWAPS
+# The flat step's clock swaps move the slices' clock edges against the top's, which the top's own
+# timing reads through the slices' views: it must not miss setup where it met, nor take hold below
+# the guard.
 set swaps {}
-set stream [open $work/flat_swaps.txt]
-foreach line [split [read $stream] \n] {
-    if {$line eq ""} {
-        continue
-    }
-    lassign $line name master_name
+foreach {name master_name} [read_swaps $work/flat_swaps.txt] {
     # The database keeps the backslashes of escaped bus indices, which the netlist drops.
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -84,9 +87,16 @@ foreach line [split [read $stream] \n] {
     swap $inst $master_name
     lappend swaps $name $master_name
 }
-close $stream
 puts "VT apply: [expr {[llength $swaps] / 2}] swaps from the flat timing"
 report_slack "after the flat timing's swaps"
+set setup_after [worst_slack -max -corner slow]
+set hold_after [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
+if {$setup_after < min($setup_before, 0)} {
+    error [format "the flat step's swaps take the top's setup from %.1f to %.1f ps" $setup_before $setup_after]
+}
+if {$hold_after < min($hold_before, $hold_guard)} {
+    error [format "the flat step's swaps take the top's hold from %.1f to %.1f ps" $hold_before $hold_after]
+}
 
 # LAUNCH LEAVES
 # For each setup miss on the top's own timing (slow corner), the launch register's clock leaf
@@ -146,10 +156,6 @@ report_tns -digits 1
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1 -format end
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 -format end
 
-set stream [open $work/swaps.txt w]
-foreach {name master_name} $swaps {
-    puts $stream "$name $master_name"
-}
-close $stream
+write_swaps $work/swaps.txt $swaps
 puts "VT apply: [expr {[llength $swaps] / 2}] swaps in all"
 write_db $work/eco_vt.odb

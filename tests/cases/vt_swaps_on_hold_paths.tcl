@@ -10,6 +10,7 @@ proc fail {message} {
 }
 
 source scripts/own_flat_design.tcl
+source flow/jtr_top/vt_common.tcl
 
 set names {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 10 -endpoint_path_count 1] {
@@ -22,9 +23,9 @@ foreach name [lsort -unique $names] {
     if {[string first / $name] < 0} {
         continue
     }
-    set cell [get_cells -of_objects [get_pins [string map {\[ \\\[ \] \\\]} $name]]]
-    set master [get_property $cell ref_name]
-    if {[regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin] && [get_lib_cells -quiet */$twin] ne ""} {
+    set cell [get_cells -of_objects [get_pins [literal $name]]]
+    set twin [twin_name [get_property $cell ref_name] faster]
+    if {$twin ne "" && [get_lib_cells -quiet */$twin] ne ""} {
         dict set swaps [get_full_name $cell] $twin
     }
 }
@@ -32,9 +33,5 @@ if {![dict size $swaps]} {
     fail "no cell on the worst hold paths has a super-low-threshold twin"
 }
 file mkdir [file dirname $::env(BAD_SWAPS)]
-set stream [open $::env(BAD_SWAPS) w]
-dict for {inst twin} $swaps {
-    puts $stream "$inst $twin"
-}
-close $stream
+write_swaps $::env(BAD_SWAPS) $swaps
 puts "[dict size $swaps] swaps written to $::env(BAD_SWAPS)"
