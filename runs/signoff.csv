@@ -26,11 +26,11 @@ jtr_top,core_area_um2,222791
 jtr_top,die_area_um2,225027
 jtr_top,excepted_endpoints,2331
 jtr_top,exceptions,21
-jtr_top,hold_slack_ns,0.004173
+jtr_top,hold_slack_ns,0.004544
 jtr_top,max_delays_ns,2.727
 jtr_top,period_ns,0.909
-jtr_top,power_mw,301.123
-jtr_top,setup_slack_ns,0.007314
+jtr_top,power_mw,301.116
+jtr_top,setup_slack_ns,0.01086
 jtr_top,synth_cells,41650
 jtr_top,timed_endpoints,49968
 jtr_top,wire_length_um,1.31835e+06

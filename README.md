@@ -15,16 +15,15 @@ port.
 The slice is signed off: its whole sign-off run ends SIGNOFF PASS (27
 checks) on the fourth pass's layout, commit 0091cfb, and again on the
 date-free stream of the same layout (40263e7). The top is signed off too:
-its ninth pass (the eighth pass's routed top, after the four rounds of the
+its tenth pass (the eighth pass's routed top, after the four rounds of the
 routed ECO stage of `flow/jtr_top/eco.tcl` at 0b65c66, through the
-threshold-swap stage `flow/jtr_top/vt_swap.sh` of 0dd4184, `runs/layout.rst`,
-Ninth pass) ends SIGNOFF PASS (30 checks) in its whole sign-off run. The
+threshold-swap stage `flow/jtr_top/vt_swap.sh` of 93153da, `runs/layout.rst`,
+Tenth pass) ends SIGNOFF PASS (30 checks) in its whole sign-off run. The
 sizes are those that 53% slice utilization gives (slice 147.912 x 127.752
-um, top 670.872 x 335.424 um). One own check still fails: flat timing over
-both levels misses setup by 15.3 ps at SS on slice inputs and a top port
-register that sign-off, which times the slices by their Liberty views,
-passes. It stands in `signoff/pending` with its figure and cause, and
-`runs/layout.rst` holds the run records (which stage ran on which commit).
+um, top 670.872 x 335.424 um). Every own check passes on the tenth
+layouts, flat timing over both levels included, so `signoff/pending` is
+empty; `runs/layout.rst` holds the run records (which stage ran on which
+commit).
 
 ## Targets against results
 
@@ -32,58 +31,58 @@ passes. It stands in `signoff/pending` with its figure and cause, and
 |---|---|---|---|
 | throughput | 32 symbols per cycle | 32.000 | sign-off bench `test=workload`, 81b5dc5 |
 | latency, `sym_in` to `sym_out` | at most 112 cycles | 111 | sign-off bench `test=workload`, 81b5dc5 |
-| symbol clock, SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps uncertainty | slice: meets (0.0 ps, an entry latch that borrows); top (ninth pass): meets, +7.3 ps at SS (west_data[450] to slice 3's in_data[66]), +112.4 ps at TT, +163.7 ps at FF, in func, idle and shift | slice: sign-off, fourth pass at 0091cfb (`runs/signoff.csv`); top: sign-off, ninth pass, 0dd4184 |
-| hold at FF | 8 ps uncertainty | slice +4.8 ps in func and shift; top (ninth pass) +4.2 ps at FF, +9.5 ps at SS, +11.3 ps at TT | as above |
-| flat timing over both levels | no negative slack | ninth pass: func and idle setup -15.3 ps at SS on 2 endpoints (west_data[450] to slice 3's row_q[66], and slice 0 to the port register sym_out_data[2] at -2.4 ps), which sign-off passes on the slices' Liberty views, +130.9 ps at FF; hold +9.5 ps at SS, +0.9 ps at FF; shift setup +3,377.3 ps, hold as in func, with the reset-bypass exemptions of dfae7d0 and c53b1e3 (eighth pass: -33.9 ps on 5 endpoints) | `make own-checks`, ninth pass, 0dd4184 |
-| SLVT share | at most 32% of cells | slice 13.7%, top 13.1%, block 13.7% | `make own-checks`, ninth pass, 0dd4184 |
-| slice utilization | 53% | 52.8% of the core (cells 9,042 um2, taps and register files), within the check's 1-point tolerance | `make check-utilization` on the fourth slice (0091cfb), again in the ninth pass, 0dd4184 |
-| plain channels between slices | at most 12 um | all six at 11.976 um; spine 30 um and side margins 21.648 um | `make check-channels`, ninth pass, 0dd4184 |
-| static IR drop at 1.25 times power-virus power | 3% per rail, split 1.9% top and 0.5% slice | slice 0.256% VDD, 0.250% VSS (map `runs/slice_ir_vdd_fourth.png`; the first map, before hot-spot repair, `runs/slice_ir_vdd.png` at 81b5dc5); top (ninth pass) 1.313% VDD (9.19 mV) at the centre of slice 4, 1.266% VSS (8.87 mV) at the wire buffer wire33260 in the middle column channel, both within 1.9% (the sixth pass's map `runs/top_ir_vdd_sixth.png` shows the same hot spots; the first top map, before hot-spot repair, `runs/top_ir_vdd.png`) | slice: sign-off, fourth pass at 0091cfb; top: sign-off ir, ninth pass, 0dd4184 |
-| power virus | SRAM power read back at 1.5 mW each | slice 33.007 mW with its two register files at 1.5 mW each; the top's power check (ninth pass) passes, 301.1 mW in all with each slice at 33.01 mW | sign-off power, slice fourth pass, top ninth pass at 0dd4184 (`runs/signoff.csv`) |
-| idle standard-cell power | at most 15% of full load | 1.2% (block); top 4.6% (5.2 mW against 111.6 mW) | `make own-checks`, ninth pass, 0dd4184 |
-| latency, own check | bench, RTL package and specification agree | 111 cycles in all three | `make check-latency`, ninth pass, 0dd4184 |
-| scan | every chain shifts | slice: 8 chains, 5,555 flops; top with its slices: 8 chains, 50,892 flops; all pass on the final netlists | `make scan-shift-slice` and `make scan-shift-top`, ninth pass, 0dd4184 |
-| clock-pin slew, own check | where the SDC limits clock-path transition | not applicable: no SDC sets such a limit; sign-off's own clock slew check stands | `make check-clock-slew`, ninth pass, 0dd4184 |
+| symbol clock, SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps uncertainty | slice: meets (0.0 ps, an entry latch that borrows); top (tenth pass): meets, +10.9 ps at SS (the datapath clock gate's enable from sym_reset), +123.9 ps at TT, +169.2 ps at FF, in func, idle and shift | slice: sign-off, fourth pass at 0091cfb (`runs/signoff.csv`); top: sign-off, tenth pass, 93153da |
+| hold at FF | 8 ps uncertainty | slice +4.8 ps in func and shift; top (tenth pass) +4.5 ps at FF, +9.5 ps at SS, +11.3 ps at TT | as above |
+| flat timing over both levels | no negative slack | tenth pass: meets; func and idle setup 0.0 ps at SS (slice 3's lock-up latch, which borrows; slice 3's row_q[66] from west_data[450] at +1.9 ps), +136.6 ps at FF; hold +9.5 ps at SS, +0.9 ps at FF; shift setup +3,377.3 ps, hold as in func, with the reset-bypass exemptions of dfae7d0 and c53b1e3 (ninth pass: -15.3 ps on 2 endpoints) | `make own-checks`, tenth pass, 93153da |
+| SLVT share | at most 32% of cells | slice 13.7%, top 13.1%, block 13.7% | `make own-checks`, tenth pass, 93153da |
+| slice utilization | 53% | 52.8% of the core (cells 9,042 um2, taps and register files), within the check's 1-point tolerance | `make check-utilization` on the fourth slice (0091cfb), again in the tenth pass, 93153da |
+| plain channels between slices | at most 12 um | all six at 11.976 um; spine 30 um and side margins 21.648 um | `make check-channels`, tenth pass, 93153da |
+| static IR drop at 1.25 times power-virus power | 3% per rail, split 1.9% top and 0.5% slice | slice 0.256% VDD, 0.250% VSS (map `runs/slice_ir_vdd_fourth.png`; the first map, before hot-spot repair, `runs/slice_ir_vdd.png` at 81b5dc5); top (tenth pass) 1.313% VDD (9.19 mV) at the centre of slice 4, 1.266% VSS (8.87 mV) at the wire buffer wire33260 in the middle column channel, both within 1.9% (the sixth pass's map `runs/top_ir_vdd_sixth.png` shows the same hot spots; the first top map, before hot-spot repair, `runs/top_ir_vdd.png`) | slice: sign-off, fourth pass at 0091cfb; top: sign-off ir, tenth pass, 93153da |
+| power virus | SRAM power read back at 1.5 mW each | slice 33.007 mW with its two register files at 1.5 mW each; the top's power check (tenth pass) passes, 301.1 mW in all with each slice at 33.01 mW | sign-off power, slice fourth pass, top tenth pass at 93153da (`runs/signoff.csv`) |
+| idle standard-cell power | at most 15% of full load | 1.2% (block); top 4.6% (5.2 mW against 111.6 mW) | `make own-checks`, tenth pass, 93153da |
+| latency, own check | bench, RTL package and specification agree | 111 cycles in all three | `make check-latency`, tenth pass, 93153da |
+| scan | every chain shifts | slice: 8 chains, 5,555 flops; top with its slices: 8 chains, 50,892 flops; all pass on the final netlists | `make scan-shift-slice` and `make scan-shift-top`, tenth pass, 93153da |
+| clock-pin slew, own check | where the SDC limits clock-path transition | not applicable: no SDC sets such a limit; sign-off's own clock slew check stands | `make check-clock-slew`, tenth pass, 93153da |
 | slice size | about 26,000 cells (estimate) | 66,718 cells after synthesis | slice sign-off, fourth pass |
-| top size | about 15,000 cells (estimate) | 41,650 cells after synthesis; 39,637 at sign-off, buffers and ties aside | top sign-off, ninth pass, 0dd4184 |
+| top size | about 15,000 cells (estimate) | 41,650 cells after synthesis; 39,637 at sign-off, buffers and ties aside | top sign-off, tenth pass, 93153da |
 
-The ninth pass's sign-off and own checks ran in a build clone whose tracked files equal 0dd4184, with the slack row taken out of `signoff/pending`; its ECO rounds are the eighth pass's (0b65c66).
+The tenth pass's sign-off and own checks ran in a build clone whose tracked files equal 93153da; its ECO rounds are the eighth pass's (0b65c66), whose stage inputs have not changed since.
 
 What is closed: the whole sign-off of both levels (the slice's fourth
-pass and the top's ninth pass, each SIGNOFF PASS), the bench runs at both
+pass and the top's tenth pass, each SIGNOFF PASS), the bench runs at both
 levels, coverage (100% of lines at both levels, 99.6% of branches at the
 top and 100% at the slice), mutants (29 of 30 and 15 of 20 at the top, 27
 of 30 and 16 of 20 at the slice), the model's tests, the four-state reset
-run, and on the ninth pass the own checks for SLVT, channels, idle power,
-latency, slice utilization, the shift exemption, the reset bypass and scan
-shift at both levels. The ninth top's whole sign-off run (recorded in
+run, and on the tenth pass every own check: flat timing over both levels,
+SLVT, channels, idle power, latency, slice utilization, the shift
+exemption, the reset bypass, the shift reset capture and scan shift at
+both levels. The tenth top's whole sign-off run (recorded in
 `runs/signoff.csv`) passes lock, size, design, structure, placement, grid,
 macros, bench, coverage, crossings, equiv, power, parasitics, electrical,
 corners, gatesim, rtl, mutants, lvs, ir, clocks, exceptions, constrained,
 sdc, routing, drc, levels, goals, faults and slack. The threshold-swap
-stage (0dd4184) closed the clock-gating check from sym_reset (-0.219 ps in
-the eighth pass) by an SLVT leaf buffer, and took flat timing from
--33.9 ps on five endpoints to -15.3 ps on two.
+stage took flat timing from -33.9 ps on five endpoints to -15.3 ps on two
+by swaps on the data paths (0dd4184), and to a met 0.0 ps by swaps on the
+clock buffers of the two paths left (93153da), which also mended the
+clock-gating check from sym_reset (-0.219 ps in the eighth pass).
 
-What is open (`runs/layout.rst`, Ninth pass). Flat timing over both levels
-misses setup at SS on two endpoints that sign-off passes on the slices'
-Liberty views: west_data[450] into slice 3's row_q[66] (-15.3 ps), where
-the INVx5 into the slice sits at the far end of a 48.7 fF net, and slice
-0's output into the port register sym_out_data[2] (-2.4 ps), where the
-slice's BUFx2 output buffer drives 28 fF of the top's wire. Every top cell
-on both paths is SLVT already, so each wants a routed repeater at the
-slice pin. Sign-off passes them because the slice's Liberty view gives
-each input a scalar setup constraint, written at no input transition, so
-the slew that the top brings to the pin does not reach it; the lasting fix
-is an input transition that the views are written at and the top's SDC
-holds at the slice pins.
+What is open (`runs/layout.rst`, Tenth pass, What was not done). The flat
+margins are thin: +1.9 ps at slice 3's row_q[66] from west_data[450] at
+SS, and +0.9 ps of hold at FF on a path inside slice 4 (whose own
+sign-off reads +4.8 ps). Sign-off times the slices by their Liberty views,
+whose input constraints are scalar and written at no input transition, so
+the slew that the top brings to a slice pin does not reach them; the
+lasting fix, a slew budget that both levels share (views written at a
+stated input transition, and the top's SDC holding it at the slice pins),
+is not built.
 
 `make signoff` has not yet run end to end at one commit: the top comes
 from the sixth pass's clone through the ECO rounds and the threshold-swap
 stage. A clean run of it at de13be2 rebuilt the slice with the same
 hand-off files as the signed-off one, and the slice's sign-off in that run
-ended SIGNOFF PASS with the same recorded figures; its top part had
-reached the clock tree when this was written (`runs/layout.rst`, Clean
+ended SIGNOFF PASS with the same recorded figures; its top part has gone
+on from its stamps through global routing and is in its detailed route and
+ECO rounds, whose inputs 93153da did not change (`runs/layout.rst`, Clean
 rebuild at de13be2).
 
 ## RTL freeze
@@ -130,8 +129,9 @@ legalized slice.
 `make` builds both levels to GDS and the slice's hand-off views (LEF, a
 Liberty view per corner, netlist, SPEF, SDC). The top's layout ends with
 the routed ECO rounds (`flow/jtr_top/eco.sh`) and a threshold-swap stage
-(`flow/jtr_top/vt_swap.sh`), which chooses LVT-to-SLVT swaps on the block's
-flat timing and its own and routes nothing. `make signoff` builds them and
+(`flow/jtr_top/vt_swap.sh`), which chooses threshold swaps on the block's
+flat timing and its own (LVT to SLVT on data paths, and either way on the
+clock buffers of paths that still miss) and routes nothing. `make signoff` builds them and
 then runs the whole sign-off of each level with `--record` and the project's
 own checks (`make own-checks`: scan shift through every chain, SLVT share,
 slice utilization, channel widths, clock-pin slew, latency, idle against
