@@ -81,9 +81,9 @@ from the sixth pass's clone through the ECO rounds and the threshold-swap
 stage. A clean run of it at de13be2 rebuilt the slice with the same
 hand-off files as the signed-off one, and the slice's sign-off in that run
 ended SIGNOFF PASS with the same recorded figures; its top part has gone
-on from its stamps through global routing and is in its detailed route and
-ECO rounds, whose inputs 93153da did not change (`runs/layout.rst`, Clean
-rebuild at de13be2).
+on from its stamps through detailed routing, whose database is the
+signed-off build's byte for byte, and is in its ECO rounds, whose inputs
+93153da did not change (`runs/layout.rst`, Clean rebuild at de13be2).
 
 ## RTL freeze
 
