@@ -76,14 +76,18 @@ lasting fix, a slew budget that both levels share (views written at a
 stated input transition, and the top's SDC holding it at the slice pins),
 is not built.
 
-`make signoff` has not yet run end to end at one commit: the top comes
-from the sixth pass's clone through the ECO rounds and the threshold-swap
-stage. A clean run of it at de13be2 rebuilt the slice with the same
-hand-off files as the signed-off one, and the slice's sign-off in that run
-ended SIGNOFF PASS with the same recorded figures; its top part has gone
-on from its stamps through detailed routing, whose database is the
-signed-off build's byte for byte, and is in its ECO rounds, whose inputs
-93153da did not change (`runs/layout.rst`, Clean rebuild at de13be2).
+`make signoff` has run end to end from a clean checkout: a fresh clone,
+started at de13be2 and moved to c272542 once its ECO rounds were done
+(93153da changed only the threshold-swap stage after them), built both
+levels to GDS over more than one session with its stamps in between, and ended
+SIGNOFF PASS jtr_slice (27 checks) and SIGNOFF PASS jtr_top (30 checks)
+with every own check passing and `runs/signoff.csv` unchanged. The slice's
+hand-off files and the top's final netlist and GDS have the same md5 as
+the signed-off build's (`runs/layout.rst`, Clean rebuild at de13be2).
+The stages' own times in that run add up to about nine hours on this
+machine (the slice 92 minutes; the top's global route 97, detailed route
+67, the ECO rounds 180 on fifteen cores, the top's sign-off about 60),
+so the run does not fit one session.
 
 ## RTL freeze
 
