@@ -61,19 +61,8 @@ slice-timing: slice-detail-place
 	    --inputs $(SLICE)/placed.odb flow/report_timing.tcl $(COMMON_TCL) flow/jtr_slice/constraints.sdc flow/jtr_slice/func.sdc \
 	    -- env LEVEL=jtr_slice $(OPENROAD) flow/report_timing.tcl
 
-# The top reads the routed slice through an abstract and one timing view per corner, each written
-# in a session of its own.
+# The top reads the routed slice through its hand-off views (below).
 SLICE_VIEWS := $(SLICE)/jtr_slice.lef $(foreach corner,slow typical fast,$(SLICE)/jtr_slice_$(corner).lib)
-
-views-slice: slice-finish
-	$(STAGE) slice-abstract --log $(SLICE)/logs/14_abstract.log --outputs $(SLICE)/jtr_slice.lef \
-	    --inputs $(SLICE)/final.odb flow/abstract.tcl \
-	    -- $(OPENROAD) flow/abstract.tcl
-	for corner in slow typical fast; do \
-	    $(STAGE) slice-view-$$corner --log $(SLICE)/logs/14_view_$$corner.log --outputs $(SLICE)/jtr_slice_$$corner.lib \
-	        --inputs $(SLICE)/final.odb $(SLICE)/final.spef flow/timing_view.tcl flow/libraries.tcl flow/settings.tcl flow/jtr_slice/constraints.sdc flow/jtr_slice/views.sdc \
-	        -- env LEVEL=jtr_slice VIEW_CORNER=$$corner $(OPENROAD) flow/timing_view.tcl; \
-	done
 
 place-slice: slice-timing check-floorplan-slice
 
@@ -159,6 +148,24 @@ $(1)-finish: $(1)-$(7)
 	    -- flow/gds.sh $(4)
 endef
 
+# HAND-OFF VIEWS
+# A level's LEF abstract and its timing view for each corner, each view written in a session of its
+# own from the level's views.sdc. The top reads the slice's; chip integration reads the top's.
+define hand_off_views
+views-$(1): $(1)-finish
+	$$(STAGE) $(1)-abstract --log $(2)/logs/14_abstract.log --outputs $(2)/$(3).lef \
+	    --inputs $(2)/final.odb flow/abstract.tcl \
+	    -- env LEVEL=$(3) $$(OPENROAD) flow/abstract.tcl
+	for corner in slow typical fast; do \
+	    $$(STAGE) $(1)-view-$$$$corner --log $(2)/logs/14_view_$$$$corner.log --outputs $(2)/$(3)_$$$$corner.lib \
+	        --inputs $(2)/final.odb $(2)/final.spef flow/timing_view.tcl $$(COMMON_TCL) flow/$(3)/constraints.sdc \
+	            flow/$(3)/views.sdc $(4) \
+	        -- env LEVEL=$(3) VIEW_CORNER=$$$$corner $$(OPENROAD) flow/timing_view.tcl; \
+	done
+endef
+$(eval $(call hand_off_views,slice,$(SLICE),jtr_slice,))
+$(eval $(call hand_off_views,top,$(TOP),jtr_top,$(SLICE_VIEWS)))
+
 # Each level's ECO script, its runner first. Each round of either level removes every signal wire
 # and routes the level again, the slice from a fresh global route and the top on the guides of its
 # incremental one.
@@ -185,9 +192,9 @@ top-eco-vt: top-eco
 	        $(PINNED) flow/jtr_top/vt_swap.sh openroad -no_init -threads $(THREADS) -exit
 
 slice: slice-finish views-slice
-top: top-finish
+top: top-finish views-top
 .PHONY: slice top slice-clock-tree slice-global-route slice-detail-route slice-eco slice-finish
-.PHONY: top-clock-tree top-global-route top-detail-route top-eco top-eco-vt top-finish
+.PHONY: top-clock-tree top-global-route top-detail-route top-eco top-eco-vt top-finish views-top
 
 # SIGN-OFF
 # Both levels from their committed sources to GDS, the whole sign-off of each level with its

@@ -1,0 +1,2 @@
+set jtr_mode views
+source [file join [file dirname [info script]] constraints.sdc]

@@ -130,8 +130,11 @@ slice through global placement with its constraint, macro and supply checks,
 `signoff run --early` on both levels, and the floorplan and scan check on the
 legalized slice.
 
-`make` builds both levels to GDS and the slice's hand-off views (LEF, a
-Liberty view per corner, netlist, SPEF, SDC). The top's layout ends with
+`make` builds both levels to GDS and the hand-off views of both levels
+(`views-slice`, `views-top`: a LEF abstract and a Liberty view per corner,
+each corner written in a session of its own from the level's
+`views.sdc` without a driving cell; the netlist, SPEF and SDC come from
+the finish stage). The top's layout ends with
 the routed ECO rounds (`flow/jtr_top/eco.sh`) and a threshold-swap stage
 (`flow/jtr_top/vt_swap.sh`), which chooses threshold swaps on the block's
 flat timing and its own (LVT to SLVT on data paths, and either way on the
