@@ -1,5 +1,5 @@
 # Plain Tcl that the threshold-swap stage's OpenSTA and OpenROAD steps and its bad case share: the
-# rule that names a master's twin, and the swap list. Each tool checks on its own that a twin's
+# rule that names a master's twin, the swap list, and the reading of a list file. Each tool checks on its own that a twin's
 # master is in the libraries that it read.
 
 # Names with bus indices are matched literally.
@@ -24,16 +24,20 @@ proc twin_name {master speed} {
     return $twin
 }
 
+# The lines of a file that are not empty.
+proc file_lines {file} {
+    set stream [open $file]
+    set lines [lsearch -all -inline -not -exact [split [read $stream] \n] ""]
+    close $stream
+    return $lines
+}
+
 # The swap list: one line "instance master" for each swap, in the order made; read as a flat list.
 proc read_swaps {file} {
     set swaps {}
-    set stream [open $file]
-    foreach line [split [read $stream] \n] {
-        if {$line ne ""} {
-            lappend swaps [lindex $line 0] [lindex $line 1]
-        }
+    foreach line [file_lines $file] {
+        lappend swaps [lindex $line 0] [lindex $line 1]
     }
-    close $stream
     return $swaps
 }
 

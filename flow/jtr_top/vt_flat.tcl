@@ -130,7 +130,8 @@ proc capture_clock_pins {path_end} {
 }
 
 # The clock pins below a pin of the clock tree, through the top's and the slices' buffers, inverters
-# and clock gates; a slice's clock pin counts as one.
+# and clock gates; a slice's clock pin counts as one. The log gives their number for each swap tried,
+# which shows how much of the tree the swap moves.
 proc clock_sinks {pin} {
     set sinks {}
     foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
@@ -153,22 +154,17 @@ proc clock_sinks {pin} {
     return $sinks
 }
 
-# The port registers (written by the stage's extract step from the database), by clock pin, with the
-# mean arrival of each clock's port registers at this corner.
+# The port registers' clock pins, by name. The stage's extract step writes the port registers from
+# the database, one a line.
 proc port_clock_pins {file} {
     set pins {}
-    set stream [open $file]
-    foreach name [split [read $stream] \n] {
-        if {$name eq ""} {
-            continue
-        }
+    foreach name [file_lines $file] {
         set pin [get_pins -quiet [literal $name]/CLK]
         if {$pin eq ""} {
             fail "the port register $name has no clock pin in the netlist"
         }
         dict set pins [get_full_name $pin] $pin
     }
-    close $stream
     if {![dict size $pins]} {
         fail "$file names no port register"
     }
@@ -179,6 +175,7 @@ proc clock_arrival {pin} {
     return [get_property $pin arrival_max_rise]
 }
 
+# The mean arrival of each clock's port registers at this corner, by clock.
 proc port_means {port_pins} {
     set sums {}
     dict for {name pin} $port_pins {
