@@ -74,7 +74,9 @@ whose input constraints are scalar and written at no input transition, so
 the slew that the top brings to a slice pin does not reach them; the
 lasting fix, a slew budget that both levels share (views written at a
 stated input transition, and the top's SDC holding it at the slice pins),
-is not built.
+is not built. The top's hand-off views (66b7727) are written and read
+back by OpenROAD, but no run has compared their arcs with the top's own
+timing (`runs/layout.rst`, Hand-off views of the top).
 
 `make signoff` has run end to end from a clean checkout: a fresh clone,
 started at de13be2 and moved to c272542 once its ECO rounds were done
@@ -84,7 +86,11 @@ SIGNOFF PASS jtr_slice (27 checks) and SIGNOFF PASS jtr_top (30 checks)
 with every own check passing and `runs/signoff.csv` unchanged. The slice's
 hand-off files and the top's final netlist and GDS have the same md5 as
 the signed-off build's (`runs/layout.rst`, Clean rebuild at de13be2).
-The stages' own times in that run add up to about nine hours on this
+The same clone, moved to 464ee24, ran the threshold-swap stage again
+(same database) and `make signoff` once more with every stage current:
+SIGNOFF PASS at both levels, every own check passing, `runs/signoff.csv`
+unchanged (`runs/layout.rst`, make signoff at 464ee24).
+The stages' own times in the clean run add up to about nine hours on this
 machine (the slice 92 minutes; the top's global route 97, detailed route
 67, the ECO rounds 180 on fifteen cores, the top's sign-off about 60),
 so the run does not fit one session.
