@@ -166,6 +166,15 @@ endef
 $(eval $(call hand_off_views,slice,$(SLICE),jtr_slice,))
 $(eval $(call hand_off_views,top,$(TOP),jtr_top,$(SLICE_VIEWS)))
 
+# VIEW PROBE
+# Each level's views against its own netlist timing at the data ports, at SS and FF, as a parent
+# times them (scripts/view_probe.sh): a measurement, whose figures stand in runs/layout.rst. The
+# top's symbol ports are those timed against clk_sym.
+probe-views: views-slice views-top
+	$(PINNED) env THREADS=$(THREADS) scripts/view_probe.sh jtr_slice '^(?!scan_en$$|test_mode$$)' "slow fast" build/probe/jtr_slice
+	$(PINNED) env THREADS=$(THREADS) scripts/view_probe.sh jtr_top '^sym_(in|out)_' "slow fast" build/probe/jtr_top
+.PHONY: probe-views
+
 # Each level's ECO script, its runner first. Each round of either level removes every signal wire
 # and routes the level again, the slice from a fresh global route and the top on the guides of its
 # incremental one.

@@ -74,9 +74,16 @@ whose input constraints are scalar and written at no input transition, so
 the slew that the top brings to a slice pin does not reach them; the
 lasting fix, a slew budget that both levels share (views written at a
 stated input transition, and the top's SDC holding it at the slice pins),
-is not built. The top's hand-off views (66b7727) are written and read
-back by OpenROAD, but no run has compared their arcs with the top's own
-timing (`runs/layout.rst`, Hand-off views of the top).
+is not built. The timing views of both levels are optimistic as a
+parent times them (`make probe-views`; `runs/layout.rst`, View probe):
+OpenSTA's `write_timing_model` leaves the 5% derate out, which a parent's
+derate restores on delay arcs but not on input constraints, so inputs
+read up to 26 ps (slice) and 53 ps (top) more setup and hold slack at SS
+than the netlists give, and outputs up to 20 and 26 ps more hold at the
+receiver. The top's sign-off reads the slices through those views; the
+flat-timing own check, which passes, is what the block's timing rests
+on. Chip integration should hold the top's figures as margins until the
+views carry the derate.
 
 `make signoff` has run end to end from a clean checkout: a fresh clone,
 started at de13be2 and moved to c272542 once its ECO rounds were done
@@ -111,7 +118,7 @@ commit message.
 | `tests/` | the model's tests and the case descriptions |
 | `flow/` | synthesis set-up, SDC by level and mode, and the Tcl stages from floorplan to GDS |
 | `signoff/` | sign-off configurations of both levels, the locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplan and flow settings, four-state reset run, scan shift, SLVT, utilization, channels, clock slew, latency, idle power, flat timing, the shift-mode hold exemption), the bump table writer, and the layout pictures and IR maps |
+| `scripts/` | the project's own checks (floorplan and flow settings, four-state reset run, scan shift, SLVT, utilization, channels, clock slew, latency, idle power, flat timing, the shift-mode hold exemption), the view probe, the bump table writer, and the layout pictures and IR maps |
 | `doc/` | specification, interface and design review |
 | `runs/` | the run tables, a record of each run that decided something, the sign-off figures (`signoff.csv`), layout pictures and IR maps |
 
