@@ -158,7 +158,7 @@ views-$(1): $(1)-finish
 	    -- env LEVEL=$(3) $$(OPENROAD) flow/abstract.tcl
 	for corner in slow typical fast; do \
 	    $$(STAGE) $(1)-view-$$$$corner --log $(2)/logs/14_view_$$$$corner.log --outputs $(2)/$(3)_$$$$corner.lib \
-	        --inputs $(2)/final.odb $(2)/final.spef flow/timing_view.tcl $$(COMMON_TCL) flow/$(3)/constraints.sdc \
+	        --inputs $(2)/final.odb $(2)/final.spef flow/timing_view.tcl flow/view_session.tcl $$(COMMON_TCL) flow/$(3)/constraints.sdc \
 	            flow/$(3)/views.sdc $(4) \
 	        -- env LEVEL=$(3) VIEW_CORNER=$$$$corner $$(OPENROAD) flow/timing_view.tcl; \
 	done

@@ -50,19 +50,15 @@ for corner in $corners; do
     done
 done
 
-python3 - "$level" "$corners" "$report_dir" "$PROBE_WRAPPER" <<'PY'
-import re
+python3 - "$level" "$corners" "$report_dir" <<'PY'
 import sys
-level, corners, report_dir, wrapper = sys.argv[1:]
-outputs = set()
-for name in re.findall(r"^\s*output\s*(?:\[\d+:\d+\])?\s*(\S+);", open(wrapper).read(), re.M):
-    outputs.add(name)
+level, corners, report_dir = sys.argv[1:]
 
 def slacks(path):
     table = {}
     for line in open(path):
-        port, setup, hold = line.split()
-        table[port] = (float(setup), float(hold))
+        port, direction, setup, hold = line.split()
+        table[port] = (direction, float(setup), float(hold))
     return table
 
 for corner in corners.split():
@@ -70,9 +66,9 @@ for corner in corners.split():
     model = slacks(f"{report_dir}/model_{corner}.txt")
     if set(netlist) != set(model):
         sys.exit(f"VIEW PROBE FAIL: the two sides list different ports at {corner}")
-    for side in ("inputs", "outputs"):
-        ports = [port for port in netlist if (re.sub(r"\[\d+\]$", "", port) in outputs) == (side == "outputs")]
-        for check, index in (("setup", 0), ("hold", 1)):
+    for side, direction in (("inputs", "input"), ("outputs", "output")):
+        ports = [port for port in netlist if netlist[port][0] == direction]
+        for check, index in (("setup", 1), ("hold", 2)):
             differences = [model[port][index] - netlist[port][index] for port in ports]
             print(f"VIEW PROBE {level} {corner} {side} ({len(ports)}): {check} slack, view minus netlist, "
                   f"{min(differences):+.1f} to {max(differences):+.1f} ps")

@@ -3,21 +3,12 @@
 # timing view in a wrapper (PROBE_SIDE=model, in OpenSTA). Both sides take the level's clocks,
 # uncertainties, 5% derate, test controls and loads, an ideal clock at the clock port, and every
 # data port timed against clk_sym with no external delay, so that the slacks differ only by the
-# view. Written to PROBE_OUT as "port setup_slack hold_slack", in ps.
+# view. Written to PROBE_OUT as "port direction setup_slack hold_slack", in ps.
 
 set level $::env(LEVEL)
 set corner $::env(VIEW_CORNER)
 if {$::env(PROBE_SIDE) eq "netlist"} {
-    source flow/libraries.tcl
-    read_db build/$level/final.odb
-    source flow/settings.tcl
-    set ::clock_tree_built 1
-    rename set_driving_cell held_set_driving_cell
-    proc set_driving_cell {args} {}
-    read_sdc flow/$level/views.sdc
-    rename set_driving_cell {}
-    rename held_set_driving_cell set_driving_cell
-    read_spef build/$level/final.spef
+    source flow/view_session.tcl
 } else {
     read_liberty build/$level/${level}_$corner.lib
     read_verilog $::env(PROBE_WRAPPER)
@@ -32,8 +23,8 @@ if {$::env(PROBE_SIDE) eq "netlist"} {
     if {$level eq "jtr_top"} {
         set_load 10 [get_ports sym_out_*]
     }
+    set_propagated_clock [all_clocks]
 }
-set_propagated_clock [all_clocks]
 
 set ports {}
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
@@ -54,6 +45,6 @@ foreach port $ports {
 }
 set stream [open $::env(PROBE_OUT) w]
 foreach port $ports {
-    puts $stream "[get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]"
+    puts $stream "[get_full_name $port] [get_property $port direction] [get_property $port slack_max] [get_property $port slack_min]"
 }
 close $stream

@@ -1,6 +1,6 @@
 # Plain Tcl that the threshold-swap stage's OpenSTA and OpenROAD steps and its bad case share: the
-# rule that names a master's twin, the swap list, and the reading of a list file. Each tool checks on its own that a twin's
-# master is in the libraries that it read.
+# rule that names a master's twin, the swap list, and the reading of a list file. Each tool checks
+# on its own that a twin's master is in the libraries that it read.
 
 # Names with bus indices are matched literally.
 proc literal {name} {
