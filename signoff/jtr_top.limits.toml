@@ -73,3 +73,7 @@ min = 32
 [[goal]]
 figure = "bench_latency_cycles"
 max = 112
+
+[[goal]]
+figure = "die_area_um2"
+max = 225030
