@@ -168,7 +168,7 @@ $(eval $(call hand_off_views,top,$(TOP),jtr_top,$(SLICE_VIEWS)))
 
 # VIEW PROBE
 # Each level's views against its own netlist timing at the data ports, at SS and FF, as a parent
-# times them (scripts/view_probe.sh): a measurement, whose figures stand in runs/layout.rst. The
+# times them (scripts/view_probe.sh): a measurement, whose figures stand in runs/view_probe.rst. The
 # top's symbol ports are those timed against clk_sym.
 probe-views: views-slice views-top
 	$(PINNED) env THREADS=$(THREADS) scripts/view_probe.sh jtr_slice '^(?!scan_en$$|test_mode$$)' "slow fast" build/probe/jtr_slice

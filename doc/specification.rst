@@ -624,7 +624,7 @@ registers, and a sixth from the middle channel into the spine. The spine
 therefore grew to 30 um and the margins to 19.92 um, which keeps the outline
 at 2:1, and cells that repair leaves in the outer channels move to the
 channel's end before the clock tree. The next global route had no overflow
-after 16 iterations (``runs/layout.rst``).
+after 16 iterations (``runs/pass02_top_channels.rst``).
 
 Slice size
 ~~~~~~~~~~

@@ -43,9 +43,16 @@ through the partial sum of lane 3 before the constant multiply by 10,923::
   required                                             858.7
   slack                                                -26.0
 
-The path is within the milestone's allowance of about 45 ps. The fix is in
-the RTL: the bypass select can be applied one stage earlier, on the
-neighbour input alone.
+The miss is within the allowance of about 45 ps for a first placement. The
+fix is in the RTL: the bypass select can be applied one stage earlier, on
+the neighbour input alone.
+
+The select came after the alignment register and drove 32 bits into 16
+constant multiplies through two BUFx12f stages. Commit dafede9 puts it ahead
+of that register, on the neighbour input alone, which needs the same number
+of flops (``rtl/jtr_exchange.sv``). The bench passed 16 of 16 afterwards,
+and the next placement, the first pass's (``runs/pass01_slice.rst``), closed
+with 0.0 ps WNS and 0.0 ps TNS.
 
 Top
 ---
@@ -84,6 +91,11 @@ The flow's SDC leaves ``scan_en`` free so that shift paths get hold repair,
 which also times this path at the functional period. Sign-off holds
 ``scan_en`` low in ``func`` and times it at 10 ns in ``shift``. The chain
 order should still put the segment's last flop next to slice 0's entry.
+
+Commit 21d23d5 orders the chains in stripes, by columns in the slice and by
+rows at the top, so that each chain ends near the next block. Its message
+gives the third top run's WNS as -4.5 ps; no other figure of that run was
+recorded.
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +136,12 @@ order should still put the segment's last flop next to slice 0's entry.
      - not routed
      - not routed
      - 5,561 (synthesis)
+   * - 3
+     - ``jtr_top``
+     - detailed placement
+     - -4.5
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded

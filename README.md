@@ -17,12 +17,12 @@ checks) on the fourth pass's layout, commit 0091cfb, and again on the
 date-free stream of the same layout (40263e7). The top is signed off too:
 its tenth pass (the eighth pass's routed top, after the four rounds of the
 routed ECO stage of `flow/jtr_top/eco.tcl` at 0b65c66, through the
-threshold-swap stage `flow/jtr_top/vt_swap.sh` of 93153da, `runs/layout.rst`,
-Tenth pass) ends SIGNOFF PASS (30 checks) in its whole sign-off run. The
+threshold-swap stage `flow/jtr_top/vt_swap.sh` of 93153da,
+`runs/pass10_top_clock_swaps.rst`) ends SIGNOFF PASS (30 checks) in its whole sign-off run. The
 sizes are those that 53% slice utilization gives (slice 147.912 x 127.752
 um, top 670.872 x 335.424 um). Every own check passes on the tenth
 layouts, flat timing over both levels included, so `signoff/pending` is
-empty; `runs/layout.rst` holds the run records (which stage ran on which
+empty; `runs/index.rst` lists the run records (which stage ran on which
 commit).
 
 ## Targets against results
@@ -66,7 +66,7 @@ by swaps on the data paths (0dd4184), and to a met 0.0 ps by swaps on the
 clock buffers of the two paths left (93153da), which also mended the
 clock-gating check from sym_reset (-0.219 ps in the eighth pass).
 
-What is open (`runs/layout.rst`, Tenth pass, What was not done). The flat
+What is open (`runs/pass10_top_clock_swaps.rst`, What was not done). The flat
 margins are thin: +1.9 ps at slice 3's row_q[66] from west_data[450] at
 SS, and +0.9 ps of hold at FF on a path inside slice 4 (whose own
 sign-off reads +4.8 ps). Sign-off times the slices by their Liberty views,
@@ -75,7 +75,7 @@ the slew that the top brings to a slice pin does not reach them; the
 lasting fix, a slew budget that both levels share (views written at a
 stated input transition, and the top's SDC holding it at the slice pins),
 is not built. The timing views of both levels are optimistic as a
-parent times them (`make probe-views`; `runs/layout.rst`, View probe):
+parent times them (`make probe-views`; `runs/view_probe.rst`):
 OpenSTA's `write_timing_model` leaves the 5% derate out, which a parent's
 derate restores on delay arcs but not on input constraints, so inputs
 read up to 26 ps (slice) and 53 ps (top) more setup and hold slack at SS
@@ -92,11 +92,11 @@ levels to GDS over more than one session with its stamps in between, and ended
 SIGNOFF PASS jtr_slice (27 checks) and SIGNOFF PASS jtr_top (30 checks)
 with every own check passing and `runs/signoff.csv` unchanged. The slice's
 hand-off files and the top's final netlist and GDS have the same md5 as
-the signed-off build's (`runs/layout.rst`, Clean rebuild at de13be2).
+the signed-off build's (`runs/clean_rebuild.rst`).
 The same clone, moved to 464ee24, ran the threshold-swap stage again
 (same database) and `make signoff` once more with every stage current:
 SIGNOFF PASS at both levels, every own check passing, `runs/signoff.csv`
-unchanged (`runs/layout.rst`, make signoff at 464ee24).
+unchanged (`runs/make_signoff_464ee24.rst`).
 The stages' own times in the clean run add up to about nine hours on this
 machine (the slice 92 minutes; the top's global route 97, detailed route
 67, the ECO rounds 180 on fifteen cores, the top's sign-off about 60),
