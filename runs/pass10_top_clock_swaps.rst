@@ -197,8 +197,8 @@ these layouts, and every own check failed on its bad case (13 caught),
 among them the stage's flat check ("VT FAIL check func fast: the swaps take
 hold from 0.92 to -24.00 ps") and its apply step.
 
-What was not done
------------------
+Not done
+--------
 
 - The flat margins are thin: +1.9 ps at slice 3's row_q[66] and 0.0 ps at a
   borrowing latch at SS, and +0.9 ps of hold at FF inside slice 4 (a path of
