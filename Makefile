@@ -62,7 +62,8 @@ slice-timing: slice-detail-place
 	    -- env LEVEL=jtr_slice $(OPENROAD) flow/report_timing.tcl
 
 # The top reads the routed slice through its hand-off views (below).
-SLICE_VIEWS := $(SLICE)/jtr_slice.lef $(foreach corner,slow typical fast,$(SLICE)/jtr_slice_$(corner).lib)
+SLICE_VIEWS := $(SLICE)/jtr_slice.lef $(foreach corner,slow typical fast,$(SLICE)/jtr_slice_$(corner).lib \
+    $(SLICE)/jtr_slice_$(corner)_early.lib)
 
 place-slice: slice-timing check-floorplan-slice
 
@@ -149,30 +150,34 @@ $(1)-finish: $(1)-$(7)
 endef
 
 # HAND-OFF VIEWS
-# A level's LEF abstract and its timing view for each corner, each view written in a session of its
-# own from the level's views.sdc. The top reads the slice's; chip integration reads the top's.
+# A level's LEF abstract, and its late and early timing views for each corner, each corner in
+# sessions of its own from the level's views.sdc (flow/timing_view.sh). The views are moved to the
+# netlist's port slacks at the slew budget. The top reads the slice's; chip integration reads the top's.
+VIEW_SCRIPTS := flow/timing_view.sh flow/timing_view.tcl flow/view_session.tcl flow/view_netlist.tcl \
+    flow/view_model.tcl flow/view_slacks.tcl flow/view_wrapper.py flow/view_calibrate.py flow/slew_budget.tcl
 define hand_off_views
 views-$(1): $(1)-finish
 	$$(STAGE) $(1)-abstract --log $(2)/logs/14_abstract.log --outputs $(2)/$(3).lef \
 	    --inputs $(2)/final.odb flow/abstract.tcl \
 	    -- env LEVEL=$(3) $$(OPENROAD) flow/abstract.tcl
 	for corner in slow typical fast; do \
-	    $$(STAGE) $(1)-view-$$$$corner --log $(2)/logs/14_view_$$$$corner.log --outputs $(2)/$(3)_$$$$corner.lib \
-	        --inputs $(2)/final.odb $(2)/final.spef flow/timing_view.tcl flow/view_session.tcl $$(COMMON_TCL) flow/$(3)/constraints.sdc \
+	    $$(STAGE) $(1)-view-$$$$corner --log $(2)/logs/14_view_$$$$corner.log \
+	        --outputs $(2)/$(3)_$$$$corner.lib $(2)/$(3)_$$$${corner}_early.lib \
+	        --inputs $(2)/final.odb $(2)/final.spef $(2)/final.v $$(VIEW_SCRIPTS) $$(COMMON_TCL) flow/$(3)/constraints.sdc \
 	            flow/$(3)/views.sdc $(4) \
-	        -- env LEVEL=$(3) VIEW_CORNER=$$$$corner $$(OPENROAD) flow/timing_view.tcl; \
+	        -- $$(PINNED) flow/timing_view.sh $(3) $$$$corner sta -no_init -no_splash -threads $$(THREADS) -exit \
+	            -- openroad -no_init -threads $$(THREADS) -exit; \
 	done
 endef
 $(eval $(call hand_off_views,slice,$(SLICE),jtr_slice,))
 $(eval $(call hand_off_views,top,$(TOP),jtr_top,$(SLICE_VIEWS)))
 
 # VIEW PROBE
-# Each level's views against its own netlist timing at the data ports, at SS and FF, as a parent
-# times them (scripts/view_probe.sh): a measurement, whose figures stand in runs/view_probe.rst. The
-# top's symbol ports are those timed against clk_sym.
+# Each level's views against its own netlist timing at every data port, at SS and FF, as a parent
+# times them (scripts/view_probe.sh). It fails where a view is more than 1 ps optimistic.
 probe-views: views-slice views-top
-	$(PINNED) env THREADS=$(THREADS) scripts/view_probe.sh jtr_slice '^(?!scan_en$$|test_mode$$)' "slow fast" build/probe/jtr_slice
-	$(PINNED) env THREADS=$(THREADS) scripts/view_probe.sh jtr_top '^sym_(in|out)_' "slow fast" build/probe/jtr_top
+	$(PINNED) env THREADS=$(THREADS) scripts/view_probe.sh jtr_slice "slow fast" build/probe/jtr_slice
+	$(PINNED) env THREADS=$(THREADS) scripts/view_probe.sh jtr_top "slow fast" build/probe/jtr_top
 .PHONY: probe-views
 
 # Each level's ECO script, its runner first. Each round of either level removes every signal wire

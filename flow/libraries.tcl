@@ -25,7 +25,9 @@ foreach corner $corners {
     # The register file has a typical view only, which serves every corner.
     read_liberty -corner $corner $liberty_dir/fakeregfile_128x64.lib
 
+    # The slice's late view times max paths, its early view min paths.
     if {$level eq "jtr_top"} {
-        read_liberty -corner $corner build/jtr_slice/jtr_slice_$corner.lib
+        read_liberty -corner $corner -max build/jtr_slice/jtr_slice_$corner.lib
+        read_liberty -corner $corner -min build/jtr_slice/jtr_slice_${corner}_early.lib
     }
 }

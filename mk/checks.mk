@@ -29,7 +29,7 @@ CHECK_LIBERTY := $(CHECK_SCRATCH)/liberty
 EXPECT_FAILURE := scripts/own_expect_failure.sh
 
 .PHONY: check-slvt check-utilization check-channels check-clock-slew check-latency check-idle-power
-.PHONY: check-flat-timing check-shift-exemption check-own check-own-bad
+.PHONY: check-flat-timing check-shift-exemption check-views check-own check-own-bad
 
 # LAYOUT
 check-slvt:
@@ -90,8 +90,13 @@ check-shift-exemption:
 	env $(RESET_BYPASS_ENV) SYNCHRONIZER=u_sym_reset_sync TOP_NETLIST=$(TOP_FINAL_NETLIST) $(CHECK_STA) scripts/own_reset_bypass.tcl
 	env $(RESET_BYPASS_ENV) TOP_NETLIST=$(TOP_FINAL_NETLIST) $(CHECK_STA) scripts/own_shift_reset_capture.tcl
 
+# Each level's late and early views against its own netlist timing, at SS and FF (scripts/view_probe.sh).
+check-views:
+	env THREADS=$(CHECK_THREADS) scripts/view_probe.sh jtr_slice "slow fast" $(CHECK_SCRATCH)/views/jtr_slice
+	env THREADS=$(CHECK_THREADS) scripts/view_probe.sh jtr_top "slow fast" $(CHECK_SCRATCH)/views/jtr_top
+
 check-own: check-slvt check-utilization check-channels check-clock-slew check-latency check-idle-power check-flat-timing \
-    check-shift-exemption
+    check-shift-exemption check-views
 
 # BAD CASES
 # Each check runs once on a case built to break it, and must fail with its own verdict line.
@@ -154,4 +159,6 @@ check-own-bad:
 	    $(CHECK_STA) tests/cases/own_shift_reset_capture_enable_cut.tcl
 	$(EXPECT_FAILURE) "^SHIFT RESET CAPTURE FAIL: in shift the SE pin" \
 	    env $(RESET_BYPASS_ENV) TOP_NETLIST=$(CHECK_BAD)/shift_reset_capture_top.v $(CHECK_STA) scripts/own_shift_reset_capture.tcl
+	$(EXPECT_FAILURE) "^VIEW PROBE FAIL: jtr_slice: [0-9]+ checks where a view is more than" \
+	    env THREADS=$(CHECK_THREADS) scripts/view_probe.sh jtr_slice slow $(CHECK_BAD)/views build/jtr_slice/views/raw_CORNER.lib
 	@echo "check-own-bad: every own check failed on its bad case"

@@ -1,0 +1,170 @@
+"""Late and early timing views of a level, moved to the netlist's port slacks.
+
+The raw model that write_timing_model gives leaves the 5% derate out of its input checks, and its
+clock-to-output arcs hold the late path only. Each input check and output arc is moved by the
+difference between the views' port slack and the netlist's (flow/view_slacks.tcl), rise and fall
+apart, so that the views give the netlist's slack where the slew budget makes each check worst.
+Both views carry the same input checks and the budget as max_transition. The late view keeps late
+output arcs, the early view early ones. A second pass on the first pass's views takes out what the
+assumed derate of an arc left.
+
+Usage: view_calibrate.py LEVEL CORNER LATE_IN EARLY_IN NETLIST_SLACKS MODEL_SLACKS BUDGET_TCL
+                         CONSTRAINTS_SDC LATE_OUT EARLY_OUT REPORT
+"""
+import re
+import sys
+
+
+def fail(message):
+    sys.exit(f"VIEW CALIBRATION FAIL: {message}")
+
+
+def read_slacks(path):
+    table = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if len(fields) != 6 or fields[1] not in ("input", "output"):
+            fail(f"{path} line {number} is not 'port direction setup_rise setup_fall hold_rise hold_fall'")
+        values = [None if field == "none" else float(field) for field in fields[2:]]
+        table[fields[0]] = (fields[1], dict(zip(("setup_rise", "setup_fall", "hold_rise", "hold_fall"), values)))
+    if not table:
+        fail(f"{path} lists no port")
+    return table
+
+
+def read_setting(path, pattern, what):
+    found = re.findall(pattern, open(path).read(), re.M)
+    if len(found) != 1:
+        fail(f"{path} gives {what} {len(found)} times")
+    return float(found[0])
+
+
+# MOVES
+# A positive difference means the raw model is optimistic. An input check grows by it. A late arc
+# grows by it over the late derate, and an early arc shrinks by it over the early derate, because a
+# parent derates the arcs of a view.
+def port_moves(netlist, model, late_derate, early_derate):
+    moves = {}
+    for port, (direction, netlist_slacks) in netlist.items():
+        if port not in model:
+            fail(f"the raw model has no port {port}")
+        model_slacks = model[port][1]
+        for key, netlist_slack in netlist_slacks.items():
+            model_slack = model_slacks[key]
+            if netlist_slack is None:
+                continue
+            if model_slack is None:
+                fail(f"{port} {key}: the netlist times a path that the raw model lacks")
+            difference = model_slack - netlist_slack
+            check, edge = key.split("_")
+            if direction == "input":
+                moves[(port, check, edge)] = difference
+            elif check == "setup":
+                moves[(port, "late", edge)] = difference / late_derate
+            else:
+                moves[(port, "early", edge)] = -difference / early_derate
+    return moves
+
+
+def shift_values(block, table, amount):
+    pattern = re.compile(r"(%s\([^)]*\)\s*\{.*?values\(\")([^\"]*)(\"\))" % table, re.S)
+    match = pattern.search(block)
+    if not match:
+        fail(f"no {table} table in a timing group")
+    values = ",".join(f"{float(value) + amount:.5f}" for value in match.group(2).split(","))
+    return block[:match.start(2)] + values + block[match.end(2):], 1
+
+
+def patch_pin(name, body, direction, moves, arcs, budget, used):
+    groups = list(re.finditer(r"timing\(\) \{.*?\n      \}\n", body, re.S))
+    for group in reversed(groups):
+        text = group.group(0)
+        kind = re.search(r"timing_type : (\w+);", text)
+        if not kind:
+            fail(f"pin {name}: a timing group without timing_type")
+        kind = kind.group(1)
+        if kind in ("min_clock_tree_path", "max_clock_tree_path"):
+            continue
+        if direction == "input" and re.fullmatch(r"(setup|hold)_(rising|falling)", kind):
+            check = kind.split("_")[0]
+            for edge, table in (("rise", "rise_constraint"), ("fall", "fall_constraint")):
+                key = (name, check, edge)
+                if key in moves:
+                    text, count = shift_values(text, table, moves[key])
+                    used.add(key)
+        elif direction == "output" and kind in ("rising_edge", "falling_edge"):
+            for edge, table in (("rise", "cell_rise"), ("fall", "cell_fall")):
+                key = (name, arcs, edge)
+                if key in moves:
+                    text, count = shift_values(text, table, moves[key])
+                    used.add(key)
+        else:
+            fail(f"pin {name}: timing_type {kind} on an {direction} is not handled")
+        body = body[:group.start()] + text + body[group.end():]
+    if direction == "input" and "max_transition" not in body:
+        body = body.replace("direction : input;", f"direction : input;\n      max_transition : {budget:.1f};", 1)
+    return body
+
+
+def write_view(raw, moves, level, corner, arcs, budgets, clocks, path):
+    used = set()
+    pins = list(re.finditer(r'(    pin\("([^"]+)"\) \{\n)(.*?\n)(    \}\n)', raw, re.S))
+    if not pins:
+        fail("the raw model has no pin")
+    text = raw
+    for pin in reversed(pins):
+        name = pin.group(2)
+        body = pin.group(3)
+        direction = re.search(r"direction : (\w+);", body)
+        if not direction:
+            fail(f"pin {name} has no direction")
+        direction = direction.group(1)
+        if name in ("VDD", "VSS"):
+            continue
+        budget = budgets["clock"] if name in clocks else budgets["data"]
+        body = patch_pin(name, body, direction, moves, arcs, budget, used)
+        text = text[:pin.start(3)] + body + text[pin.end(3):]
+    wanted = {key for key in moves if key[1] in ("setup", "hold", arcs)}
+    if wanted - used:
+        fail(f"{len(wanted - used)} moves found no arc, first {sorted(wanted - used)[0]}")
+    name = f"{level}_{corner}" + ("_early" if arcs == "early" else "")
+    text, count = re.subn(r"^library \(\w+\) \{", f"library ({name}) {{", text, count=1, flags=re.M)
+    if count != 1:
+        fail("the raw model has no library line")
+    open(path, "w").write(text)
+
+
+def main():
+    if len(sys.argv) != 12:
+        fail("usage: " + " ".join(__doc__.split("Usage: ")[1].split()))
+    (level, corner, late_in, early_in, netlist_path, model_path, budget_path, sdc_path,
+     late_path, early_path, report_path) = sys.argv[1:]
+    late_raw = open(late_in).read()
+    early_raw = open(early_in).read()
+    netlist = read_slacks(netlist_path)
+    model = read_slacks(model_path)
+    budgets = {
+        "data": read_setting(budget_path, r"^set data_slew_budget (\S+)$", "data_slew_budget"),
+        "clock": read_setting(budget_path, r"^set clock_slew_budget (\S+)$", "clock_slew_budget"),
+    }
+    late_derate = read_setting(sdc_path, r"^set_timing_derate -late -cell_delay -net_delay (\S+)$", "the late derate")
+    early_derate = read_setting(sdc_path, r"^set_timing_derate -early -cell_delay -net_delay (\S+)$", "the early derate")
+    clocks = set(re.findall(r'pin\("(\w+)"\) \{\n      direction : input;\n(?:      max_transition : \S+;\n)?      clock : true;', late_raw))
+    if not clocks:
+        fail("the raw model has no clock pin")
+
+    moves = port_moves(netlist, model, late_derate, early_derate)
+    write_view(late_raw, moves, level, corner, "late", budgets, clocks, late_path)
+    write_view(early_raw, moves, level, corner, "early", budgets, clocks, early_path)
+
+    with open(report_path, "w") as report:
+        report.write(f"# {level} {corner}: moves (ps) of the raw model's checks and arcs\n")
+        for kind in ("setup", "hold", "late", "early"):
+            values = [value for key, value in moves.items() if key[1] == kind]
+            if values:
+                report.write(f"{kind} {len(values)} moves, {min(values):+.2f} to {max(values):+.2f}\n")
+        for key in sorted(moves):
+            report.write(f"{key[0]} {key[1]} {key[2]} {moves[key]:+.3f}\n")
+
+
+main()
