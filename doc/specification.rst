@@ -429,6 +429,37 @@ and output delay on every port (``-min`` 0), from the mean clock arrival at
 its registers, which is harder than the top's own 360 and 410 ps port
 figures. In ``shift`` every port gets 3 ns at 10 ns.
 
+Slew budget and timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top times each slice through the slice's Liberty view, and chip
+integration times the top through the top's. A view must never be more
+optimistic than its level's own netlist timing (final netlist and
+parasitics, 5% derate, the loads above) at any data port, for setup or
+hold, at SS and FF, by more than 1 ps.
+
+``write_timing_model`` leaves the derate out of its input checks, and its
+clock-to-output arcs hold the late path only. Each view is therefore moved
+to the netlist: its raw model is timed in a wrapper, port by port and edge
+by edge, against the netlist with an ideal clock at the clock port and no
+external delay, and every input check and output arc is shifted by the
+difference. A second pass removes what the derate of the shifted arcs
+leaves. Each corner gets a late view, which keeps late clock-to-output
+arcs, and an early view with early ones. The top reads the slice's late
+view for max paths and its early view for min paths. Sign-off takes one
+view per corner and reads the late one.
+
+The views are scalar in the input transition, so both levels share a slew
+budget. The top brings at most 100 ps to a slice's data pins and 60 ps to
+its clock pin, at every corner. Each check is read where the budget makes it
+worst: input setup and output hold with 100 ps on the data pins and a sharp
+clock, input hold and output setup with a sharp data edge and 60 ps on the
+clock. The views carry the budget as each input pin's ``max_transition``,
+which the top's repair and sign-off hold. The tenth top brought 25 to 85 ps
+to the slice clock pins at SS and a median of 99 ps to the data pins, the
+broadcast coefficients and symbol buses up to 645 ps, so the budget asks the
+top for buffers on about half of the slice data pins.
+
 Workloads and power
 -------------------
 

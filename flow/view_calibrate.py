@@ -1,12 +1,12 @@
 """Late and early timing views of a level, moved to the netlist's port slacks.
 
 The raw model that write_timing_model gives leaves the 5% derate out of its input checks, and its
-clock-to-output arcs hold the late path only. Each input check and output arc is moved by the
-difference between the views' port slack and the netlist's (flow/view_slacks.tcl), rise and fall
-apart, so that the views give the netlist's slack where the slew budget makes each check worst.
-Both views carry the same input checks and the budget as max_transition. The late view keeps late
-output arcs, the early view early ones. A second pass on the first pass's views takes out what the
-assumed derate of an arc left.
+clock-to-output arcs hold the late path only. Where the views are optimistic, each input check and
+output arc is moved by the difference between the views' port slack and the netlist's
+(flow/view_slacks.tcl), rise and fall apart, so that the views give the netlist's slack where the
+slew budget makes each check worst, or less. Both views carry the same input checks and the budget
+as max_transition. The late view keeps late output arcs, the early view early ones. A second pass
+on the first pass's views takes out what the assumed derate of an arc left.
 
 Usage: view_calibrate.py LEVEL CORNER LATE_IN EARLY_IN NETLIST_SLACKS MODEL_SLACKS BUDGET_TCL
                          CONSTRAINTS_SDC LATE_OUT EARLY_OUT REPORT
@@ -23,10 +23,10 @@ def read_slacks(path):
     table = {}
     for number, line in enumerate(open(path), 1):
         fields = line.split()
-        if len(fields) != 6 or fields[1] not in ("input", "output"):
-            fail(f"{path} line {number} is not 'port direction setup_rise setup_fall hold_rise hold_fall'")
-        values = [None if field == "none" else float(field) for field in fields[2:]]
-        table[fields[0]] = (fields[1], dict(zip(("setup_rise", "setup_fall", "hold_rise", "hold_fall"), values)))
+        if len(fields) != 7 or fields[1] not in ("input", "output"):
+            fail(f"{path} line {number} is not 'port direction clock setup_rise setup_fall hold_rise hold_fall'")
+        values = [None if field == "none" else float(field) for field in fields[3:]]
+        table[fields[0]] = (fields[1], fields[2], dict(zip(("setup_rise", "setup_fall", "hold_rise", "hold_fall"), values)))
     if not table:
         fail(f"{path} lists no port")
     return table
@@ -40,15 +40,16 @@ def read_setting(path, pattern, what):
 
 
 # MOVES
-# A positive difference means the raw model is optimistic. An input check grows by it. A late arc
+# A positive difference means the views are optimistic. An input check grows by it. A late arc
 # grows by it over the late derate, and an early arc shrinks by it over the early derate, because a
-# parent derates the arcs of a view.
+# parent derates the arcs of a view. A view that is already pessimistic stays as it is: relaxing it
+# would relax every arc of the pin, including those that other paths bind.
 def port_moves(netlist, model, late_derate, early_derate):
     moves = {}
-    for port, (direction, netlist_slacks) in netlist.items():
-        if port not in model:
-            fail(f"the raw model has no port {port}")
-        model_slacks = model[port][1]
+    for port, (direction, clock, netlist_slacks) in netlist.items():
+        if port not in model or model[port][1] != clock:
+            fail(f"the views' side has no port {port} on {clock}")
+        model_slacks = model[port][2]
         for key, netlist_slack in netlist_slacks.items():
             model_slack = model_slacks[key]
             if netlist_slack is None:
@@ -56,9 +57,15 @@ def port_moves(netlist, model, late_derate, early_derate):
             if model_slack is None:
                 fail(f"{port} {key}: the netlist times a path that the raw model lacks")
             difference = model_slack - netlist_slack
+            if difference <= 0:
+                continue
             check, edge = key.split("_")
             if direction == "input":
                 moves[(port, check, edge)] = difference
+                if check == "setup":
+                    moves[(port, "through_late", edge)] = difference / late_derate
+                else:
+                    moves[(port, "through_early", edge)] = -difference / early_derate
             elif check == "setup":
                 moves[(port, "late", edge)] = difference / late_derate
             else:
@@ -66,15 +73,32 @@ def port_moves(netlist, model, late_derate, early_derate):
     return moves
 
 
+# A check may hold one edge only (a reset's recovery, for one).
 def shift_values(block, table, amount):
-    pattern = re.compile(r"(%s\([^)]*\)\s*\{.*?values\(\")([^\"]*)(\"\))" % table, re.S)
+    pattern = re.compile(r"(%s\([^)]*\)\s*\{\s*(?:index_1\([^)]*\);\s*)?values\(\")([^\"]*)(\"\))" % table, re.S)
     match = pattern.search(block)
     if not match:
-        fail(f"no {table} table in a timing group")
+        return block, 0
     values = ",".join(f"{float(value) + amount:.5f}" for value in match.group(2).split(","))
     return block[:match.start(2)] + values + block[match.end(2):], 1
 
 
+# An input's path through an output's combinational arc (a reset through a register) counts in the
+# input's slack, so the arc also takes the input's move, the larger of the two where both move it.
+def through_keys(text, kind, edge, arcs):
+    if kind != "combinational":
+        return []
+    related = re.search(r'related_pin : "([^"]+)";', text)
+    sense = re.search(r"timing_sense : (\w+);", text)
+    if not related or not sense:
+        fail(f"a combinational arc without related_pin or timing_sense")
+    other = {"rise": "fall", "fall": "rise"}[edge]
+    edges = {"positive_unate": [edge], "negative_unate": [other]}.get(sense.group(1), [edge, other])
+    return [(related.group(1), "through_" + arcs, input_edge) for input_edge in edges]
+
+
+# Every check and arc of a pin moves with it, a reset's arc through a register to an output and an
+# input's check against the other clock as well, so that no arc of the pin stays optimistic.
 def patch_pin(name, body, direction, moves, arcs, budget, used):
     groups = list(re.finditer(r"timing\(\) \{.*?\n      \}\n", body, re.S))
     for group in reversed(groups):
@@ -91,13 +115,17 @@ def patch_pin(name, body, direction, moves, arcs, budget, used):
                 key = (name, check, edge)
                 if key in moves:
                     text, count = shift_values(text, table, moves[key])
-                    used.add(key)
-        elif direction == "output" and kind in ("rising_edge", "falling_edge"):
+                    if count:
+                        used.add(key)
+        elif direction == "output" and kind in ("rising_edge", "falling_edge", "combinational"):
             for edge, table in (("rise", "cell_rise"), ("fall", "cell_fall")):
-                key = (name, arcs, edge)
-                if key in moves:
-                    text, count = shift_values(text, table, moves[key])
-                    used.add(key)
+                keys = [key for key in [(name, arcs, edge)] + through_keys(text, kind, edge, arcs) if key in moves]
+                if keys:
+                    amounts = [moves[key] for key in keys]
+                    amount = max(amounts) if arcs == "late" else min(amounts)
+                    text, count = shift_values(text, table, amount)
+                    if count:
+                        used.update(keys)
         else:
             fail(f"pin {name}: timing_type {kind} on an {direction} is not handled")
         body = body[:group.start()] + text + body[group.end():]

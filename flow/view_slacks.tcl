@@ -2,13 +2,24 @@
 # delay on the data ports, and the 5% derate, uncertainties and loads of the session.
 # Each check is read where the shared slew budget makes it worst. Input setup and output hold take
 # the budget's data slew with a sharp clock, and input hold and output setup a sharp data edge with
-# the budget's clock slew. Lines are "port direction setup_rise setup_fall hold_rise hold_fall" in
-# ps, with "none" where no path is timed.
+# the budget's clock slew. Lines are "port direction clock setup_rise setup_fall hold_rise
+# hold_fall" in ps, with "none" where no path is timed. An input that reaches no endpoint reads zero slack in
+# OpenSTA, and none here.
 
 proc port_slack {port property} {
     set slack [get_property $port $property]
     if {$slack eq "" || abs($slack) > 1e20} {
         return none
+    }
+    if {$slack == 0} {
+        if {[get_property $port direction] eq "input"} {
+            set paths [find_timing_paths -from $port -path_delay min_max]
+        } else {
+            set paths [find_timing_paths -to $port -path_delay min_max]
+        }
+        if {![llength $paths]} {
+            return none
+        }
     }
     return [format %.3f $slack]
 }
@@ -32,6 +43,7 @@ proc write_port_slacks {level data_slew clock_slew file_name} {
             if {![regexp $pattern [get_full_name $port]]} continue
             incr matched
             lappend ports $port
+            dict set port_clock [get_full_name $port] $clock
             if {[get_property $port direction] eq "input"} {
                 set_input_delay 0 -clock $clock $port
                 lappend inputs $port
@@ -83,7 +95,7 @@ proc write_port_slacks {level data_slew clock_slew file_name} {
     set stream [open $file_name w]
     foreach port $ports {
         set name [get_full_name $port]
-        puts $stream "$name [get_property $port direction] [dict get $setup $name] [dict get $hold $name]"
+        puts $stream "$name [get_property $port direction] [dict get $port_clock $name] [dict get $setup $name] [dict get $hold $name]"
     }
     close $stream
 }

@@ -45,9 +45,9 @@ def slacks(path):
     table = {}
     for line in open(path):
         fields = line.split()
-        if len(fields) != 6:
+        if len(fields) != 7:
             sys.exit(f"VIEW PROBE FAIL: {path} has the line '{line.strip()}'")
-        table[fields[0]] = (fields[1], [None if value == "none" else float(value) for value in fields[2:]])
+        table[fields[0]] = (fields[1], [None if value == "none" else float(value) for value in fields[3:]])
     return table
 
 misses = 0
