@@ -3,6 +3,7 @@ set -euo pipefail
 
 step=$1
 handoff=$HANDOFF_DIR
+build=${BUILD_DIR:-build}
 
 # COLLECT
 # Copies, not links, so that a later build cannot change what was handed off.
@@ -12,8 +13,8 @@ collect() {
         echo "HANDOFF FAIL: $source is missing or empty"
         exit 1
     fi
-    if [ "$source" -ot "build/$level/final.odb" ]; then
-        echo "HANDOFF FAIL: $source is older than build/$level/final.odb"
+    if [ "$source" -ot "$build/$level/final.odb" ]; then
+        echo "HANDOFF FAIL: $source is older than $build/$level/final.odb"
         exit 1
     fi
     cp "$source" "$handoff/$level/$name"
@@ -23,16 +24,16 @@ if [ "$step" = collect ]; then
     rm -rf "$handoff"
     for level in $LEVELS; do
         mkdir -p "$handoff/$level"
-        collect "$level" "build/$level/final.gds" "$level.gds"
-        collect "$level" "build/$level/$level.lef" "$level.lef"
-        collect "$level" "build/$level/final.v" "$level.v"
-        collect "$level" "build/$level/final.spef" "$level.spef"
+        collect "$level" "$build/$level/final.gds" "$level.gds"
+        collect "$level" "$build/$level/$level.lef" "$level.lef"
+        collect "$level" "$build/$level/final.v" "$level.v"
+        collect "$level" "$build/$level/final.spef" "$level.spef"
         for view in $VIEWS; do
-            collect "$level" "build/$level/${level}_$view.lib" "${level}_$view.lib"
+            collect "$level" "$build/$level/${level}_$view.lib" "${level}_$view.lib"
         done
         for view in $OPTIONAL_VIEWS; do
-            if [ -e "build/$level/${level}_$view.lib" ]; then
-                collect "$level" "build/$level/${level}_$view.lib" "${level}_$view.lib"
+            if [ -e "$build/$level/${level}_$view.lib" ]; then
+                collect "$level" "$build/$level/${level}_$view.lib" "${level}_$view.lib"
             fi
         done
         for mode in $MODES; do

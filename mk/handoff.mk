@@ -61,11 +61,20 @@ handoff-collect: slice top $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HA
 handoff: handoff-collect $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),handoff-check-$(level)-$(mode)))
 	env $(HANDOFF_ENV) flow/handoff.sh manifest
 
-# The read-back on its bad cases: a hand-off SDC without its reference registers, and one that
-# still sources the installed helper. Both must fail.
+# The collection and the read-back on their bad cases, each of which must fail: a view that no rule
+# writes, a level whose final database is newer than the files written from it, a hand-off SDC
+# without its reference registers, and one that still sources the installed helper.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 handoff-bad: handoff
-	mkdir -p $(HANDOFF_BAD)
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/build/jtr_slice
+	$(EXPECT_FAILURE) "^HANDOFF FAIL: build/jtr_slice/jtr_slice_[a-z_]+.lib is missing" \
+	    env $(HANDOFF_ENV) HANDOFF_DIR=$(HANDOFF_BAD)/missing LEVELS=jtr_slice \
+	    VIEWS="$$(grep -v '^#' tests/cases/handoff_views_unbuilt.txt)" flow/handoff.sh collect
+	ln -s $(CURDIR)/build/jtr_slice/* $(HANDOFF_BAD)/build/jtr_slice/
+	rm $(HANDOFF_BAD)/build/jtr_slice/final.odb && touch $(HANDOFF_BAD)/build/jtr_slice/final.odb
+	$(EXPECT_FAILURE) "^HANDOFF FAIL: .*final.gds is older than .*final.odb" \
+	    env $(HANDOFF_ENV) HANDOFF_DIR=$(HANDOFF_BAD)/stale LEVELS=jtr_slice BUILD_DIR=$(HANDOFF_BAD)/build \
+	    flow/handoff.sh collect
 	sed -f tests/cases/handoff_sdc_no_reference.sed $(HANDOFF)/jtr_slice/jtr_slice_func.sdc > $(HANDOFF_BAD)/no_reference.sdc
 	$(EXPECT_FAILURE) "^HANDOFF SDC FAIL jtr_slice func: [0-9]+ of [0-9]+ worst slacks differ" \
 	    env LEVEL=jtr_slice MODE=func $(call HANDOFF_CHECK_ENV,jtr_slice) SDC=$(HANDOFF_BAD)/no_reference.sdc \
