@@ -48,15 +48,15 @@ fi
 # has one set of extraction rules, so one SPEF serves every corner.
 if [ "$step" = manifest ]; then
     manifest=$handoff/MANIFEST
-    printf "file\tlevel\tkind\tserves\tbytes\tsha256\n" > "$manifest.new"
+    printf "file\tlevel\tkind\tcorner or mode\tbytes\tsha256\n" > "$manifest.new"
     : > "$handoff/SHA256SUMS.new"
     for level in $LEVELS; do
         for file in "$handoff/$level"/*; do
             name=${file##*/}
             case $name in
-                *.gds) kind=GDS; serves=layout ;;
-                *.lef) kind=LEF; serves=abstract ;;
-                *.v) kind=netlist; serves=final ;;
+                *.gds) kind=GDS; serves=all ;;
+                *.lef) kind=LEF; serves=all ;;
+                *.v) kind=netlist; serves=all ;;
                 *.spef) kind=SPEF; serves="slow typical fast" ;;
                 *.lib) kind=Liberty; serves=${name#${level}_}; serves=${serves%.lib} ;;
                 *.sdc) kind=SDC; serves=${name#${level}_}; serves=${serves%.sdc} ;;
