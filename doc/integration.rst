@@ -56,9 +56,9 @@ Hand-off SDC
 ~~~~~~~~~~~~
 
 The project's constraints (``flow/<level>/<mode>.sdc``) count every port
-budget from the mean clock arrival at the level's registers, through a
-helper of the installed sign-off tool that picks the register nearest the
-mean as the reference pin. The hand-off SDC is that result written out. An
+budget from the mean clock arrival at the level's registers, through the
+installed sign-off tool's SDC procedures (``/opt/signoff/sdc.tcl``), which
+pick the register nearest the mean as the reference pin. The hand-off SDC is that result written out. An
 OpenSTA session per level and mode loads the final netlist and SPEF at all
 three corners, reads the mode's constraints and writes them with
 ``write_sdc``, so the reference registers, the propagated clocks and every
@@ -76,7 +76,7 @@ figures a mode).
 ``make handoff-bad`` runs the collection with a view that no rule writes
 and on a build whose final database is newer than its files, and the
 read-back on a copy of the slice's functional SDC without its reference
-pins and on a copy that sources the helper again. All four must fail, and
+pins and on a copy that sources those procedures again. All four must fail, and
 did in the run at 965cbcb (the copy without reference pins differed in all
 18 worst slacks).
 

@@ -5,10 +5,10 @@ proc fail {message} {
 source flow/handoff_session.tcl
 
 # CONSTRAINTS
-# The mode's SDC asks the sign-off helper for each port's reference register, and write_sdc then
-# gives that register by name, so the hand-off file reads nothing from an installed tool. Every
-# corner is loaded, so the register chosen is the one nearest its clock's mean arrival at all
-# corners together.
+# The mode's SDC asks the sign-off tool's procedures for each port's reference register, and
+# write_sdc then gives that register by name, so the hand-off file reads nothing from an installed
+# tool. Every corner is loaded, so the register chosen is the one nearest its clock's mean arrival
+# at all corners together.
 set ::clock_tree_built 1
 read_sdc flow/$level/$::env(MODE).sdc
 set_propagated_clock [all_clocks]

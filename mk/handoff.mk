@@ -63,7 +63,7 @@ handoff: handoff-collect $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HAND
 
 # The collection and the read-back on their bad cases, each of which must fail: a view that no rule
 # writes, a level whose final database is newer than the files written from it, a hand-off SDC
-# without its reference registers, and one that still sources the installed helper.
+# without its reference registers, and one that still sources the sign-off tool's SDC procedures.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 handoff-bad: handoff
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/build/jtr_slice
