@@ -111,6 +111,9 @@ Records
    * - ``view_probe.rst``
      - views against their netlists
      - input constraints up to 53 ps optimistic
+   * - ``views_calibration.rst``
+     - views moved to the netlist at a shared slew budget
+     - probe within 0.0 ps at both levels; the top to be rebuilt on them
 
 Pictures and maps
 -----------------
