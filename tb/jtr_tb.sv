@@ -16,6 +16,7 @@ module jtr_tb;
   localparam int FAB_PERIOD_PS = 2000;
   localparam int PILOT_TO_LOAD = 30;
   localparam int COUNT_LIMIT = 65535;
+  localparam int WRITE_WAITS_LOW = 5;
 
   // REGISTER MAP
   localparam logic [11:0] ID_ADDRESS = 12'h000;
@@ -1244,6 +1245,85 @@ module jtr_tb;
     reg_expect(RESTART_COUNT_ADDRESS, ALL_BITS, '0, "RESTART_COUNT after idle traffic");
     reg_expect(MISSING_COUNT_ADDRESS, ALL_BITS, '0, "MISSING_COUNT after idle traffic");
     reg_expect(INVALID_PILOT_COUNT_ADDRESS, ALL_BITS, '0, "INVALID_PILOT_COUNT after idle traffic");
+
+    test_write_timing();
+    test_test_mode();
+  endtask
+
+  // A symbol write holds its data for one cycle, raises the request, passes two clk_sym stages, is applied and
+  // acknowledged in the next clk_sym cycle, and the acknowledge passes two clk_fab stages. That is 5 or 6 wait
+  // states with the phase of the clocks, so the writes start at six phases of clk_sym in turn.
+  task automatic test_write_timing();
+    int response;
+    int waits;
+    int counts [2];
+    int phase;
+    real since;
+    logic [31:0] unused;
+    counts = '{0, 0};
+    for (int write = 0; write < 30; write++) begin
+      do begin
+        @(negedge clk_fab);
+        since = now_ns();
+        since = since - sym_period * $floor(since / sym_period);
+        phase = int'($floor(6.0 * since / sym_period));
+      end while (phase != write % 6);
+      ahb_transfer(1'b1, GAIN_ADDRESS, 32'h0000_1000 + write, WORD, 1'b1, response, unused, waits);
+      if (response != OKAY) fail($sformatf("timed write %0d answered %s", write, response_name(response)));
+      if (waits < WRITE_WAITS_LOW || waits > WRITE_WAITS_LOW + 1)
+        fail($sformatf("symbol write %0d took %0d wait states, expected %0d or %0d", write, waits, WRITE_WAITS_LOW,
+                       WRITE_WAITS_LOW + 1));
+      counts[waits - WRITE_WAITS_LOW]++;
+    end
+    $display("idle: %0d symbol writes took %0d wait states, %0d took %0d", counts[0], WRITE_WAITS_LOW, counts[1],
+             WRITE_WAITS_LOW + 1);
+    if (counts[0] == 0 || counts[1] == 0) fail("symbol writes across the clock phase did not see both wait counts");
+    reg_expect(GAIN_ADDRESS, GAIN_FIELD, 32'h0000_1000 + 29, "GAIN after the timed writes");
+  endtask
+
+  task automatic fab_reset_then_read(output int waits);
+    int response;
+    logic [31:0] value;
+    fab_reset_pulse();
+    ahb_transfer(1'b0, ID_ADDRESS, '0, WORD, 1'b1, response, value, waits);
+    bus_idle();
+    if (response != OKAY || value != ID_VALUE)
+      fail($sformatf("read of ID right after rst_fab_n answered %s with %s", response_name(response), hex32(value)));
+  endtask
+
+  // In test mode the clock gates pass the clock and the resets come straight from their ports. With the datapath
+  // disabled, sym_out_data holds behind the closed gates and moves once test mode opens them. The register port
+  // leaves reset with rst_fab_n itself, so a read in the first cycle after it has no wait state, where in
+  // functional mode it waits for the synchronizer.
+  task automatic test_test_mode();
+    logic [1023:0] held;
+    int changes;
+    int waits;
+    source = SRC_RANDOM;
+    monitor_mode = MON_NONE;
+    wait_sym(4);
+    held = sym_out_data;
+    for (int row = 0; row < 64; row++) begin
+      @(negedge clk_sym);
+      if (sym_out_data !== held) fail("sym_out_data moved with the datapath disabled");
+    end
+    fab_reset_then_read(waits);
+    if (waits == 0) fail("read in the first cycle after rst_fab_n took no wait state in functional mode");
+
+    test_mode = 1'b1;
+    changes = 0;
+    for (int row = 0; row < LATENCY + 64; row++) begin
+      @(negedge clk_sym);
+      if (sym_out_data !== held) changes++;
+      held = sym_out_data;
+    end
+    $display("idle: sym_out_data changed in %0d of %0d cycles in test mode", changes, LATENCY + 64);
+    if (changes < 32) fail($sformatf("sym_out_data changed in only %0d cycles in test mode", changes));
+    fab_reset_then_read(waits);
+    if (waits != 0) fail($sformatf("read in the first cycle after rst_fab_n took %0d wait states in test mode", waits));
+    reg_expect(RESET_CAUSE_ADDRESS, 32'h2, 32'h2, "RESET_CAUSE after rst_fab_n in test mode");
+    reg_expect(GAIN_ADDRESS, ALL_BITS, '0, "GAIN after rst_fab_n in test mode");
+    test_mode = 1'b0;
   endtask
 
   // FRAMING RUN
@@ -1279,6 +1359,7 @@ module jtr_tb;
       foreach (counters[j]) reg_expect(counters[j], COUNT_FIELD, counts[j], "other counters after clearing one");
     end
     test_races();
+    test_snapshots();
     test_saturation();
   endtask
 
@@ -1386,6 +1467,34 @@ module jtr_tb;
     if (first_kept[1] != first_kept[0] + 1)
       fail($sformatf("RESTART_COUNT keeps restarts from row %0d of the write, STATUS.RESTART from row %0d",
                      first_kept[1], first_kept[0]));
+  endtask
+
+  // An event sets its sticky bit and counts in the same clk_sym cycle, and status crosses as one snapshot, so a
+  // sticky bit read set means its counter, read right behind it, counts the event too. Each trial clears the
+  // counters ahead of the sticky bits and then plants one restart among the missing pilots of every block.
+  task automatic test_snapshots();
+    logic [31:0] sticky;
+    logic [31:0] restarts;
+    logic [31:0] missing;
+    int pairs;
+    pairs = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      reg_write(RESTART_COUNT_ADDRESS, '0, OKAY, "RESTART_COUNT clear for a snapshot trial");
+      reg_write(MISSING_COUNT_ADDRESS, '0, OKAY, "MISSING_COUNT clear for a snapshot trial");
+      reg_write(STATUS_ADDRESS, STICKY_BITS, OKAY, "STATUS clear for a snapshot trial");
+      strobe_plan.delete();
+      strobe_plan[cycle + $urandom_range(4, 40)] = 1'b1;
+      for (int read = 0; read < 20; read++) begin
+        reg_read(STATUS_ADDRESS, sticky, "STATUS in a snapshot trial");
+        reg_read(RESTART_COUNT_ADDRESS, restarts, "RESTART_COUNT in a snapshot trial");
+        reg_read(MISSING_COUNT_ADDRESS, missing, "MISSING_COUNT in a snapshot trial");
+        if (sticky[0] && restarts[15:0] == 0) fail("STATUS.RESTART read set ahead of its count");
+        if (sticky[1] && missing[15:0] == 0) fail("STATUS.MISSING read set ahead of its count");
+        if (sticky[0]) pairs++;
+      end
+    end
+    $display("framing: %0d reads saw STATUS.RESTART with its count", pairs);
+    if (pairs == 0) fail("no snapshot trial saw its restart");
   endtask
 
   // A restart in every row counts past the counter's range, which must hold at its top.
