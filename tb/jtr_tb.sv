@@ -1629,6 +1629,9 @@ module jtr_tb;
              segment_rows[KNOT_MODEL], segment_rows[KNOT_ZERO], segment_rows[KNOT_FREE]);
     if (segment_rows[KNOT_MODEL] < 2 * BLOCK_CYCLES || segment_rows[KNOT_ZERO] < 3 * BLOCK_CYCLES)
       fail("too few rows on either side of the GAIN change");
+
+    // a tracking case whose only clamp is symbol 0 of its first pilot row
+    run_case("clamp_first", 1'b0, 1'b0);
   endtask
 
   // IDENTITY RUN
