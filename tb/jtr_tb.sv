@@ -199,6 +199,8 @@ module jtr_tb;
   longint switch_first = NEVER;
   longint switch_last = NEVER;
   int segment_rows [3];  // checked against the model, not checked, checked as unchanged
+  bit pilot_detour = 1'b0;  // the switch is a wrong PILOT_X0 and its repair, not GAIN 0
+  int free_rows_differing = 0;
 
   // BUS AND RESET STATE
   real sym_reset_time = 0.0;
@@ -616,13 +618,13 @@ module jtr_tb;
   endtask
 
   // A knot whose pilot row was in flight while GAIN changed may use either gain. Later knots are 0, because the
-  // change is to GAIN 0.
+  // change is to GAIN 0. After a pilot detour, knots whose pilot rows came after the repair follow the model again.
   function automatic int knot_kind(input int block);
     longint pilot_cycle;
     if (block >= block_count) return KNOT_FREE;
     pilot_cycle = block_knot_cycle[block % MAX_BLOCKS];
     if (pilot_cycle + PILOT_TO_LOAD < switch_first) return KNOT_MODEL;
-    if (pilot_cycle > switch_last) return KNOT_ZERO;
+    if (pilot_cycle > switch_last) return pilot_detour ? KNOT_MODEL : KNOT_ZERO;
     return KNOT_FREE;
   endfunction
 
@@ -657,6 +659,7 @@ module jtr_tb;
     kind = segment_kind(history_block[history_index(row_cycle)]);
     segment_rows[kind]++;
     if (kind == KNOT_ZERO) check_identity(row_cycle);
+    if (kind == KNOT_FREE && expected[1023:0] !== sym_out_data) free_rows_differing++;
     if ((kind == KNOT_MODEL && expected[1023:0] !== sym_out_data) || expected[1024] !== sym_out_strobe) begin
       for (int lane = 0; lane < LANES; lane++)
         if (kind == KNOT_MODEL && expected[32 * lane +: 32] !== sym_out_data[32 * lane +: 32]) begin
@@ -927,9 +930,11 @@ module jtr_tb;
     frame_phase = 0;
     block_count = 0;
     gain_switch = 1'b0;
+    pilot_detour = 1'b0;
     switch_first = NEVER;
     switch_last = NEVER;
     segment_rows = '{0, 0, 0};
+    free_rows_differing = 0;
     identity_check = identity;
     lanes_check = lanes;
     lanes_rows_checked = 0;
@@ -1630,8 +1635,34 @@ module jtr_tb;
     if (segment_rows[KNOT_MODEL] < 2 * BLOCK_CYCLES || segment_rows[KNOT_ZERO] < 3 * BLOCK_CYCLES)
       fail("too few rows on either side of the GAIN change");
 
+    test_pilot_detour();
+
     // a tracking case whose only clamp is symbol 0 of its first pilot row
     run_case("clamp_first", 1'b0, 1'b0);
+  endtask
+
+  // A wrong PILOT_X0 is written while enabled, one block after the first strobe, and the case's own word is
+  // written back a block later. Knots from pilot rows in flight at either write, or between them, are free, so
+  // their segments are not checked, but some of their rows must differ from the model. Every other segment
+  // must match it.
+  task automatic test_pilot_detour();
+    int detour_row;
+    prepare_case("track");
+    start_case(1'b0, 1'b0);
+    detour_row = first_strobe_row + BLOCK_CYCLES + 8;
+    wait (case_index > detour_row);
+    switch_first = cycle;
+    gain_switch = 1'b1;
+    pilot_detour = 1'b1;
+    reg_write(PILOT_X0_ADDRESS, case_config[3] ^ 32'h5555_5555, OKAY, "wrong PILOT_X0 in mid-traffic");
+    wait (case_index > detour_row + BLOCK_CYCLES + 12);
+    reg_write(PILOT_X0_ADDRESS, case_config[3], OKAY, "PILOT_X0 repaired in mid-traffic");
+    switch_last = cycle;
+    finish_case();
+    $display("track: %0d rows outside a pilot detour match the model, %0d of %0d rows within it differ",
+             segment_rows[KNOT_MODEL], free_rows_differing, segment_rows[KNOT_FREE]);
+    if (segment_rows[KNOT_MODEL] < 3 * BLOCK_CYCLES) fail("too few rows after the pilot detour");
+    if (free_rows_differing == 0) fail("a wrong PILOT_X0 written while enabled changed no output");
   endtask
 
   // IDENTITY RUN
