@@ -1403,7 +1403,8 @@ module jtr_tb;
 
   // A write issued at the next aligned point, with restart strobes 40 and 20 rows ahead of the row at the given
   // offset and in that row. Returns whether the last restart outlived the write.
-  task automatic race_trial(input logic [11:0] address, input logic [31:0] data, input int offset, output bit kept);
+  task automatic race_trial(input logic [11:0] address, input logic [31:0] data, input bit missing, input int offset,
+                            output bit kept);
     real target;
     longint base;
     int response;
@@ -1414,7 +1415,12 @@ module jtr_tb;
     race_trials++;
     if (target - now_ns() < 200.0) fail("the aligned write is too close to plan its strobes");
     strobe_plan.delete();
-    for (int ahead = 0; ahead <= 40; ahead += 20) strobe_plan[base + offset - ahead] = 1'b1;
+    if (missing) begin
+      for (int ahead = 32; offset - ahead >= -80; ahead += 20) strobe_plan[base + offset - ahead] = 1'b1;
+      for (int behind = 32; behind <= 4 * BLOCK_CYCLES; behind += BLOCK_CYCLES) strobe_plan[base + offset + behind] = 1'b1;
+    end else begin
+      for (int ahead = 0; ahead <= 40; ahead += 20) strobe_plan[base + offset - ahead] = 1'b1;
+    end
     #(target - now_ns());
     if (cycle != base) fail($sformatf("aligned write in clk_sym cycle %0d, expected %0d", cycle, base));
     ahb_transfer(1'b1, address, data, WORD, 1'b1, response, value, waits);
@@ -1423,16 +1429,19 @@ module jtr_tb;
     wait_sym_cycle(base + offset + 8);
     wait_fab(STATUS_DELAY_CYCLES + 4);
     reg_read(address, value, "register after a clearing write");
-    kept = address == STATUS_ADDRESS ? value[0] : value[15:0] != 0;
+    kept = address == STATUS_ADDRESS ? value[missing] : value[15:0] != 0;
   endtask
 
   // A restart in the cycle that a clearing write is applied keeps STATUS.RESTART set and leaves RESTART_COUNT at 0,
   // so the counter keeps restarts from one row later than the sticky bit. For each register the first trials put
-  // the last restart 30 rows ahead of the write and 60 rows after it, and the others halve the span between.
+  // the last restart 30 rows ahead of the write and 60 rows after it, and the others halve the span between. The
+  // missing pilot race works the same way: restarts every 20 rows up to 32 rows ahead of the chosen row leave
+  // that row as the only missing pilot phase, and accepted strobes follow it.
   task automatic test_races();
-    logic [11:0] addresses [2] = '{STATUS_ADDRESS, RESTART_COUNT_ADDRESS};
-    logic [31:0] clearing [2] = '{RESTART_BIT, 32'h0};
-    int first_kept [2];
+    logic [11:0] addresses [4] = '{STATUS_ADDRESS, RESTART_COUNT_ADDRESS, STATUS_ADDRESS, MISSING_COUNT_ADDRESS};
+    logic [31:0] clearing [4] = '{RESTART_BIT, 32'h0, 32'h2, 32'h0};
+    string names [4] = '{"STATUS.RESTART", "RESTART_COUNT", "STATUS.MISSING", "MISSING_COUNT"};
+    int first_kept [4];
     int low;
     int high;
     int offset;
@@ -1457,11 +1466,9 @@ module jtr_tb;
       high = 60;
       for (int trial = 0; trial < 2 || high - low > 1; trial++) begin
         offset = trial == 0 ? low : (trial == 1 ? high : (low + high) / 2);
-        race_trial(addresses[target], clearing[target], offset, kept);
-        if (trial == 0 && kept)
-          fail($sformatf("0x%03h kept a restart 30 rows ahead of its clearing write", addresses[target]));
-        if (trial == 1 && !kept)
-          fail($sformatf("0x%03h lost a restart 60 rows after its clearing write", addresses[target]));
+        race_trial(addresses[target], clearing[target], target >= 2, offset, kept);
+        if (trial == 0 && kept) fail($sformatf("%s kept an event 30 rows ahead of its clearing write", names[target]));
+        if (trial == 1 && !kept) fail($sformatf("%s lost an event 60 rows after its clearing write", names[target]));
         if (trial >= 2 && kept) high = offset;
         if (trial >= 2 && !kept) low = offset;
       end
@@ -1469,9 +1476,15 @@ module jtr_tb;
     end
     $display("framing: restarts from row %0d of a clearing write survive in STATUS, from row %0d in RESTART_COUNT",
              first_kept[0], first_kept[1]);
-    if (first_kept[1] != first_kept[0] + 1)
-      fail($sformatf("RESTART_COUNT keeps restarts from row %0d of the write, STATUS.RESTART from row %0d",
-                     first_kept[1], first_kept[0]));
+    $display("framing: missing pilots from row %0d of a clearing write survive in STATUS, from row %0d in MISSING_COUNT",
+             first_kept[2], first_kept[3]);
+    for (int target = 0; target < 4; target += 2)
+      if (first_kept[target + 1] != first_kept[target] + 1)
+        fail($sformatf("%s keeps events from row %0d of the write, %s from row %0d", names[target + 1],
+                       first_kept[target + 1], names[target], first_kept[target]));
+    if (first_kept[2] != first_kept[0])
+      fail($sformatf("STATUS.MISSING keeps events from row %0d of a clearing write, STATUS.RESTART from row %0d",
+                     first_kept[2], first_kept[0]));
   endtask
 
   // An event sets its sticky bit and counts in the same clk_sym cycle, and status crosses as one snapshot, so a
