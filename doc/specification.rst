@@ -454,8 +454,9 @@ budget. The top brings at most 100 ps to a slice's data pins and 60 ps to
 its clock pin, at every corner. Each check is read where the budget makes it
 worst: input setup and output hold with 100 ps on the data pins and a sharp
 clock, input hold and output setup with a sharp data edge and 60 ps on the
-clock. The views carry the budget as each input pin's ``max_transition``,
-which the top's repair and sign-off hold. The tenth top brought 25 to 85 ps
+clock. The views carry the budget as the ``max_transition`` of each clock
+and data pin, which the top's repair and sign-off hold. The test controls
+are constant in every mode and get none. The tenth top brought 25 to 85 ps
 to the slice clock pins at SS and a median of 99 ps to the data pins, the
 broadcast coefficients and symbol buses up to 645 ps, so the budget asks the
 top for buffers on about half of the slice data pins.

@@ -5,8 +5,9 @@ clock-to-output arcs hold the late path only. Where the views are optimistic, ea
 output arc is moved by the difference between the views' port slack and the netlist's
 (flow/view_slacks.tcl), rise and fall apart, so that the views give the netlist's slack where the
 slew budget makes each check worst, or less. Both views carry the same input checks and the budget
-as max_transition. The late view keeps late output arcs, the early view early ones. A second pass
-on the first pass's views takes out what the assumed derate of an arc left.
+as max_transition on the clock and data pins; the test controls, constant in every mode, get none.
+The late view keeps late output arcs, the early view early ones. A second pass on the first pass's
+views takes out what the assumed derate of an arc left.
 
 Usage: view_calibrate.py LEVEL CORNER LATE_IN EARLY_IN NETLIST_SLACKS MODEL_SLACKS BUDGET_TCL
                          CONSTRAINTS_SDC LATE_OUT EARLY_OUT REPORT
@@ -129,12 +130,12 @@ def patch_pin(name, body, direction, moves, arcs, budget, used):
         else:
             fail(f"pin {name}: timing_type {kind} on an {direction} is not handled")
         body = body[:group.start()] + text + body[group.end():]
-    if direction == "input" and "max_transition" not in body:
+    if direction == "input" and budget is not None and "max_transition" not in body:
         body = body.replace("direction : input;", f"direction : input;\n      max_transition : {budget:.1f};", 1)
     return body
 
 
-def write_view(raw, moves, level, corner, arcs, budgets, clocks, path):
+def write_view(raw, moves, timed, level, corner, arcs, budgets, clocks, path):
     used = set()
     pins = list(re.finditer(r'(    pin\("([^"]+)"\) \{\n)(.*?\n)(    \}\n)', raw, re.S))
     if not pins:
@@ -149,7 +150,7 @@ def write_view(raw, moves, level, corner, arcs, budgets, clocks, path):
         direction = direction.group(1)
         if name in ("VDD", "VSS"):
             continue
-        budget = budgets["clock"] if name in clocks else budgets["data"]
+        budget = budgets["clock"] if name in clocks else budgets["data"] if name in timed else None
         body = patch_pin(name, body, direction, moves, arcs, budget, used)
         text = text[:pin.start(3)] + body + text[pin.end(3):]
     wanted = {key for key in moves if key[1] in ("setup", "hold", arcs)}
@@ -182,8 +183,8 @@ def main():
         fail("the raw model has no clock pin")
 
     moves = port_moves(netlist, model, late_derate, early_derate)
-    write_view(late_raw, moves, level, corner, "late", budgets, clocks, late_path)
-    write_view(early_raw, moves, level, corner, "early", budgets, clocks, early_path)
+    write_view(late_raw, moves, set(netlist), level, corner, "late", budgets, clocks, late_path)
+    write_view(early_raw, moves, set(netlist), level, corner, "early", budgets, clocks, early_path)
 
     with open(report_path, "w") as report:
         report.write(f"# {level} {corner}: moves (ps) of the raw model's checks and arcs\n")
