@@ -301,3 +301,4 @@ check-bench-slice:
 check: check-model check-fourstate check-bench-top check-bench-slice ci-flow early check-floorplan-slice
 	@echo "check: 7 passed, 0 failed"
 include mk/handoff.mk
+include mk/bist.mk
