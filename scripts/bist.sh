@@ -10,7 +10,8 @@ fail() {
 # ARGUMENTS
 # The RTL runs on Icarus, four-state. The final netlists run on Verilator: the top's with its eight
 # slices' and the kit cells modelled from Liberty, as the scan shift bench builds them.
-usage="usage: bist.sh rtl|final [--runs FILE] [--out DIR] [--top TOP.v] [--slice SLICE.v] [--jobs N]"
+# --reuse takes the simulation that an earlier final run built in DIR.
+usage="usage: bist.sh rtl|final [--runs FILE] [--out DIR] [--top TOP.v] [--slice SLICE.v] [--jobs N] [--reuse DIR]"
 level=${1:-}
 case $level in
   rtl) run_limit=300 ;;
@@ -23,6 +24,7 @@ out=build/bist/$level
 top_netlist=build/jtr_top/final.v
 slice_netlist=build/jtr_slice/final.v
 jobs=2
+reuse=""
 while [ $# -gt 0 ]; do
   case $1 in
     --runs) runs=$2; shift 2 ;;
@@ -30,6 +32,7 @@ while [ $# -gt 0 ]; do
     --top) top_netlist=$2; shift 2 ;;
     --slice) slice_netlist=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
+    --reuse) reuse=$2; shift 2 ;;
     *) fail "unknown option $1" ;;
   esac
 done
@@ -49,13 +52,21 @@ for tool in "${tools[@]}"; do
   command -v $tool >/dev/null || fail "missing tool $tool"
 done
 
+if [ -n "$reuse" ]; then
+  [ "$level" = final ] || fail "--reuse serves final runs only"
+  [ -x "$reuse/obj/Vbist_tb" ] || fail "no simulation built in '$reuse'"
+  [ "$(realpath -m "$reuse")" != "$(realpath -m "$out")" ] || fail "--reuse needs an --out of its own"
+fi
+
 rm -rf "$out"
 mkdir -p "$out"
 started=$(date +%s)
 models=(tb/cells/*.v tb/fakeregfile_128x64.sv)
 
 # BUILD
-if [ "$level" = rtl ]; then
+if [ -n "$reuse" ]; then
+  simulation=("$reuse/obj/Vbist_tb")
+elif [ "$level" = rtl ]; then
   files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
   iverilog -g2012 -o "$out/sim" -s bist_tb $files "${models[@]}" tb/bist_tb.sv > "$out/build.log" 2>&1 \
     || fail "iverilog could not build the simulation, see $out/build.log"
@@ -81,8 +92,10 @@ else
   grep -q '^CELLS .* modules jtr_slice jtr_top$' "$out/cells.log" \
     || fail "the netlists do not hold exactly jtr_top and jtr_slice, see $out/cells.log"
 
-  # Verilator's scoped DFG pass is left off, as in the scan shift bench, for the build time.
+  # Verilator's scoped DFG pass is left off, as in the scan shift bench, for the build time. Flops
+  # and memories start at zero unless a run asks for ones or a random start.
   verilator --binary --timing -fno-dfg-scoped -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
+    --x-assign unique --x-initial unique \
     --top-module bist_tb -Mdir "$out/obj" -j "$jobs" --build-jobs "$jobs" \
     tb/bist_tb.sv "$out/cells.v" "${models[@]}" "$top_netlist" "$slice_netlist" \
     > "$out/build.log" 2>&1 || fail "verilator could not build the simulation, see $out/build.log"
