@@ -17,6 +17,8 @@ module fakeregfile_128x64 (
   // The memory test bench makes one cell of one register file faulty by plusargs (tb/bist_tb.sv).
   // Each instance finds its slice and SRAM in its own path, which the RTL and the final netlists
   // both spell with gen_slice[S] and u_sram_x or u_sram_y. Without +fault the model is the plain one.
+  // Plusargs: +fault=stuck0|stuck1|flip|force0|force1, +fault_slice, +fault_sram=X|Y, +fault_word and
+  // +fault_bit, and for a coupling fault +fault_victim_word, +fault_victim_bit and +fault_edge=rise|fall.
   localparam int NO_FAULT = 0;
   localparam int STUCK = 1;
   localparam int COUPLING = 2;
@@ -39,7 +41,7 @@ module fakeregfile_128x64 (
     return -1;
   endfunction
 
-  initial begin
+  initial begin : fault_setup
     string path;
     string index_text;
     string kind;
@@ -93,8 +95,11 @@ module fakeregfile_128x64 (
           fault_kind = COUPLING;
           victim_flips = kind == "flip";
           victim_value = kind == "force1";
-          $display("FAULT %s of word %0d bit %0d on a %s edge of word %0d bit %0d, %s SRAM in slice %0d (%s)", kind,
-                   victim_word, victim_bit, edge_name, fault_word, fault_bit, sram, slice, path);
+          if (edge_name == "rise") edge_name = "rises";
+          else if (edge_name == "fall") edge_name = "falls";
+          else edge_name = "changes";
+          $display("FAULT %s of word %0d bit %0d when word %0d bit %0d %s, %s SRAM in slice %0d (%s)", kind,
+                   victim_word, victim_bit, fault_word, fault_bit, edge_name, sram, slice, path);
         end else begin
           $fatal(1, "unknown fault kind '%s'", kind);
         end
