@@ -6,6 +6,7 @@ BIST_JOBS ?= 2
 BIST_PINNED := taskset -c $(BIST_CPUS)
 BIST_TOP_NETLIST ?= build/jtr_top/final.v
 BIST_SLICE_NETLIST ?= build/jtr_slice/final.v
+BIST_NETLISTS = --top $(BIST_TOP_NETLIST) --slice $(BIST_SLICE_NETLIST)
 
 .PHONY: bist-rtl bist-final bist-bad bist-bad-final
 
@@ -13,15 +14,18 @@ bist-rtl:
 	$(BIST_PINNED) scripts/bist.sh rtl
 
 bist-final:
-	$(BIST_PINNED) scripts/bist.sh final --top $(BIST_TOP_NETLIST) --slice $(BIST_SLICE_NETLIST) --jobs $(BIST_JOBS)
+	$(BIST_PINNED) scripts/bist.sh final $(BIST_NETLISTS) --jobs $(BIST_JOBS)
 
 # A fault that the test must catch, checked against the wrong slice's fail bit, must fail its run.
-bist-bad:
-	scripts/own_expect_failure.sh "^rtl stuck1_slice3_x_expected_slice2 BIST_RESULT 0x000040ff expected 0x000010ff .* FAIL" \
-	    $(BIST_PINNED) scripts/bist.sh rtl --runs tests/cases/bist_wrong_expectation.txt --out build/bist/bad
+# The final case reuses the simulation that the last make bist-final built.
+BIST_BAD_RUNS := tests/cases/bist_wrong_expectation.txt
+BIST_BAD_LINE := stuck1_slice3_x_expected_slice2 BIST_RESULT 0x000040ff expected 0x000010ff .* FAIL
 
-# The same case on the simulation that the last make bist-final built.
+bist-bad:
+	scripts/own_expect_failure.sh "^rtl $(BIST_BAD_LINE)" \
+	    $(BIST_PINNED) scripts/bist.sh rtl --runs $(BIST_BAD_RUNS) --out build/bist/bad
+
 bist-bad-final:
-	scripts/own_expect_failure.sh "^final stuck1_slice3_x_expected_slice2 BIST_RESULT 0x000040ff expected 0x000010ff .* FAIL" \
-	    $(BIST_PINNED) scripts/bist.sh final --reuse build/bist/final --runs tests/cases/bist_wrong_expectation.txt \
-	    --top $(BIST_TOP_NETLIST) --slice $(BIST_SLICE_NETLIST) --out build/bist/bad_final
+	scripts/own_expect_failure.sh "^final $(BIST_BAD_LINE)" \
+	    $(BIST_PINNED) scripts/bist.sh final $(BIST_NETLISTS) --reuse build/bist/final --runs $(BIST_BAD_RUNS) \
+	    --out build/bist/bad_final

@@ -112,7 +112,7 @@ while read -r name plusargs; do
   case $name in ''|'#'*) continue ;; esac
   total=$((total + 1))
   log=$out/$name.log
-  timeout $run_limit "${simulation[@]}" $plusargs > "$log" 2>&1
+  timeout $run_limit "${simulation[@]}" $plusargs < /dev/null > "$log" 2>&1
   status=$?
   result=$(grep -m 1 '^BIST_RESULT ' "$log" | cut -d ' ' -f 2-)
   simulated=$(awk '/^simulated/ {print $2, $3}' "$log")
@@ -131,7 +131,7 @@ while read -r name plusargs; do
     verdict=PASS
   fi
   [ "$verdict" = PASS ] || failed=$((failed + 1))
-  echo "$level $name BIST_RESULT ${result:--} ${simulated:+simulated $simulated} $verdict"
+  echo "$level $name BIST_RESULT ${result:--}${simulated:+ simulated $simulated} $verdict"
 done < "$runs"
 finished=$(date +%s)
 

@@ -140,7 +140,9 @@ module bist_tb;
       if (waits > 400) finish(1'b0, $sformatf("no response after 400 wait states at 0x%03h", address));
       before_rise();
     end
-    if ($isunknown(ahb_hresp) || $isunknown(ahb_hrdata)) finish(1'b0, $sformatf("unknown response or data at 0x%03h", address));
+    if ($isunknown(ahb_hresp) || $isunknown(ahb_hrdata)) begin
+      finish(1'b0, $sformatf("unknown response or data at 0x%03h", address));
+    end
     error = ahb_hresp;
     read_data = ahb_hrdata;
   endtask
@@ -159,8 +161,8 @@ module bist_tb;
   endtask
 
   // EXPECTED RESULT
-  // Every slice is done; a fault plusarg (tb/fakeregfile_128x64.sv) sets the fail bit of exactly its
-  // own slice and SRAM. +expected_result=HEX overrides this, for the bad case.
+  // Every slice must be done, and a fault plusarg (tb/fakeregfile_128x64.sv) sets the fail bit of its
+  // own slice and SRAM alone. The bad case overrides this with +expected_result=HEX.
   function automatic logic [31:0] expected_result();
     logic [31:0] result;
     string       kind;
