@@ -159,7 +159,9 @@ ca4396f the top's ``signoff run signoff/jtr_top.toml --only
 lock,design,bench,coverage,mutants`` passed with the figures of the 9749b58
 build: the 12 bench runs print the same lines, coverage reads 100% of lines
 and 99.6% of branches with the same list of what was not reached, and the
-mutant table is the same (29 of 30 and 15 of 20 caught).
+mutant table is the same (29 of 30 and 15 of 20 caught). The slice's run of
+the same checks at ca4396f also matches its 9749b58 figures (100% of lines
+and branches, 27 of 30 and 16 of 20 mutants caught, the same mutant table).
 
 What was not run
 ----------------
@@ -172,8 +174,6 @@ What was not run
   ``u_sram_x`` and ``u_sram_y``. A netlist that renames them would leave the
   fault out. The fault count in each log and the expected ``BIST_RESULT``
   both catch that.
-* The slice's sign-off configuration, whose bench is the same top-level
-  testbench with the same model, was not run again for the model change.
 * The bench checks the test's path from the register port to
   ``BIST_RESULT``. It does not try refused writes, resets in mid-test or a
   second start, which the top-level testbench's ``test=bist`` run covers on
