@@ -5,7 +5,8 @@ The plan was reviewed before design work, by working concrete cases through
 it. Each row gives the failing case as it stood in the plan, its severity,
 the fix that the specification now carries, and the test or run that covers
 it. Bench runs are named by their ``+test=`` argument. Rows 11 to 15 come
-from a second review of the plan.
+from a second review of the plan. Rows 16 to 19 come from the layout's own
+runs (view probe, IR maps, flat timing).
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +145,27 @@ from a second review of the plan.
        ``coef_load`` is discarded.
      - run ``enable`` (re-enable compared with a fresh start); run
        ``framing`` (strobe two cycles after another)
+   * - 16
+     - The top times each slice through its Liberty view, and chip
+       integration times the top through the top's. ``write_timing_model``
+       leaves the 5% derate out of the input checks and gives the early
+       clock-to-output from the late path, so at SS the slice's view read up
+       to 26 ps more setup and 25 ps more hold slack at its inputs than its
+       netlist, and the top's view 53 ps.
+     - high
+     - Each view is moved to its netlist's port slacks, rise and fall, in
+       two passes, with a late and an early view per corner; the top reads
+       the slice's with ``-max`` and ``-min``.
+     - ``check-views`` in ``make own-checks`` (1 ps bound);
+       ``runs/views_calibration.rst``
+   * - 17
+     - The views are scalar in the input transition and were written with
+       sharp edges, while the tenth top brought up to 85 ps to the slice
+       clock pins and up to 645 ps to their data pins at SS, which slows the
+       slice's first stages and its clock tree.
+     - high
+     - A slew budget shared by both levels, 100 ps at data pins and 60 ps at
+       the clock pin; each check is read at the budget's worst slew, and the
+       views carry the budget as ``max_transition``.
+     - the top's sign-off (electrical, on the slice pins); ``check-views``
+
