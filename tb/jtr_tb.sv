@@ -160,6 +160,8 @@ module jtr_tb;
   longint cycle = 0;
   bit strobe_every_row = 1'b0;
   bit strobe_plan [longint];
+  longint case_start_plan = NEVER;
+  bit invalid_plan [longint];  // scripted rows without valid
 
   // FRAMING MODEL
   bit history_valid [HISTORY];
@@ -214,6 +216,7 @@ module jtr_tb;
   longint align_cycle = 0;
   int align_cycles = 0;
   int race_trials = 0;
+  int clamp_kept_restart = 0;  // the row from which STATUS.RESTART outlives its clearing write
 
   // REPORTING
 
@@ -798,6 +801,10 @@ module jtr_tb;
     valid = 1'b0;
     strobe = 1'b0;
     data = '0;
+    if (cycle == case_start_plan) begin
+      source = SRC_CASE;
+      case_start_plan = NEVER;
+    end
     case (source)
       SRC_RANDOM: begin
         random_phase = (random_phase + 1) % BLOCK_CYCLES;
@@ -806,7 +813,7 @@ module jtr_tb;
         for (int word = 0; word < LANES; word++) data[32 * word +: 32] = $urandom();
       end
       SRC_SCRIPTED: begin
-        valid = 1'b1;
+        valid = !invalid_plan.exists(cycle);
         strobe = strobe_every_row || strobe_plan.exists(cycle);
       end
       SRC_CASE: begin
@@ -911,7 +918,7 @@ module jtr_tb;
     enable_datapath({"enable for ", name});
   endtask
 
-  task automatic start_case(input bit identity, input bit lanes);
+  task automatic start_case(input bit identity, input bit lanes, input longint at = NEVER);
     @(posedge clk_sym);
     out_count = 0;
     first_out_cycle = -1;
@@ -943,7 +950,8 @@ module jtr_tb;
     monitor_mode = MON_CASE;
     case_index = 0;
     case_done = 1'b0;
-    source = SRC_CASE;
+    if (at == NEVER) source = SRC_CASE;
+    else case_start_plan = at;
   endtask
 
   // Framing stops with the disable, which is placed just after a pilot phase so that trailing rows without valid
@@ -1329,6 +1337,59 @@ module jtr_tb;
     reg_expect(RESET_CAUSE_ADDRESS, 32'h2, 32'h2, "RESET_CAUSE after rst_fab_n in test mode");
     reg_expect(GAIN_ADDRESS, ALL_BITS, '0, "GAIN after rst_fab_n in test mode");
     test_mode = 1'b0;
+    test_sym_release();
+  endtask
+
+  // Index of the first clk_fab edge after the end of a minimum rst_sym_n at which a symbol write is taken and
+  // answered OKAY. The reset ends at the given time after a clk_fab edge, and each attempt has a reset of its own.
+  task automatic first_write_after_sym_reset(input real phase, output int first);
+    int response;
+    int waits;
+    logic [31:0] unused;
+    first = -1;
+    for (int edges = 0; edges < 10 && first < 0; edges++) begin
+      @(posedge clk_fab);
+      #(phase + FAB_PERIOD - SYM_RESET_CYCLES * sym_period + 4.0 * FAB_PERIOD);
+      rst_sym_n = 1'b0;
+      if (cycle + 2 < quiet_from) quiet_from = cycle + 2;
+      #(SYM_RESET_CYCLES * sym_period);
+      rst_sym_n = 1'b1;
+      repeat (edges) @(posedge clk_fab);
+      #0.3;
+      ahb_transfer(1'b1, GAIN_ADDRESS, 32'h0000_0101, WORD, 1'b1, response, unused, waits);
+      bus_idle();
+      if (response == ABORTED) fail("write after rst_sym_n abandoned");
+      if (response == OKAY) first = edges;
+      wait_fab(8);
+    end
+    if (first < 0) fail($sformatf("no symbol write answered OKAY within 10 clk_fab cycles of rst_sym_n in %s mode",
+                                  test_mode ? "test" : "functional"));
+  endtask
+
+  // In test mode the symbol side leaves reset with rst_sym_n itself, two clk_sym edges ahead of its synchronizer,
+  // so the register port may take symbol writes that many nanoseconds sooner. Over four phases of the reset's end
+  // against clk_fab, test mode is never later and is earlier at least once.
+  task automatic test_sym_release();
+    int functional [4];
+    int bypassed [4];
+    int earlier;
+    earlier = 0;
+    for (int step = 0; step < 4; step++) begin
+      test_mode = 1'b0;
+      first_write_after_sym_reset(0.5 * step + 0.25, functional[step]);
+      test_mode = 1'b1;
+      first_write_after_sym_reset(0.5 * step + 0.25, bypassed[step]);
+      test_mode = 1'b0;
+      if (bypassed[step] > functional[step])
+        fail($sformatf("symbol write first accepted %0d clk_fab edges after rst_sym_n in test mode, %0d in functional",
+                       bypassed[step], functional[step]));
+      if (bypassed[step] < functional[step]) earlier++;
+    end
+    $display("idle: first symbol write after rst_sym_n at clk_fab edge %0d %0d %0d %0d, in test mode %0d %0d %0d %0d",
+             functional[0], functional[1], functional[2], functional[3], bypassed[0], bypassed[1], bypassed[2],
+             bypassed[3]);
+    if (earlier == 0) fail("test mode did not take rst_sym_n straight from its port");
+    reg_write(RESET_CAUSE_ADDRESS, 32'h1, OKAY, "RESET_CAUSE clear after the release trials");
   endtask
 
   // FRAMING RUN
@@ -1366,6 +1427,7 @@ module jtr_tb;
     test_races();
     test_snapshots();
     test_saturation();
+    test_clamp_race();
   endtask
 
   // Both clocks come back to the same relative phase after the least common multiple of their periods, so writes
@@ -1402,8 +1464,9 @@ module jtr_tb;
   endtask
 
   // A write issued at the next aligned point, with restart strobes 40 and 20 rows ahead of the row at the given
-  // offset and in that row. Returns whether the last restart outlived the write.
-  task automatic race_trial(input logic [11:0] address, input logic [31:0] data, input bit missing, input int offset,
+  // offset and in that row, or with that row as the only missing pilot phase, or as the only one without valid.
+  // Returns whether the event outlived the write.
+  task automatic race_trial(input logic [11:0] address, input logic [31:0] data, input int kind, input int offset,
                             output bit kept);
     real target;
     longint base;
@@ -1415,7 +1478,9 @@ module jtr_tb;
     race_trials++;
     if (target - now_ns() < 200.0) fail("the aligned write is too close to plan its strobes");
     strobe_plan.delete();
-    if (missing) begin
+    invalid_plan.delete();
+    if (kind == 2) invalid_plan[base + offset] = 1'b1;
+    if (kind != 0) begin
       for (int ahead = 32; offset - ahead >= -80; ahead += 20) strobe_plan[base + offset - ahead] = 1'b1;
       for (int behind = 32; behind <= 4 * BLOCK_CYCLES; behind += BLOCK_CYCLES) strobe_plan[base + offset + behind] = 1'b1;
     end else begin
@@ -1429,19 +1494,22 @@ module jtr_tb;
     wait_sym_cycle(base + offset + 8);
     wait_fab(STATUS_DELAY_CYCLES + 4);
     reg_read(address, value, "register after a clearing write");
-    kept = address == STATUS_ADDRESS ? value[missing] : value[15:0] != 0;
+    kept = address == STATUS_ADDRESS ? value[kind] : value[15:0] != 0;
   endtask
 
   // A restart in the cycle that a clearing write is applied keeps STATUS.RESTART set and leaves RESTART_COUNT at 0,
   // so the counter keeps restarts from one row later than the sticky bit. For each register the first trials put
   // the last restart 30 rows ahead of the write and 60 rows after it, and the others halve the span between. The
   // missing pilot race works the same way: restarts every 20 rows up to 32 rows ahead of the chosen row leave
-  // that row as the only missing pilot phase, and accepted strobes follow it.
+  // that row as the only missing pilot phase, and accepted strobes follow it. With valid low in that row it is
+  // the only pilot phase without valid instead.
   task automatic test_races();
-    logic [11:0] addresses [4] = '{STATUS_ADDRESS, RESTART_COUNT_ADDRESS, STATUS_ADDRESS, MISSING_COUNT_ADDRESS};
-    logic [31:0] clearing [4] = '{RESTART_BIT, 32'h0, 32'h2, 32'h0};
-    string names [4] = '{"STATUS.RESTART", "RESTART_COUNT", "STATUS.MISSING", "MISSING_COUNT"};
-    int first_kept [4];
+    logic [11:0] addresses [6] = '{STATUS_ADDRESS, RESTART_COUNT_ADDRESS, STATUS_ADDRESS, MISSING_COUNT_ADDRESS,
+                                   STATUS_ADDRESS, INVALID_PILOT_COUNT_ADDRESS};
+    logic [31:0] clearing [6] = '{RESTART_BIT, 32'h0, 32'h2, 32'h0, 32'h4, 32'h0};
+    string names [6] = '{"STATUS.RESTART", "RESTART_COUNT", "STATUS.MISSING", "MISSING_COUNT", "STATUS.INVALID_PILOT",
+                         "INVALID_PILOT_COUNT"};
+    int first_kept [6];
     int low;
     int high;
     int offset;
@@ -1466,7 +1534,7 @@ module jtr_tb;
       high = 60;
       for (int trial = 0; trial < 2 || high - low > 1; trial++) begin
         offset = trial == 0 ? low : (trial == 1 ? high : (low + high) / 2);
-        race_trial(addresses[target], clearing[target], target >= 2, offset, kept);
+        race_trial(addresses[target], clearing[target], target / 2, offset, kept);
         if (trial == 0 && kept) fail($sformatf("%s kept an event 30 rows ahead of its clearing write", names[target]));
         if (trial == 1 && !kept) fail($sformatf("%s lost an event 60 rows after its clearing write", names[target]));
         if (trial >= 2 && kept) high = offset;
@@ -1474,17 +1542,21 @@ module jtr_tb;
       end
       first_kept[target] = high;
     end
+    clamp_kept_restart = first_kept[0];
     $display("framing: restarts from row %0d of a clearing write survive in STATUS, from row %0d in RESTART_COUNT",
              first_kept[0], first_kept[1]);
     $display("framing: missing pilots from row %0d of a clearing write survive in STATUS, from row %0d in MISSING_COUNT",
              first_kept[2], first_kept[3]);
-    for (int target = 0; target < 4; target += 2)
+    $display("framing: pilot phases without valid from row %0d of a clearing write survive in STATUS, from row %0d in %s",
+             first_kept[4], first_kept[5], "INVALID_PILOT_COUNT");
+    for (int target = 0; target < 6; target += 2)
       if (first_kept[target + 1] != first_kept[target] + 1)
         fail($sformatf("%s keeps events from row %0d of the write, %s from row %0d", names[target + 1],
                        first_kept[target + 1], names[target], first_kept[target]));
-    if (first_kept[2] != first_kept[0])
-      fail($sformatf("STATUS.MISSING keeps events from row %0d of a clearing write, STATUS.RESTART from row %0d",
-                     first_kept[2], first_kept[0]));
+    for (int target = 2; target < 6; target += 2)
+      if (first_kept[target] != first_kept[0])
+        fail($sformatf("%s keeps events from row %0d of a clearing write, STATUS.RESTART from row %0d", names[target],
+                       first_kept[target], first_kept[0]));
   endtask
 
   // An event sets its sticky bit and counts in the same clk_sym cycle, and status crosses as one snapshot, so a
@@ -1528,6 +1600,70 @@ module jtr_tb;
     reg_write(CTRL_ADDRESS, 32'h0, OKAY, "disable after the races");
     quiet_from = cycle + 2;
     source = SRC_QUIET;
+  endtask
+
+  // The only clamp of case clamp_first is symbol 0 of its first pilot row, and ctl_clamp reports row P in cycle
+  // P + 7 + D, so STATUS.CLAMP is set 103 cycles after a restart strobe in that row would set STATUS.RESTART.
+  // The case is started so that the clamp falls at the given offset of an aligned write that clears CLAMP.
+  localparam int CLAMP_AFTER_RESTART = 103;
+
+  task automatic clamp_trial(input int offset, output bit kept);
+    real target;
+    longint base;
+    longint start;
+    int response;
+    int waits;
+    logic [31:0] value;
+    prepare_case("clamp_first");
+    do begin
+      target = align_time + race_trials * align_ns;
+      base = align_cycle + longint'(race_trials) * align_cycles;
+      race_trials++;
+      start = base + offset - CLAMP_AFTER_RESTART - first_strobe_row;
+    end while (start < cycle + 20 || target - now_ns() < 200.0);
+    start_case(1'b0, 1'b0, start);
+    #(target - now_ns());
+    if (cycle != base) fail($sformatf("aligned write in clk_sym cycle %0d, expected %0d", cycle, base));
+    ahb_transfer(1'b1, STATUS_ADDRESS, CLAMP_BIT, WORD, 1'b1, response, value, waits);
+    bus_idle();
+    if (response != OKAY) fail($sformatf("clearing write of STATUS.CLAMP answered %s", response_name(response)));
+    if (first_strobe_cycle != start + first_strobe_row)
+      fail($sformatf("clamp_first started its pilot row in cycle %0d, planned %0d", first_strobe_cycle,
+                     start + first_strobe_row));
+    wait (case_done);
+    wait_sym_cycle(last_row_cycle + LATENCY + 4);
+    if (out_count != out_expected)
+      fail($sformatf("case %s gave %0d valid outputs, the model %0d", case_name, out_count, out_expected));
+    wait_fab(STATUS_DELAY_CYCLES + 4);
+    reg_read(STATUS_ADDRESS, value, "STATUS after a clearing write of CLAMP");
+    kept = value[3];
+    reg_write(CTRL_ADDRESS, 32'h0, OKAY, "disable after a clamp trial");
+    frame_tracking = 1'b0;
+    quiet_from = cycle + 2;
+    monitor_mode = MON_NONE;
+    reg_poll(STATUS_ADDRESS, ENABLED_BIT, '0, "STATUS.ENABLED after a clamp trial");
+  endtask
+
+  // Setting wins for CLAMP as for the framing bits, so its clamp must survive from the same row of the write on.
+  task automatic test_clamp_race();
+    int low;
+    int high;
+    int offset;
+    bit kept;
+    low = -30;
+    high = 60;
+    for (int trial = 0; trial < 2 || high - low > 1; trial++) begin
+      offset = trial == 0 ? low : (trial == 1 ? high : (low + high) / 2);
+      clamp_trial(offset, kept);
+      if (trial == 0 && kept) fail("STATUS.CLAMP kept a clamp 30 rows ahead of its clearing write");
+      if (trial == 1 && !kept) fail("STATUS.CLAMP lost a clamp 60 rows after its clearing write");
+      if (trial >= 2 && kept) high = offset;
+      if (trial >= 2 && !kept) low = offset;
+    end
+    $display("framing: a clamp from row %0d of a clearing write survives in STATUS", high);
+    if (high != clamp_kept_restart)
+      fail($sformatf("STATUS.CLAMP keeps clamps from row %0d of a clearing write, STATUS.RESTART from row %0d", high,
+                     clamp_kept_restart));
   endtask
 
   // ENABLE RUN
