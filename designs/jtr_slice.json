@@ -58,7 +58,7 @@
       "+test=lanes",
       "+test=identity",
       "+test=framing",
-      "+test=gaps",
+      "+test=bist +fault=stuck1 +fault_slice=3 +fault_sram=X +fault_word=5 +fault_bit=7",
       "+test=enable",
       "+test=idle",
       "+test=bist",

@@ -218,6 +218,10 @@ module jtr_tb;
   int race_trials = 0;
   int clamp_kept_restart = 0;  // the row from which STATUS.RESTART outlives its clearing write
 
+  // MEMORY FAULT
+  bit memory_fault = 1'b0;  // the register file model was given a faulty cell
+  logic [31:0] bist_expected = BIST_DONE_ALL;
+
   // REPORTING
 
   task automatic fail(input string reason);
@@ -1861,16 +1865,17 @@ module jtr_tb;
       fail($sformatf("BIST_BUSY read low %0d clk_sym cycles after the start, the test takes %0d", cycle - started,
                      BIST_CYCLES));
     reg_poll(BIST_RESULT_ADDRESS, BIST_DONE_ALL, BIST_DONE_ALL, "BIST_RESULT done bits");
-    reg_expect(BIST_RESULT_ADDRESS, BIST_FIELDS, BIST_DONE_ALL, "BIST_RESULT fail bits");
+    reg_expect(BIST_RESULT_ADDRESS, BIST_FIELDS, bist_expected, "BIST_RESULT fail bits");
 
     // a write of START low keeps the result
     reg_write(BIST_ADDRESS, 32'h0, OKAY, "BIST.START low after the test");
-    reg_expect(BIST_RESULT_ADDRESS, ALL_BITS, BIST_DONE_ALL, "BIST_RESULT after a write of START low");
+    reg_expect(BIST_RESULT_ADDRESS, ALL_BITS, bist_expected, "BIST_RESULT after a write of START low");
     reg_hold(STATUS_ADDRESS, BIST_BUSY_BIT | ENABLED_BIT, '0, 12, "STATUS after a write of START low");
-    reg_expect(BIST_RESULT_ADDRESS, ALL_BITS, BIST_DONE_ALL, "BIST_RESULT after a write of START low");
+    reg_expect(BIST_RESULT_ADDRESS, ALL_BITS, bist_expected, "BIST_RESULT after a write of START low");
   endtask
 
-  // The second test starts after traffic, and its start clears the first one's result.
+  // The second test starts after traffic, and its start clears the first one's result. With a faulty cell the
+  // traffic is random and unchecked, since the faulty SRAM corrupts its lanes.
   task automatic test_bist();
     source = SRC_RANDOM;
     monitor_mode = MON_ANY;
@@ -1885,8 +1890,20 @@ module jtr_tb;
     reg_expect(BIST_RESULT_ADDRESS, ALL_BITS, '0, "BIST_RESULT before BIST");
     monitor_mode = MON_NONE;
     run_bist();
-    run_case("identity", 1'b1, 1'b0);
-    reg_expect(BIST_RESULT_ADDRESS, BIST_FIELDS, BIST_DONE_ALL, "BIST_RESULT kept after traffic");
+    if (memory_fault) begin
+      source = SRC_RANDOM;
+      monitor_mode = MON_ANY;
+      quiet_from = NEVER;
+      reg_write(CTRL_ADDRESS, 32'h1, OKAY, "enable for traffic between the tests");
+      wait_sym(1000);
+      reg_write(CTRL_ADDRESS, 32'h0, OKAY, "disable after traffic between the tests");
+      quiet_from = cycle + 2;
+      reg_poll(STATUS_ADDRESS, ENABLED_BIT, '0, "STATUS.ENABLED after traffic between the tests");
+      monitor_mode = MON_NONE;
+    end else begin
+      run_case("identity", 1'b1, 1'b0);
+    end
+    reg_expect(BIST_RESULT_ADDRESS, BIST_FIELDS, bist_expected, "BIST_RESULT kept after traffic");
     source = SRC_RANDOM;
     run_bist();
   endtask
@@ -2178,6 +2195,9 @@ module jtr_tb;
   end
 
   initial begin : main
+    string fault_kind;
+    string fault_sram;
+    int fault_slice;
     for (int index = 0; index < HISTORY; index++) begin
       history_valid[index] = 1'b0;
       history_accepted[index] = 1'b0;
@@ -2188,6 +2208,15 @@ module jtr_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", sym_period)) sym_period = 0.909;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($value$plusargs("fault=%s", fault_kind)) begin
+      memory_fault = 1'b1;
+      if (!$value$plusargs("fault_slice=%d", fault_slice) || !$value$plusargs("fault_sram=%s", fault_sram) ||
+          fault_slice < 0 || fault_slice > 7 || (fault_sram != "X" && fault_sram != "Y"))
+        fail("a memory fault needs +fault_slice=0 to 7 and +fault_sram=X or Y");
+      bist_expected[8 + 2 * fault_slice + (fault_sram == "Y" ? 1 : 0)] = 1'b1;
+      $display("test %s: %s fault in the %s SRAM of slice %0d, BIST_RESULT must read %s", test_name, fault_kind,
+               fault_sram, fault_slice, hex32(bist_expected));
+    end
     seed = seed + name_hash(test_name);
     void'($urandom(seed));
     fab_phase_ps = 100 + int'(seed % 1800);
@@ -2204,6 +2233,7 @@ module jtr_tb;
     else if (test_name == "lanes") begin
       run_case("lanes", 1'b0, 1'b1);
       if (!lane_figures_seen || lanes_rows_checked != out_expected) fail("the lane checks did not see every output row");
+      run_case("gaps", 1'b0, 1'b0);
     end
     else if (test_name == "identity") test_identity();
     else if (test_name == "framing") test_framing();
