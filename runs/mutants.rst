@@ -5,8 +5,9 @@ The sign-off draws 30 mutants over all modules and 20 in control logic at
 each level, and the draw did not move between the runs below. At d6eef20
 the bench caught 29 and 15 of them at the top and 27 and 16 at the slice
 (``signoff run signoff/jtr_top.toml --only mutants`` and the same for the
-slice). We answered the survivors with new checks in the bench, one proof,
-and a written reason where neither reaches. The design was not changed.
+slice). We answered the survivors in two rounds, with new checks in the
+bench, proofs, and a written reason where neither reaches. The design was
+not changed.
 
 Caught by new checks
 --------------------
@@ -31,6 +32,18 @@ Caught by new checks
      - lane 0 never reports a clamp
      - track run: case ``clamp_first``, whose only clamp is symbol 0 of its
        first pilot row
+   * - slice 103
+     - no element of the memory test reads
+     - memory fault run (``+test=bist`` with a stuck-at-1 cell at word 5,
+       bit 7 of slice 3's X SRAM): ``BIST_RESULT`` must read 0x000040FF
+       after both tests, and the mutant reads 0x000000FF
+
+The memory fault run uses the register file model's fault plusargs
+(``+fault=stuck1 +fault_slice=3 +fault_sram=X +fault_word=5
++fault_bit=7``). It replaces the gaps run in both bench lists, and the
+gaps case now follows the lanes case in the lanes run, so the bench stays
+at twelve runs. Between its two memory tests the traffic is random and
+unchecked, because the faulty SRAM corrupts slice 3's lanes.
 
 Proved equal in function
 ------------------------
@@ -47,6 +60,49 @@ It ends with SUCCESS. With ``-G SHIFTED_TERM=1`` the stuck bit moves to the
 shifted difference and the proof fails, as it must (taps 88, 98, -110,
 -59).
 
+Slice mutants 3 and 90 change only ``tap_valid`` and ``tap_data``, which
+reach nothing but the top's capture. The capture takes beat b of a slice
+when ``capture_beat[b]`` and ``tap_valid`` are high, and every such beat
+follows a counted strobe whose pilot flag reloads the beat count and the
+held lanes in both versions. The miter
+``tests/cases/proof_tap_stale_beats.sv`` holds the real ``jtr_framing`` and
+``jtr_tap``, the slice control registers between them (``slice_enable``,
+the slice's reset register, ``enable_q``, ``pilot_q``), and a second tap-off
+with the change. It requires both copies to agree on ``tap_valid`` at every
+capture beat and on ``tap_data`` where it is taken, and the slice gate to
+be open from the pilot row's input register on::
+
+    yosys -p "read_slang rtl/jtr_pkg.sv rtl/jtr_framing.sv rtl/jtr_tap.sv tests/cases/proof_tap_stale_beats.sv -G VARIANT=0 --top proof_tap_stale_beats; prep -top proof_tap_stale_beats; flatten; opt_clean; sat -tempinduct -prove same 1 -set-init-zero -maxsteps 40"
+
+``VARIANT=0`` (mutant 3, the beat count runs on through a disable or
+reset) and ``VARIANT=1`` (mutant 90, the pilot flag is kept while disabled)
+end with SUCCESS at induction length 6. ``VARIANT=2``, a pilot flag that
+clears while enabled, fails at step 6, as it must. The proof starts from
+zeros, as the sign-off's own proofs do, and leaves the reset, enable,
+``bist_busy``, valid, strobe and row inputs free in every cycle. The gated
+flops are clocked on every edge in the miter, which is enough because a
+captured beat depends only on gated edges at which the gate is proved
+open. The slice control registers are written out in the miter after
+``jtr_top`` and ``jtr_slice``, so a change to them there needs the miter
+changed too.
+
+Counters at their top
+---------------------
+
+The framing run drives a restart in every row until ``RESTART_COUNT``
+passes 65,535 and checks that it holds there. ``MISSING_COUNT`` and
+``INVALID_PILOT_COUNT`` count at most once per block, so the same run for
+them would take over two million cycles, and their counters cannot be
+written near the top because a write clears them. We proved instead, on
+``jtr_regs_sym`` itself and from any state, that counter 1 (missing) or 2
+(invalid pilot) at 0xFFFF stays there in the next cycle unless the reset
+or its own clearing write acts, whatever the event::
+
+    yosys -p "read_slang rtl/jtr_pkg.sv rtl/jtr_sync.sv rtl/jtr_cdc_responder.sv rtl/jtr_regs_sym.sv --top jtr_regs_sym; prep -top jtr_regs_sym; memory; flatten; async2sync; opt_clean; sat -seq 2 -set-at 1 reset 0 -set-at 1 count_clear[1] 0 -set-at 1 counts[1] 16'hffff -prove-skip 1 -prove counts[1] 16'hffff"
+
+Both counters end with SUCCESS. Without ``-set-at 1 count_clear[N] 0`` the
+proof fails, as it must, with the clearing write taking the counter to 0.
+
 Survivors
 ---------
 
@@ -59,48 +115,94 @@ Survivors
    * - top 15
      - the symbol side's copy of ``rst_fab_n`` is released one ``clk_sym``
        edge early
-     - Equal in function for a fabric reset of the stated length. Only the
-       hold of the configuration responder ends one edge earlier, and the
-       fabric side raises no request until its own port has left reset.
-       No proof was run (two clocks and a reset-length assumption).
+     - Equal in function for a fabric reset of the stated minimum length
+       (4 ``clk_fab`` cycles). Only ``config_clear`` ends one edge earlier,
+       and no configuration request can be served in that edge: a request
+       cut by the reset has fallen and been seen low during it, and a new
+       one needs the port's own synchronizer, a transfer and two
+       ``clk_sym`` stages. No proof was run, because it needs both clocks
+       and their ratio as assumptions.
    * - top 92
-     - the memory test's drain count starts at 1
-     - The test ends one cycle early and skips the check of its last read
-       (word 0 in the last element). It shows only with a fault there or by
-       timing ``BIST_BUSY`` to one ``clk_sym`` cycle, which the status copy
-       (up to 40 ``clk_fab`` cycles old) does not allow.
+     - the memory test's drain count starts at 1, so slice 3's test ends
+       one cycle early and skips the check of its last read
+     - Equal at the ports for every fault of the register file model. The
+       last read is word 0 in element 5 of the last background. Word 0 is
+       element 4's last write and element 5 writes nothing, so its state
+       at that read is the state that element 3's read of word 0 saw after
+       element 2's write of the same value, with the same transition. Any
+       stuck-at or coupling fault that fails the last read therefore
+       failed element 3's read of the same SRAM. ``BIST_BUSY`` falls when
+       all eight slices are done, so its timing does not move either.
+       Four fault runs at word 0 of slice 3's X SRAM (stuck at 1 and at 0,
+       an intra-word flip and a force from word 5) give the same result
+       with and without the mutant. Only ``sym_out_data`` while
+       ``sym_out_valid`` is low differs, which the specification leaves
+       free.
    * - top 104
      - the status acknowledge is held high while a request waits unserved
      - It differs only just after a symbol reset, when the synchronizer's
-       reset value reads a request. The one-cycle acknowledge meets a
-       fabric side that holds its request low, so at most the first
-       snapshot after the reset is later.
+       reset value reads a request. The acknowledge then rises for at most
+       two cycles while the fabric side is still held by ``sym_alive``, so
+       at most the first snapshot after the reset is later, which stays
+       within the 40 ``clk_fab`` cycles that reads may lag.
    * - top 109
      - slice 4's row flags clear while enabled, so slice 4 never reports
        a clamp
-     - A case that clamps in slice 4 alone needs mu out of range at
-       symbols 16 to 19 of a row and nowhere else. The spline bends too
-       slowly for an excursion that narrow unless its knots go far out of
-       range, and no such case was found.
-   * - slice 3
-     - the tap-off beat count is not cleared by a disable or reset
-     - Equal at the top's ports. The top captures a beat only 2 to 5 cycles
-       after a counted strobe, whose pilot restarts the beats first. No
-       proof was run.
-   * - slice 90
-     - ``pilot_q`` is not cleared while the slice is disabled
-     - Equal at the top's ports for the same reason as slice 3: a stale
-       pilot starts beats that no counted strobe asks for. No proof was
-       run.
+     - A case that clamps in slice 4 alone needs g0 of at least 4,080 at
+       symbols 16 to 19 of one row and below it everywhere else. For g0 to
+       fall by a whole unit within four symbols of its peak, the curvature
+       must reach 1/8 unit per symbol squared, which is A2 of about 65,000
+       in the Horner form. Knots that give that lie far outside the clamp
+       range, and their neighbouring rows clamp too. A flatter peak could
+       still give such a window at an exact rounding step of the Horner
+       evaluation, but no such case was found, and none was proved not to
+       exist.
    * - slice 99
      - the SRAM read enable stays high through the memory test
-     - Only extra reads during the test, whose data reach the slice output
-       while ``sym_out_valid`` is low. The sign-off's analysis of reads that
-       no output uses does not finish on this design.
-   * - slice 100, 103
-     - the last element writes, or no element reads
-     - Both change only what a faulty SRAM shows. They are left to the
-       memory test's fault-injection bench.
+     - The extra reads change no SRAM cell and no checked read, since each
+       check takes the read register three cycles after its own read. Four
+       fault runs (a stuck-at 0, an inversion coupling between words 9 and
+       3, a force inside word 0, and a force from word 127 to word 1, all
+       in slice 3's Y SRAM) give the same result with and without the
+       mutant. The extra data reaches ``sym_out_data`` only while
+       ``sym_out_valid`` is low.
+   * - slice 100
+     - the last element writes too
+     - Element 5 then writes back the value it has just read. With a
+       fault-free SRAM nothing changes. A write of the value a cell holds
+       makes no transition, so no coupling fires. Where the read was wrong,
+       the same SRAM has already failed, and element 0 of the next
+       background overwrites every word. The same four fault runs as for
+       slice 99 give the same result with and without the mutant.
+
+The fault runs against mutants 92, 99 and 100 were made with the sign-off's
+mutated designs in a scratch build, with ``+signoff_mutant=N`` and the
+register file model's fault plusargs on ``+test=bist``. They are evidence
+for the reasons above, not proofs.
+
+Request races added with these checks
+-------------------------------------
+
+The framing run now also races a clearing write against a pilot phase
+without valid, which sets ``STATUS.INVALID_PILOT`` and counts in
+``INVALID_PILOT_COUNT``, and a write of 1 to ``STATUS.CLAMP`` against a
+clamp. The clamp comes from case ``clamp_first``, started so that its only
+clamp is reported 103 cycles after a restart strobe in the same row would
+be (``ctl_clamp`` in cycle P + 7 + D). The run prints::
+
+    framing: restarts from row 5 of a clearing write survive in STATUS, from row 6 in RESTART_COUNT
+    framing: missing pilots from row 5 of a clearing write survive in STATUS, from row 6 in MISSING_COUNT
+    framing: pilot phases without valid from row 5 of a clearing write survive in STATUS, from row 6 in INVALID_PILOT_COUNT
+    framing: a clamp from row 5 of a clearing write survives in STATUS
+
+Every sticky bit therefore keeps an event from the cycle of its clearing
+write on (setting wins), and every counter clears an event in that cycle
+(clearing wins), as the interface specifies.
+
+The idle run now also checks the test-mode bypass of ``rst_sym_n``. After
+a reset of minimum length ending at four phases of ``clk_fab``, a symbol
+write is first taken at ``clk_fab`` edge 3, 3, 3 and 4 in functional mode
+and at edge 2, 2, 2 and 3 in test mode.
 
 Figures
 -------
@@ -118,7 +220,12 @@ Figures
      - 15 of 20
      - 100%
      - 99.6%
-   * - top, after
+   * - top, 81df739
+     - 29 of 30
+     - 17 of 20
+     - 100% (723)
+     - 100% (229)
+   * - top, 89e4650
      - 29 of 30
      - 17 of 20
      - 100% (723)
@@ -128,14 +235,27 @@ Figures
      - 16 of 20
      - 100%
      - 100%
-   * - slice, after
+   * - slice, 81df739
      - 28 of 30
      - 16 of 20
      - 100% (226)
      - 100% (50)
+   * - slice, 89e4650
+     - 28 of 30
+     - 17 of 20
+     - 100% (226)
+     - 100% (50)
 
-The figures after come from ``signoff run ... --only bench,coverage,mutants``
-on both levels at 81df739, where every bench run passed. Slice mutant 17
-still counts as a survivor there, since the sign-off does not read our
-proof. Gate-level simulation was not run with the new runs. The top's bench
-runs take about 2 s together at RTL.
+Each row comes from ``signoff run ... --only bench,coverage,mutants -j 3``
+at that commit, where every bench run passed. The sign-off does not read
+our proofs, so slice mutants 3, 17 and 90 still count as survivors there.
+
+Not done
+--------
+
+- No proof for top 15 and top 104. Both need a model of the two clocks.
+- No case for top 109.
+- Gate-level simulation was not run with the new runs.
+- The fault runs against mutants 92, 99 and 100 cover six faults, not the
+  fault model's whole space, and the argument for each is written, not
+  proved.
