@@ -715,9 +715,85 @@ cells).
   power, so power analysis reads a copy of the SRAM view without its
   internal power.
 * In the top's IR run every slice instance draws the slice's own
-  power-virus power at its M6 pins, so the top's grid carries the current of
-  all eight slices and their SRAMs. The run's total current must equal the
-  sum of the levels.
+  power-virus power, so the top's grid carries the current of all eight
+  slices and their SRAMs. The run's total current must equal the sum of the
+  levels. The solver ties a slice's current to one node on each of its M6
+  pins, on the slice's vertical centre line, so the M7 straps beside that
+  line carry most of it and the drop read at a slice's centre is higher than
+  the grid would give with the current spread along the pins
+  (``runs/ir_repair.rst``).
 
-The base grids are set at floorplan and never thinned. Hot spots found in
-the first IR map are repaired with local straps and vias only.
+The base grids are set at floorplan and never thinned. Hot spots are
+repaired with local straps and vias only, in a stage of each level's layout
+after its ECO (``flow/jtr_slice/ir_repair.tcl`` for the slice; the top's
+stage is designed in ``runs/ir_repair.rst``).
+
+Hot spots
+~~~~~~~~~
+
+A hot spot is a region whose drop at the power-virus power, times 1.25, is
+above three quarters of its level's share. The last quarter is kept for what
+the analysis cannot see: the SRAM power is an estimate from an abstract
+model, and the activity is one workload's average over its window. The
+thresholds at the power-virus power itself, on a 0.7 V supply, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share at 1.25 x
+     - hot above (at 1 x)
+     - region
+   * - slice
+     - 0.5%
+     - 0.75 x 0.5% / 1.25 = 0.30%, 2.10 mV
+     - a 5.4 um square, one M5 and M6 strap pitch
+   * - top
+     - 1.9%
+     - 0.75 x 1.9% / 1.25 = 1.14%, 7.98 mV
+     - a 6.4 um square, one M8 and M9 strap pitch
+
+A region's drop is the worst drop of the cells in it. Cells inside a
+register file's outline are fed by that file's own grid and do not count.
+
+Repair
+~~~~~~
+
+In the slice, every hot region gets one M5 strap pair of the core's shape
+(VSS west of VDD, each 0.12 um wide, 0.072 um apart). It stands midway
+between the M5 straps on either side of the region's worst cell, or between
+the last strap and the core's edge, and reaches one strap pitch beyond the
+region at both ends, so that it crosses an M6 strap of each net there. It
+takes the core grid's via stacks down to every M2 rail of its net that it
+crosses and a V5 via up to every M6 strap of its net, and it stops 2 um
+short of a register file. Pairs in the same gap merge. A pair takes 0.312 um
+of M5, about seven of the 112 M5 tracks (48 nm pitch) of its gap, along its
+length, and at every rail a V2 to V4 stack, which blocks M3 and M4 for about
+0.1 um. Nothing is added over a register file, where the buses and the SRAM
+pins need M4 to M6.
+
+At the top, M8 and M9 carry supply only, so a repair there takes no
+signal track. A hot region gets local M8 straps of 0.6 um in the 1.6 um gaps
+of the mesh (0.5 um from the mesh's straps, the kit's spacing for metal
+wider than 0.5 um), each with V8 up to the M9 straps of its net at a cut
+pitch of 0.114 um and V7 down to the M7 straps of its net that it crosses.
+New M7 straps would take the top's only signal layer over the slices, so
+M7 is added nowhere, and the top's repair needs no reroute.
+
+In the slice, the new straps block signal wires, so no cell moves and the
+slice is routed again as in its ECO stage, from a fresh global route with
+every signal wire removed. Routing only the nets that meet a new strap left
+the detailed router with close to a million violations. The stage reads the
+power-virus IR again with the same instance powers and reports setup at SS
+and hold at FF before and after the reroute, which must keep every timing
+target.
+
+The stage's own instance powers come from the workload's register activity
+(the RTL run of the bench) at the typical corner, propagated by OpenSTA
+through the logic. OpenSTA adds the toggle densities of an XOR's inputs, so
+along the Farrow and spline adder trees the propagated density exceeds what
+a run without delays can show. The stage therefore cuts every propagated
+density to 2 min(p, 1 - p) toggles a cycle, where p is the net's share of
+time at 1. This bound still reads more power than sign-off's gate-level
+activity (46.1 mW for the slice against 33.0 mW), so the stage's worst drop
+lies above sign-off's on the same database (2.30 mV against 1.79 mV VDD).
