@@ -134,9 +134,9 @@ $(1)-detail-route: $(1)-global-route
 	    --inputs $(2)/global_route.odb flow/detail_route.tcl flow/cell_edits.tcl $$(COMMON_TCL) \
 	    -- env LEVEL=$(4) $$(OPENROAD) flow/detail_route.tcl
 
-$(1)-eco: $(1)-detail-route
+$(1)-eco: $(1)-$(6)
 	$$(STAGE) $(1)-eco --log $(2)/logs/12_eco.log --outputs $(2)/eco.odb \
-	    --inputs $(2)/route.odb $$($(1)_ECO) flow/cell_edits.tcl $$(COMMON_TCL) $(3) \
+	    --inputs $(2)/$(9) $$($(1)_ECO) flow/cell_edits.tcl $$(COMMON_TCL) $(3) \
 	    -- env LEVEL=$(4) $$(firstword $$($(1)_ECO)) $$(or $$($(1)_ECO_OPENROAD),$$(OPENROAD))
 
 $(1)-finish: $(1)-$(7)
@@ -190,8 +190,8 @@ top_ECO := flow/jtr_top/eco.sh flow/jtr_top/eco.tcl
 # it runs on twelve, pinned like every other stage.
 TOP_ECO_CPUS ?= 0-11
 top_ECO_OPENROAD := taskset -c $(TOP_ECO_CPUS) openroad -no_init -threads 12 -exit
-$(eval $(call layout_stages,slice,$(SLICE),$(SLICE_SDC),jtr_slice,,,eco,eco.odb))
-$(eval $(call layout_stages,top,$(TOP),$(TOP_SDC) $(SLICE_VIEWS),jtr_top,$(SLICE)/final.gds $(SLICE)/jtr_slice.lef,,eco-vt,eco_vt.odb))
+$(eval $(call layout_stages,slice,$(SLICE),$(SLICE_SDC),jtr_slice,,ir-repair,eco,eco.odb,ir_repair.odb))
+$(eval $(call layout_stages,top,$(TOP),$(TOP_SDC) $(SLICE_VIEWS),jtr_top,$(SLICE)/final.gds $(SLICE)/jtr_slice.lef,detail-route,eco-vt,eco_vt.odb,route.odb))
 
 # After the top's ECO rounds, threshold swaps chosen on the flat timing of the whole block (data
 # paths, then the clock buffers of the paths that still miss) and on the top's own timing
@@ -248,7 +248,7 @@ own-checks:
 
 .PHONY: signoff own-checks
 
-include mk/checks.mk mk/scan.mk
+include mk/checks.mk mk/scan.mk mk/ir.mk
 
 # CHECKS
 bench:

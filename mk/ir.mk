@@ -1,18 +1,31 @@
 # IR HOT-SPOT REPAIR
-# The slice's stage sits between its ECO and its finish stage. Its hot-spot threshold is the
-# locked share of the level (ir_drop_pct) at 1.25 times the power-virus power, of which three
-# quarters may be used. Instance powers come from the workload activity of the slice that
-# sign-off names (gen_slice[0]), in the table that make check-idle-power writes. That check needs
-# the top's final netlist, so a build from a clean checkout must run the activity part first.
-IR_ACTIVITY ?= $(CHECK_SCRATCH)/idle_power/workload_slice0.txt
+# The slice's stage sits between its detailed route and its ECO, which repairs the timing of the
+# wires that the new straps displace. Its hot-spot threshold is three quarters of the level's
+# locked share of the limit (ir_drop_pct) at 1.25 times the power-virus power. Instance powers come
+# from the workload run's activity of the slice that sign-off names (gen_slice[0]), from the RTL
+# bench, so the stage needs no final netlist.
+ACTIVITY_DIR := build/activity
+IR_ACTIVITY := $(ACTIVITY_DIR)/workload_slice0.txt
+BENCH_FILES := $(shell python3 -c "import json; print(*json.load(open('design.json'))['bench']['files'])")
+SLICE_SCOPES := $(foreach index,0 1 2 3 4 5 6 7,gen_slice[$(index)]/u_slice)
+
+ir-activity:
+	$(STAGE) ir-activity --log $(ACTIVITY_DIR)/logs/activity.log \
+	    --outputs $(ACTIVITY_DIR)/workload_top.txt $(foreach index,0 1 2 3 4 5 6 7,$(ACTIVITY_DIR)/workload_slice$(index).txt) \
+	    --inputs $(TOP_RTL) $(BENCH_FILES) $(wildcard tb/vectors/*) tb/fakeregfile_128x64.sv tb/cells/ICGx2_ASAP7_75t_L.v \
+	        scripts/own_idle_power.sh scripts/own_activity.py \
+	    -- env ACTIVITY_ONLY=1 SLICE_SCOPES="$(SLICE_SCOPES)" THREADS=$(THREADS) PERIOD_NS=0.909 \
+	        WORKLOAD_PLUSARGS=+test=workload BENCH_DIR=$(ACTIVITY_DIR)/bench SCRATCH=$(ACTIVITY_DIR) \
+	        $(PINNED) scripts/own_idle_power.sh
+
 IR_SLICE_ENV := LEVEL=jtr_slice IR_ACTIVITY=$(IR_ACTIVITY) \
     IR_SHARE_PCT=$(shell sed -n 's/^ir_drop_pct = //p' signoff/jtr_slice.limits.toml) IR_HOT_FRACTION=0.75 \
     IR_VIRUS_SCALE=1.25 IR_MACRO_MW=1.5 IR_PERIOD_NS=0.909 \
     IR_STA="$(PINNED) sta -no_init -no_splash -threads $(THREADS) -exit" IR_OPENROAD="$(OPENROAD)"
 
-slice-ir-repair: slice-eco
-	$(STAGE) slice-ir-repair --log $(SLICE)/logs/12_ir_repair.log --outputs $(SLICE)/ir_repair.odb \
-	    --inputs $(SLICE)/eco.odb $(IR_ACTIVITY) flow/jtr_slice/ir_repair.tcl flow/ir_common.tcl \
-	        flow/ir_analyze.tcl flow/ir_power.tcl scripts/own_liberty.tcl $(COMMON_TCL) $(SLICE_SDC) \
+slice-ir-repair: slice-detail-route ir-activity
+	$(STAGE) slice-ir-repair --log $(SLICE)/logs/11_ir_repair.log --outputs $(SLICE)/ir_repair.odb \
+	    --inputs $(SLICE)/route.odb $(IR_ACTIVITY) flow/jtr_slice/ir_repair.tcl flow/ir_common.tcl \
+	        flow/ir_analyze.tcl flow/ir_power.tcl flow/cell_edits.tcl scripts/own_liberty.tcl $(COMMON_TCL) $(SLICE_SDC) \
 	    -- env $(IR_SLICE_ENV) $(OPENROAD) flow/jtr_slice/ir_repair.tcl
-.PHONY: slice-ir-repair
+.PHONY: ir-activity slice-ir-repair

@@ -7,9 +7,13 @@ fail() {
   exit 1
 }
 
-for file in "$TOP_NETLIST" "$SLICE_NETLIST" "$TOP_SPEF" "$SLICE_SPEF" "$SLICE_LIBERTY"; do
-  [ -f "$file" ] || fail "$file does not exist"
-done
+# With ACTIVITY_ONLY set, the script stops after the workload run's activity tables, for the IR
+# repair stages, which run before any final netlist exists; SLICE_SCOPES then names the slices.
+if [ -z "${ACTIVITY_ONLY:-}" ]; then
+  for file in "$TOP_NETLIST" "$SLICE_NETLIST" "$TOP_SPEF" "$SLICE_SPEF" "$SLICE_LIBERTY"; do
+    [ -f "$file" ] || fail "$file does not exist"
+  done
+fi
 mkdir -p "$SCRATCH" "$BENCH_DIR"
 rm -f "$SCRATCH"/*.txt "$SCRATCH"/*.saif
 
@@ -71,18 +75,26 @@ log=$SCRATCH/workload_end.log
 run_bench "$WORKLOAD_PLUSARGS" +to_ns=$end +activity=$SCRATCH/workload_end.saif
 log=$SCRATCH/workload_start.log
 run_bench "$WORKLOAD_PLUSARGS" +to_ns=$start +activity=$SCRATCH/workload_start.saif
-log=$SCRATCH/idle_end.log
-run_bench "$IDLE_PLUSARGS" +activity=$SCRATCH/idle_end.saif
-log=$SCRATCH/idle_start.log
-run_bench "$IDLE_PLUSARGS" +to_ns=$IDLE_FROM_NS +activity=$SCRATCH/idle_start.saif
+runs=workload
+if [ -z "${ACTIVITY_ONLY:-}" ]; then
+  log=$SCRATCH/idle_end.log
+  run_bench "$IDLE_PLUSARGS" +activity=$SCRATCH/idle_end.saif
+  log=$SCRATCH/idle_start.log
+  run_bench "$IDLE_PLUSARGS" +to_ns=$IDLE_FROM_NS +activity=$SCRATCH/idle_start.saif
+  runs="workload idle"
+fi
 
 # ACTIVITY TABLES
 # One table for the top and one for each slice instance, whose names in the top's netlist are the
 # RTL scopes of the bench.
-slices=$(grep -E "^\s*$SLICE_DESIGN\s" "$TOP_NETLIST" | awk '{print $2}' | sed -e 's/^\\//' -e 's/\./\//g')
-[ -n "$slices" ] || fail "$TOP_NETLIST holds no instance of $SLICE_DESIGN"
+if [ -n "${SLICE_SCOPES:-}" ]; then
+  slices=$SLICE_SCOPES
+else
+  slices=$(grep -E "^\s*$SLICE_DESIGN\s" "$TOP_NETLIST" | awk '{print $2}' | sed -e 's/^\\//' -e 's/\./\//g')
+  [ -n "$slices" ] || fail "$TOP_NETLIST holds no instance of $SLICE_DESIGN"
+fi
 scope=own_activity/bench/dut
-for run in workload idle; do
+for run in $runs; do
   arguments="--scope $scope=$SCRATCH/${run}_top.txt"
   index=0
   for slice in $slices; do
@@ -92,6 +104,10 @@ for run in workload idle; do
   python3 scripts/own_activity.py --to-end "$SCRATCH/${run}_end.saif" --to-start "$SCRATCH/${run}_start.saif" $arguments \
     || fail "no activity tables for the $run run"
 done
+if [ -n "${ACTIVITY_ONLY:-}" ]; then
+  echo "ACTIVITY: tables of the workload run in $SCRATCH"
+  exit 0
+fi
 
 # POWER
 # OpenSTA takes the activity of every register and macro output and of every input from the RTL

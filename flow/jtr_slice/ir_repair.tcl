@@ -2,14 +2,14 @@ source flow/libraries.tcl
 source flow/ir_common.tcl
 source flow/cell_edits.tcl
 set work build/$level/ir_repair
-foreach file [list build/$level/eco.odb $::env(IR_ACTIVITY)] {
+foreach file [list build/$level/route.odb $::env(IR_ACTIVITY)] {
     if {![file exists $file]} {
         error "IR REPAIR FAIL: $file does not exist"
     }
 }
 file delete -force $work
 file mkdir $work
-read_db build/$level/eco.odb
+read_db build/$level/route.odb
 source flow/settings.tcl
 set ::clock_tree_built 1
 read_sdc flow/$level/func.sdc
@@ -28,7 +28,7 @@ set power_table [ir_instance_power $work/before.v $work/before.spef flow/$level/
 # The slice is fed over its M6 supply pins, as sign-off feeds it. The same instance powers serve
 # both analyses.
 set supply 0.7
-set before [ir_analyze before build/$level/eco.odb $power_table $supply $work]
+set before [ir_analyze before build/$level/route.odb $power_table $supply $work]
 
 # HOT SPOTS
 # A tile is one M5 strap pitch square. It is hot when its worst drop, scaled to 1.25 times the
@@ -190,19 +190,22 @@ foreach strap $straps {
 # Routing only the nets whose guides met a new strap, on their old guides after an incremental
 # global route, left the detailed router with 897,029 violations at 70% of its first pass. Every
 # signal wire is therefore removed and the slice is routed again from a fresh global route, as its
-# ECO stage does. The cells do not move.
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# ECO stage does. The cells do not move. The ECO stage that follows repairs the timing of the new
+# wires.
+if {[llength $straps]} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
+    adjust_routing_layers $max_routing_layer
+    global_route -congestion_iterations 50 -congestion_report_file $work/congestion.rpt
+    detailed_route -output_drc $work/route_drc.rpt -droute_end_iter 64 -verbose 1
+    if {![design_is_routed]} {
+        error "IR REPAIR FAIL: nets remain unrouted"
+    }
+    global_connect
 }
-adjust_routing_layers $max_routing_layer
-global_route -congestion_iterations 50 -congestion_report_file $work/congestion.rpt
-detailed_route -output_drc $work/route_drc.rpt -droute_end_iter 64 -verbose 1
-if {![design_is_routed]} {
-    error "IR REPAIR FAIL: nets remain unrouted"
-}
-global_connect
 write_db build/$level/ir_repair.odb
 
 # TIMING AND IR AFTER
