@@ -32,6 +32,11 @@ if {$layers == 0} {
     fail "no layer resistance in the platform's setRC.tcl"
 }
 
+# The kit gives M8 and M9 no resistance. They take M7's sheet resistance, as in sign-off.
+foreach name {M8 M9} {
+    [$tech findLayer $name] setResistance [[$tech findLayer M7] getResistance]
+}
+
 # SUPPLIES AND LOAD
 set_pdnsim_net_voltage -net VDD -voltage $::env(SUPPLY)
 set_pdnsim_net_voltage -net VSS -voltage 0
@@ -51,8 +56,41 @@ if {$loaded != [dict size $watts]} {
     fail "$loaded of [dict size $watts] instances of the power table are in the database"
 }
 
+# SOURCES
+# With a source table, a rail's own pins become plain wires and the table's boxes its only pins.
+if {$::env(SOURCES) ne ""} {
+    set stream [open $::env(SOURCES)]
+    set sources [split [string trim [read $stream]] \n]
+    close $stream
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        set wire [odb::dbSWire_create $net ROUTED]
+        foreach port [$net getBTerms] {
+            foreach pin [$port getBPins] {
+                foreach box [$pin getBoxes] {
+                    odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+                }
+                odb::dbBPin_destroy $pin
+            }
+        }
+        set pin [odb::dbBPin_create [odb::dbBTerm_create $net ir_source_$net_name]]
+        set count 0
+        foreach source $sources {
+            lassign $source source_net layer left bottom right top
+            if {$source_net eq $net_name} {
+                odb::dbBox_create $pin [$tech findLayer $layer] $left $bottom $right $top
+                incr count
+            }
+        }
+        if {$count == 0} {
+            fail "$::env(SOURCES) has no source of $net_name"
+        }
+        $pin setPlacementStatus FIRM
+    }
+}
+
 # SOLVE
-# Each rail is fed over its own supply pins.
+# Each rail is fed over its own supply pins or its sources.
 foreach net {VDD VSS} {
     analyze_power_grid -net $net -voltage_file $::env(STEM)_$net.voltage.csv
 }

@@ -14,13 +14,14 @@ proc ir_timing {spef} {
 }
 
 # Each instance's power-virus power from the workload activity at the typical corner, in
-# OpenSTA (flow/ir_power.tcl).
-proc ir_instance_power {netlist spef sdc activity work} {
+# OpenSTA (flow/ir_power.tcl). Blocks is a list of {master liberty watts} for hardened blocks,
+# which draw the given power.
+proc ir_instance_power {netlist spef sdc activity work {blocks {}}} {
     set table $work/instance_power.txt
     set log $work/instance_power.log
     set command [list env LEVEL=$::level NETLIST=$netlist SPEF=$spef SDC=$sdc ACTIVITY=$activity \
         LIBERTY_SCRATCH=$work/liberty MACRO_MW=$::env(IR_MACRO_MW) PERIOD_NS=$::env(IR_PERIOD_NS) \
-        POWER_TABLE=$table {*}$::env(IR_STA) flow/ir_power.tcl]
+        POWER_TABLE=$table BLOCKS=$blocks {*}$::env(IR_STA) flow/ir_power.tcl]
     if {[catch {exec {*}$command > $log 2>@1}] || ![file exists $table]} {
         error "IR REPAIR FAIL: the power session did not finish, see $log"
     }
@@ -31,13 +32,14 @@ proc ir_instance_power {netlist spef sdc activity work} {
 }
 
 # Static IR of both rails of a database, solved in a session of its own (flow/ir_analyze.tcl)
-# because the flow's wire settings would take the place of the layers' sheet resistance. The result
-# is a dict by net of {instance x y drop} lists, drops in volts and places in database units, read
-# from the solver's own tables (TAG_NET.voltage.csv).
-proc ir_analyze {tag odb power_table supply work} {
+# because the flow's wire settings would take the place of the layers' sheet resistance. A net is
+# fed over its pins, or at the boxes of a source table (lines of net, layer and box in database
+# units). The result is a dict by net of {instance x y drop} lists, drops in volts and places in
+# database units, read from the solver's own tables (TAG_NET.voltage.csv).
+proc ir_analyze {tag odb power_table supply work {sources {}}} {
     set log $work/${tag}_ir.log
     set command [list env ODB=$odb POWER_TABLE=$power_table SUPPLY=$supply STEM=$work/$tag \
-        {*}$::env(IR_OPENROAD) flow/ir_analyze.tcl]
+        SOURCES=$sources {*}$::env(IR_OPENROAD) flow/ir_analyze.tcl]
     if {[catch {exec {*}$command > $log 2>@1}]} {
         error "IR REPAIR FAIL: the $tag IR session failed, see $log"
     }
@@ -46,6 +48,11 @@ proc ir_analyze {tag odb power_table supply work} {
     close $stream
     if {![string match "*IR ANALYSIS DONE*" $text]} {
         error "IR REPAIR FAIL: the $tag IR session did not finish, see $log"
+    }
+
+    # The solver puts a source of its own where none of the given ones covers a node of its grid.
+    if {[regexp {PSM-007[123]\]} $text]} {
+        error "IR REPAIR FAIL: the $tag IR session found no grid node under a source, see $log"
     }
     foreach line [regexp -all -inline -line {^(?:Net|Worstcase IR drop|Percentage drop) *: .*$} $text] {
         puts "IR $tag $line"

@@ -13,6 +13,14 @@ foreach name {NETLIST SPEF SDC ACTIVITY} {
 suppress_msg 1212
 source scripts/own_liberty.tcl
 own_read_liberty typical $::env(LIBERTY_SCRATCH)
+set blocks {}
+foreach {master liberty watts} $::env(BLOCKS) {
+    if {![file exists $liberty]} {
+        fail "$liberty does not exist"
+    }
+    read_liberty $liberty
+    dict set blocks $master $watts
+}
 read_verilog $::env(NETLIST)
 link_design $::env(LEVEL)
 read_spef $::env(SPEF)
@@ -21,8 +29,9 @@ source $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # ACTIVITY
-# Register and register-file outputs and the inputs take the workload's activity by their RTL
-# names, keyed as in scripts/own_power.tcl. OpenSTA propagates it through the logic between them.
+# Register, register-file and block outputs and the inputs take the workload's activity by their
+# RTL names, keyed as in scripts/own_power.tcl. OpenSTA propagates it through the logic between
+# them.
 proc key {name} {
     return [string map {. /} [string map {\\ {}} $name]]
 }
@@ -38,7 +47,7 @@ set annotated 0
 set missing 0
 foreach cell [get_cells *] {
     set name [get_full_name $cell]
-    set macro [get_property $cell is_memory]
+    set macro [expr {[get_property $cell is_memory] || [dict exists $blocks [get_property $cell ref_name]]}]
     if {!$macro && ![regsub {\$_[A-Z0-9_]+_$} $name {} base]} {
         continue
     }
@@ -97,7 +106,8 @@ foreach {pin bound duty} $bounds {
 puts "[expr {[llength $bounds] / 3}] propagated densities cut to the zero-delay bound"
 
 # INSTANCE POWER
-# A register file counts the fixed power-virus figure in place of its view's internal power.
+# A register file counts the fixed power-virus figure in place of its view's internal power, and a
+# block the power given for it.
 set macro_watts [expr {$::env(MACRO_MW) * 1e-3}]
 set scene [sta::cmd_scene]
 set table [open $::env(POWER_TABLE).part w]
@@ -109,6 +119,8 @@ foreach inst [sta::network_leaf_instances] {
     set watts [lindex [sta::instance_power $inst $scene] 3]
     if {[get_property $inst is_memory]} {
         set watts $macro_watts
+    } elseif {[dict exists $blocks [get_property $inst ref_name]]} {
+        set watts [dict get $blocks [get_property $inst ref_name]]
     }
     puts $table "[string map {\\ {}} [get_full_name $inst]] $watts"
     set total [expr {$total + $watts}]

@@ -29,3 +29,33 @@ slice-ir-repair: slice-detail-route ir-activity
 	        flow/ir_analyze.tcl flow/ir_power.tcl flow/cell_edits.tcl scripts/own_liberty.tcl $(COMMON_TCL) $(SLICE_SDC) \
 	    -- env $(IR_SLICE_ENV) $(OPENROAD) flow/jtr_slice/ir_repair.tcl
 .PHONY: ir-activity slice-ir-repair
+
+# The top's stage sits between its threshold swaps and its finish. Its local straps are on M8, which
+# carries no signal, so it routes nothing. The top's own cells take the workload activity of the
+# top; each slice draws the power of the slice's own sign-off run, as sign-off's top run loads it,
+# and the grid is fed at the bump points of the top's sign-off configuration.
+IR_TOP_ACTIVITY := $(ACTIVITY_DIR)/workload_top.txt
+IR_SLICE_REPORT := build/signoff/jtr_slice/report.json
+IR_TOP_ENV := LEVEL=jtr_top IR_ACTIVITY=$(IR_TOP_ACTIVITY) IR_SOURCES=signoff/jtr_top.toml \
+    IR_SLICE_REPORT=$(IR_SLICE_REPORT) \
+    IR_SHARE_PCT=$(shell sed -n 's/^ir_drop_pct = //p' signoff/jtr_top.limits.toml) IR_HOT_FRACTION=0.75 \
+    IR_VIRUS_SCALE=1.25 IR_MACRO_MW=1.5 IR_PERIOD_NS=0.909 \
+    IR_STA="$(PINNED) sta -no_init -no_splash -threads $(THREADS) -exit" IR_OPENROAD="$(OPENROAD)"
+
+top-ir-repair: top-eco-vt ir-activity
+	$(STAGE) top-ir-repair --log $(TOP)/logs/12_ir_repair.log --outputs $(TOP)/ir_repair.odb \
+	    --inputs $(TOP)/eco_vt.odb $(IR_TOP_ACTIVITY) $(IR_SLICE_REPORT) signoff/jtr_top.toml \
+	        flow/jtr_top/ir_repair.tcl flow/ir_common.tcl flow/ir_analyze.tcl flow/ir_power.tcl \
+	        scripts/own_liberty.tcl $(COMMON_TCL) $(TOP_SDC) $(SLICE)/final.gds $(SLICE_VIEWS) \
+	    -- env $(IR_TOP_ENV) $(OPENROAD) flow/jtr_top/ir_repair.tcl
+.PHONY: top-ir-repair
+
+# The stage must stop on a bump point that lies on a strap of the other net, before it empties its
+# work folder.
+top-ir-repair-bad:
+	mkdir -p $(TOP)/logs
+	! env $(IR_TOP_ENV) IR_SOURCES=tests/cases/ir_top_source_off_strap.toml \
+	    $(OPENROAD) flow/jtr_top/ir_repair.tcl > $(TOP)/logs/12_ir_repair_bad.log 2>&1
+	grep -q "IR REPAIR FAIL: the source VDD M9 (9.08, 17.712) lies on no M9 strap of VDD" $(TOP)/logs/12_ir_repair_bad.log
+	@echo "top-ir-repair-bad: the stage failed on its bad case"
+.PHONY: top-ir-repair-bad
