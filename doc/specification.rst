@@ -725,8 +725,8 @@ cells).
 
 The base grids are set at floorplan and never thinned. Hot spots are
 repaired with local straps and vias only, in a stage of each level's layout
-after its ECO (``flow/jtr_slice/ir_repair.tcl`` for the slice; the top's
-stage is designed in ``runs/ir_repair.rst``).
+after its ECO (``flow/jtr_slice/ir_repair.tcl`` for the slice, and
+``flow/jtr_top/ir_repair.tcl`` for the top, after its threshold swaps).
 
 Hot spots
 ~~~~~~~~~
