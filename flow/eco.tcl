@@ -40,8 +40,9 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_c
 # a fresh global route. The second round repeats this where the first leaves a miss; what it leaves
 # stands.
 # Hold inside a slice read 4 to 6 ps worse in the flat timing of the whole block than in the slice's
-# own timing (tenth pass), so the rounds hold it at 12 ps.
-set hold_margin 12.0
+# own timing (tenth pass), so the rounds hold it at 8 ps. The earlier repairs leave most endpoints
+# at 8 to 16 ps: a margin of 12 ps took 2,149 delay cells, one of 8 ps takes about 300.
+set hold_margin 8.0
 remove_fillers
 global_route -start_incremental
 set feed_changes [retune_latch_feed eco$round]
