@@ -168,4 +168,26 @@ runs (view probe, IR maps, flat timing).
        the clock pin; each check is read at the budget's worst slew, and the
        views carry the budget as ``max_transition``.
      - the top's sign-off (electrical, on the slice pins); ``check-views``
+   * - 18
+     - The IR maps before and after hot-spot repair came from different
+       layouts (the first slice map at 994fb04 against the fourth slice's,
+       the top's second pass against its sixth), so they show the passes'
+       differences, not a repair.
+     - medium
+     - A repair stage at each level solves the power-virus IR of one
+       database before and after its local straps, with the same instance
+       powers, and draws both maps on one scale.
+     - ``runs/ir_repair.rst``; ``make slice-ir-repair``,
+       ``make top-ir-repair``
+   * - 19
+     - Flat timing of the tenth pass passed by +1.9 ps of setup at SS
+       (``west_data[450]`` into slice 3) and +0.9 ps of hold at FF inside
+       slice 4, whose own sign-off read +4.8 ps: hold inside a slice reads
+       4 to 6 ps worse flat than alone, and the top closed the input path on
+       a view that read it 26 ps too good.
+     - medium
+     - The slice's ECO rounds hold hold at 8 ps; the top is rebuilt on the
+       moved views, whose input checks carry the derate and the slew budget.
+     - ``make check-flat-timing`` on the rebuilt top (open, see
+       ``signoff/pending``)
 

@@ -11,9 +11,12 @@ the specification. These notes give what the chip needs beyond that.
 
 Every figure below names the run it comes from. Unless a row says
 otherwise, the layout is the tenth pass of the top on the fourth slice
-(``runs/layout.rst``, Tenth pass), which the build at 9749b58 holds. Its
-whole sign-off ran in the clean clone at 464ee24 (``runs/layout.rst``,
-``make signoff`` at 464ee24) and ended SIGNOFF PASS at both levels.
+(``runs/pass10_top_clock_swaps.rst``), which the build at 9749b58 holds. Its
+whole sign-off ran in the clean clone at 464ee24
+(``runs/make_signoff_464ee24.rst``) and ended SIGNOFF PASS at both levels.
+The slice has since been rebuilt (``runs/slice_rebuild.rst``) and the top is
+being rebuilt on it, so these figures will be taken again from the rebuilt
+layouts.
 
 Hand-off files
 --------------
@@ -523,61 +526,30 @@ typical-only view, and are estimates:
 Timing views
 ------------
 
-This section states the views' accuracy as it stands and will be replaced
-when corrected views are built.
+Each level has a late and an early Liberty view per corner
+(``LEVEL_CORNER.lib`` and ``LEVEL_CORNER_early.lib``). Read the late view
+for max paths and the early view for min paths (OpenSTA: ``read_liberty
+-max`` and ``-min``). A tool that takes one view per corner should read the
+late one, whose output arcs are then up to 46.6 ps late for hold at the
+top's outputs at SS (the early arcs' moves in
+``runs/views_calibration.rst``).
 
-The views are written by OpenSTA's ``write_timing_model``, one corner a
-session, from each level's ``views.sdc`` with no driving cell and at no
-input transition. The view probe (``make probe-views``, ``runs/layout.rst``,
-View probe, run at 464ee24) times each level's data ports from its view, as
-a parent would, and from its own netlist under the same derate. The views
-read more slack than the netlists:
+The views are moved to the level's own netlist timing (final netlist and
+SPEF, 5% derate, the loads of the level's constraints): every input check
+and output arc, rise and fall, reads the netlist's slack or less at SS, TT
+and FF. ``make own-checks`` holds this with ``check-views``, which fails
+where a view is more than 1 ps optimistic (``runs/views_calibration.rst``).
 
-.. list-table:: View slack minus netlist slack, ps
-   :header-rows: 1
+Both levels share a slew budget: at most 100 ps at a data input and 60 ps at
+a clock input, at every corner. Each check is exact at the slew within the
+budget that makes it worst, so the views hold only for drivers that keep to
+it. The views carry the budget as the ``max_transition`` of each clock and
+data pin; ``scan_en`` and ``test_mode`` are constant in every mode and carry
+none.
 
-   * - level, corner
-     - inputs, setup
-     - inputs, hold
-     - outputs, setup
-     - outputs, hold
-   * - top, SS
-     - +41.1 to +52.7
-     - +39.8 to +50.6
-     - +0.3 to +0.5
-     - +18.0 to +25.9
-   * - top, FF
-     - +25.1 to +32.9
-     - +24.8 to +32.1
-     - +0.3 to +0.5
-     - +10.3 to +14.9
-   * - slice, SS
-     - +14.5 to +26.2
-     - +15.8 to +24.6
-     - +0.3 to +0.8
-     - +11.3 to +20.4
-   * - slice, FF
-     - +6.3 to +14.9
-     - +9.5 to +14.7
-     - +0.3 to +0.8
-     - +5.4 to +10.7
-
-The cause is that ``write_timing_model`` leaves the 5% derate out of the
-views. A parent's derate restores it on delay arcs, but not on an input's
-setup and hold arcs, which fold the block's clock tree and input path into
-one constraint. The output hold error is inferred, not traced.
-
-Until the views are corrected, chip integration should:
-
-- take the port margins above, from the block's own sign-off, as the
-  block's, and not the larger margins that the top's view gives;
-- read the top's view as up to 53 ps optimistic for setup and 51 ps for hold
-  at the symbol inputs at SS, and 26 ps for hold after the symbol outputs;
-- keep the slew at the block's inputs near that of the assumed
-  ``BUFx4_ASAP7_75t_L``, because the views' input constraints are scalar
-  and do not follow the input transition.
-
-The block's own timing rests on flat timing of both final netlists (``make
-own-checks``, in ``make signoff`` at 464ee24), which passes with setup
-0.0 ps at SS (a lock-up latch that borrows; +1.9 ps at the tightest flop)
-and hold +0.9 ps at FF.
+The top's views listed here are those of the tenth top, moved at 999dc98.
+The top is being rebuilt on the slice's moved views (``signoff/pending``),
+and its views will be written again from the rebuilt layout. Before the
+move, the tenth top's views read up to 85 ps more setup and 60 ps more hold
+slack at its inputs at SS than its netlist, and up to 29 ps more hold at its
+outputs.

@@ -724,9 +724,10 @@ cells).
   (``runs/ir_repair.rst``).
 
 The base grids are set at floorplan and never thinned. Hot spots are
-repaired with local straps and vias only, in a stage of each level's layout
-after its ECO (``flow/jtr_slice/ir_repair.tcl`` for the slice, and
-``flow/jtr_top/ir_repair.tcl`` for the top, after its threshold swaps).
+repaired with local straps and vias only, in a stage of each level's layout:
+``flow/jtr_slice/ir_repair.tcl`` between the slice's detailed route and its
+ECO, which repairs the timing of the rerouted wires, and
+``flow/jtr_top/ir_repair.tcl`` after the top's threshold swaps.
 
 Hot spots
 ~~~~~~~~~
@@ -785,8 +786,8 @@ slice is routed again as in its ECO stage, from a fresh global route with
 every signal wire removed. Routing only the nets that meet a new strap left
 the detailed router with close to a million violations. The stage reads the
 power-virus IR again with the same instance powers and reports setup at SS
-and hold at FF before and after the reroute, which must keep every timing
-target.
+and hold at FF before and after the reroute. The ECO stage that follows
+repairs what the reroute moved, so that every timing target is kept.
 
 The stage's own instance powers come from the workload's register activity
 (the RTL run of the bench) at the typical corner, propagated by OpenSTA

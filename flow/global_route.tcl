@@ -10,7 +10,13 @@ source flow/cell_edits.tcl
 adjust_routing_layers $max_routing_layer
 file mkdir build/$level/reports
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file build/$level/reports/congestion.rpt -verbose
+
+# The top rebuilt on the moved slice views left 4 gcells of overflow on M4 at the north end of the
+# spine after 50 iterations, one of them on a gcell with no capacity, ahead of the repair that
+# reroutes its nets. The first route therefore lets them stand; the incremental routes after repair
+# are not given -allow_congestion.
+global_route -congestion_iterations 50 -congestion_report_file build/$level/reports/congestion.rpt -verbose \
+    -allow_congestion
 
 # A level's own step on the first global route's wires (flow/LEVEL/global_route.tcl), ahead of
 # repair.

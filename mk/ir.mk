@@ -30,8 +30,10 @@ slice-ir-repair: slice-detail-route ir-activity
 	    -- env $(IR_SLICE_ENV) $(OPENROAD) flow/jtr_slice/ir_repair.tcl
 .PHONY: ir-activity slice-ir-repair
 
-# The top's stage sits between its threshold swaps and its finish. Its local straps are on M8, which
-# carries no signal, so it routes nothing. The top's own cells take the workload activity of the
+# The top's stage reads the threshold-swap database. Its local straps are on M8, which carries no
+# signal, so it routes nothing. They moved no hot spot of the tenth top by more than 0.17 mV, since
+# the drop there lies in the rails and in the solver's slice loading (runs/ir_repair.rst), so the
+# finish stage does not read its database. The top's own cells take the workload activity of the
 # top; each slice draws the power of the slice's own sign-off run, as sign-off's top run loads it,
 # and the grid is fed at the bump points of the top's sign-off configuration.
 IR_TOP_ACTIVITY := $(ACTIVITY_DIR)/workload_top.txt

@@ -114,6 +114,18 @@ Records
    * - ``views_calibration.rst``
      - views moved to the netlist at a shared slew budget
      - probe within 0.0 ps at both levels; the top to be rebuilt on them
+   * - ``mutants.rst``
+     - mutant survivors, three rounds of new checks and proofs
+     - survivors caught, proved equal, or listed with their reason
+   * - ``bist_final.rst``
+     - memory test on the final netlists, fault-free and with injected faults
+     - every run names exactly the faulty register file
+   * - ``ir_repair.rst``
+     - power-virus IR hot-spot repair stages of both levels
+     - slice: one M5 pair at the east edge; top: M8 straps move nothing
+   * - ``slice_rebuild.rst``
+     - slice rebuilt with its IR repair, a hold margin and moved views
+     - SIGNOFF PASS; hold +11.3 ps at the finish stage
 
 Pictures and maps
 -----------------
@@ -141,3 +153,7 @@ Pictures and maps
    * - ``top_ir_vdd_third.png``, ``top_ir_vdd_sixth.png``
      - top IR, third and sixth passes; the seventh to tenth passes read the
        same hot spots
+   * - ``slice_ir_repair_{vdd,vss}_{before,after}.png``
+     - slice IR repair stage, before and after, one database and one scale
+   * - ``top_ir_repair_{vdd,vss}_{before,after}.png``
+     - top IR repair stage on the tenth top, before and after

@@ -1,6 +1,145 @@
 IR hot-spot repair
 ==================
 
+Both levels' stages compute the power-virus IR themselves, with the sources
+and sheet resistances of sign-off, and the hot-spot rule and repair shapes of
+the specification (Power grid and IR drop). Each map pair below comes from
+one database and one set of instance powers, before and after the repair.
+
+Slice
+-----
+
+The slice's stage (``flow/jtr_slice/ir_repair.tcl``) ran in ``make`` at
+4602c27, between the slice's detailed route and its ECO, on eight threads,
+with the workload activity of ``gen_slice[0]`` from ``make ir-activity``. It
+took 22.1 minutes, 15.7 of them in the reroute. A development run of the same
+stage on the fourth slice's ECO database gave the same hot tiles and the same
+strap pair.
+
+Power and first map
+~~~~~~~~~~~~~~~~~~~
+
+The stage extracts the routed database, takes each instance's power at the
+typical corner from the workload activity (``flow/ir_power.tcl``), and solves
+both rails over the slice's M6 supply pins in a session of its own
+(``flow/ir_analyze.tcl``) with the layers' sheet resistances. Given
+sign-off's own instance powers of the fourth slice, that session reproduces
+sign-off's figures exactly (1.79 mV VDD, 1.75 mV VSS). OpenSTA's propagated
+activity gave 85.3 mW against sign-off's 33.0 mW, the XOR and XNOR gates
+alone 30.3 mW against 3.2 mW, because it adds the toggle densities of a
+gate's inputs along the adder trees. The stage cuts every propagated
+density to the bound of a run without delays, which leaves 46.1 mW::
+
+    34767 propagated densities cut to the zero-delay bound
+    IR POWER jtr_slice 46.1285 mW, 5683 of 5683 register and macro outputs annotated
+    IR timing before.spef: setup 0.0 ps at SS, hold -31.4 ps at FF
+    IR before Worstcase IR drop: 2.32e-03 V
+    IR before Worstcase IR drop: 2.18e-03 V
+    IR hot threshold 2.100 mV, 2 hot tiles
+
+Diagnosis
+~~~~~~~~~
+
+Both hot tiles lie at the east edge of the core at y = 46 um, around the
+gated tree's leaf buffers. Below the east register file the core's last M5
+pair stands at x = 141.5 um and the core ends at 146.8 um, so those rows
+take their current over 5 um of M1 and M2 rails. Sign-off's map of the
+fourth slice shows the same place as its worst VDD point (1.79 mV).
+
+Fix and result
+~~~~~~~~~~~~~~
+
+One M5 pair of the core's shape went into the middle of that gap, and the
+slice was routed again from a fresh global route (clean after five passes)::
+
+    IR VSS strap at x 144.172 um, y 37.800 to 54.000 um, 32 via stacks
+    IR VDD strap at x 144.364 um, y 37.800 to 54.000 um, 33 via stacks
+    IR timing after.spef: setup -4.0 ps at SS, hold -31.5 ps at FF
+    IR after Worstcase IR drop: 2.02e-03 V
+
+The ECO stage then repaired the timing (``runs/slice_rebuild.rst``). The
+table gives the stage's drops at 46.1 mW, in mV, the worst drop of each
+place's cells. C1 is the clock root gate ``u_clock_gate/u_cell`` with
+``clkbuf_0_clk_sym`` and ``clkbuf_1_0__f_clk_sym``, C2 the gated tree's root
+buffers, C3 the register tree's root buffers, RW and RE the rows within a
+strap pitch of the west and east register files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - VDD before
+     - VDD after
+     - VSS before
+     - VSS after
+   * - worst in the slice
+     - 2.316
+     - 1.946
+     - 2.182
+     - 2.019
+   * - mean over all cells
+     - 0.560
+     - 0.556
+     - 0.562
+     - 0.558
+   * - hot tile 1, east edge, y 43.2 to 48.6 um (H1)
+     - 2.316
+     - 0.978
+     - 2.182
+     - 0.994
+   * - hot tile 2, the tile west of it (H1)
+     - 2.169
+     - 0.831
+     - 2.016
+     - 0.828
+   * - rows beside the west register file (RW)
+     - 1.046
+     - 1.046
+     - 0.994
+     - 0.994
+   * - rows beside the east register file (RE)
+     - 1.763
+     - 1.763
+     - 2.019
+     - 2.019
+   * - clock root gate and its buffers (C1)
+     - 1.063
+     - 1.063
+     - 1.226
+     - 1.226
+   * - gated tree root buffers (C2)
+     - 1.361
+     - 1.361
+     - 1.257
+     - 1.257
+   * - register tree root buffers (C3)
+     - 1.392
+     - 1.392
+     - 1.961
+     - 1.961
+
+The worst drop after the repair lies at the east edge again, beside the east
+register file, at 0.93 (VDD) and 0.96 (VSS) of the threshold. The named
+clock risks (C1 to C3) stay below the threshold and are not repaired.
+
+The maps ``runs/slice_ir_repair_vdd_before.png``, ``..._vdd_after.png``,
+``..._vss_before.png`` and ``..._vss_after.png`` show the stage's voltage
+tables of this run on one scale, 0 to 2.4 mV, with a colour bar and H1, C1
+to C3, RW and RE marked::
+
+    python3 scripts/ir_map.py build/jtr_slice/ir_repair/before_VDD.voltage.csv \
+        runs/slice_ir_repair_vdd_before.png --supply 0.7 --scale-mv 2.4 \
+        --label 146,46,H1 --label 74,2,C1 --label 74,64,C2 --label 90,38,C3 \
+        --label 5,90,RW --label 142,90,RE
+
+and the same for the other tables, with ``--ground`` for VSS.
+
+Sign-off's ir check on the rebuilt slice (``runs/slice_rebuild.rst``), at
+its own power of 33.0 mW, reads 1.57 mV (0.224%) VDD and 1.76 mV (0.251%)
+VSS, against 1.79 mV and 1.75 mV on the fourth slice. Sign-off's powers put
+no region above the 2.10 mV threshold, before or after; the repair is driven
+by the stage's higher powers.
+
 Top
 ---
 
@@ -242,30 +381,38 @@ Block drop
 
 Per rail, the block's drop at 1.25 times the power-virus power is the sum
 of the top's drop and the slice's, times 1.25. The slice's figures are its
-sign-off run's (0.256% VDD, 0.250% VSS).
+sign-off run's: the fourth slice (0.256% VDD, 0.250% VSS) and the rebuilt
+slice with its repair (0.224% VDD, 0.251% VSS).
 
 .. list-table::
    :header-rows: 1
 
-   * - top figure
+   * - figures
      - VDD
      - VSS
      - limit
-   * - sign-off, tenth pass (1.313%, 1.266%)
+   * - tenth top and fourth slice, sign-off
      - (1.313 + 0.256) x 1.25 = 1.96%
      - (1.266 + 0.250) x 1.25 = 1.90%
      - 3%
-   * - repaired top, sign-off's powers in the stage's session (1.310%, 1.262%)
-     - (1.310 + 0.256) x 1.25 = 1.96%
-     - (1.262 + 0.250) x 1.25 = 1.89%
+   * - tenth top and rebuilt slice, sign-off
+     - (1.313 + 0.224) x 1.25 = 1.92%
+     - (1.266 + 0.251) x 1.25 = 1.90%
      - 3%
-   * - repaired top, the stage's powers (1.870%, 1.890%)
-     - (1.870 + 0.256) x 1.25 = 2.66%
-     - (1.890 + 0.250) x 1.25 = 2.68%
+   * - repaired top, sign-off's powers in the stage's session (1.310%,
+       1.262%), rebuilt slice
+     - (1.310 + 0.224) x 1.25 = 1.92%
+     - (1.262 + 0.251) x 1.25 = 1.89%
+     - 3%
+   * - repaired top, the stage's powers (1.870%, 1.890%), rebuilt slice
+     - (1.870 + 0.224) x 1.25 = 2.62%
+     - (1.890 + 0.251) x 1.25 = 2.68%
      - 3%
 
 The block stays within 3% in every row. At the stage's powers the top alone
-reads 2.34% (VDD) and 2.36% (VSS) at 1.25 times, over its 1.9% share.
+reads 2.34% (VDD) and 2.36% (VSS) at 1.25 times, over its 1.9% share. The top
+is not yet rebuilt on the repaired slice, so the top's figures are the tenth
+pass's.
 
 Maps
 ~~~~

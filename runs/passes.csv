@@ -118,3 +118,11 @@ top,clean rebuild,sign-off,+10.86,0.0,+4.544,,routing 0; drc passes,8633.28,own 
 both,clean rebuild,flat timing (own check),0.0,not recorded,+0.9,,,not recorded,,,c272542,clean_rebuild.rst,FLAT TIMING PASS
 slice,464ee24,sign-off,0,not recorded,+4.84,,routing and drc pass,9042.37,own standard cells (sign-off),,464ee24,make_signoff_464ee24.rst,"SIGNOFF PASS, 27 checks; all 49 stages current"
 top,464ee24,sign-off,+10.86,0.0,+4.54,,routing 0; drc passes,8633.28,own standard cells (sign-off),,464ee24,make_signoff_464ee24.rst,"SIGNOFF PASS, 30 checks"
+slice,rebuild,IR repair stage (before ECO),-4.0,not recorded,-31.5,not recorded,0 after reroute,not recorded,,,4602c27,ir_repair.rst,"two hot tiles, one M5 pair, full reroute"
+slice,rebuild,ECO (hold margin 12 ps),not recorded,not recorded,not recorded,,,not recorded,,,4602c27,slice_rebuild.rst,"stopped: 2,149 delay cells in round 1"
+slice,rebuild,ECO (hold margin 8 ps),0.0,not recorded,+10.4,,0,not recorded,,,47cd3a6,slice_rebuild.rst,"284 and 54 delay cells"
+slice,rebuild,sign-off,0,not recorded,+11.45,,routing and drc pass,9074.64,own standard cells (sign-off),53.0%,47cd3a6,slice_rebuild.rst,"SIGNOFF PASS, 28 checks"
+top,tenth on moved views,sign-off (slack and electrical only),-26.8,-110.4,+4.54,,,not recorded,,,dda8489,views_calibration.rst,"11 endpoints miss; 1,339 slice pins over the slew budget"
+top,trial on moved views,clock tree (scratch),-64.3,not recorded,+10.0,not routed,not routed,not recorded,,,999dc98,slice_rebuild.rst,"tenth slice's moved views; 1,797 slew buffers at repair"
+top,rebuild,clock tree,-51.2,not recorded,+10.0,not routed,not routed,not recorded,,,47cd3a6,slice_rebuild.rst,"1,793 slew buffers at repair, 1,045 hold buffers"
+top,rebuild,global route (first try),not recorded,not recorded,not recorded,4 (M4),,not recorded,,,47cd3a6,slice_rebuild.rst,"GRT-0116 stopped the stage; first route then allowed its congestion"

@@ -4,18 +4,18 @@ jtr_slice,bench_latency_cycles,111
 jtr_slice,bench_symbols_per_cycle,32
 jtr_slice,bench_workload_end_ns,583.578
 jtr_slice,bench_workload_start_ns,261.337
-jtr_slice,cell_area_um2,9042.37
+jtr_slice,cell_area_um2,9074.64
 jtr_slice,core_area_um2,18298.4
 jtr_slice,die_area_um2,18896.1
 jtr_slice,excepted_endpoints,0
 jtr_slice,exceptions,4
-jtr_slice,hold_slack_ns,0.00484
+jtr_slice,hold_slack_ns,0.011452
 jtr_slice,period_ns,0.909
-jtr_slice,power_mw,33.007
+jtr_slice,power_mw,33.0424
 jtr_slice,setup_slack_ns,0
 jtr_slice,synth_cells,66718
 jtr_slice,timed_endpoints,34644
-jtr_slice,wire_length_um,285413
+jtr_slice,wire_length_um,286146
 jtr_top,bench_cycles,900
 jtr_top,bench_latency_cycles,111
 jtr_top,bench_symbols_per_cycle,32

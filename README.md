@@ -18,11 +18,18 @@ The picture is the routed top of the tenth pass, drawn by
 seventh pass (950465d), because the later passes change nothing that shows
 at this scale.
 
-Both levels are signed off. The slice's whole sign-off ends SIGNOFF PASS (27
-checks) on the fourth pass's layout (0091cfb), and the top's ends SIGNOFF PASS
-(30 checks) on the tenth pass's (93153da). A clean `make signoff` rebuilt both
-levels to the same files and passed again, and every own check passes, so
-`signoff/pending` is empty. The run table and the record of each run are in
+The slice is signed off again on its rebuilt layout (SIGNOFF PASS, 28 checks, at
+47cd3a6's files, `runs/slice_rebuild.rst`). The
+rebuild added a power-virus IR hot-spot repair stage, a hold margin in its
+ECO rounds for the flat timing, and timing views moved to its netlist at a
+slew budget that both levels share (`runs/slice_rebuild.rst`,
+`runs/ir_repair.rst`, `runs/views_calibration.rst`). The top is not signed
+off on the rebuilt slice. Its last whole sign-off (SIGNOFF PASS, 30 checks,
+tenth pass, 93153da) read the slices through views that were up to 26 ps
+optimistic at their inputs, and on the moved views the tenth top misses
+setup by 26.8 ps and the slew budget at 1,339 slice pins. Its rebuild from
+the floorplan on the new views has started and does not fit this session
+(`signoff/pending`). The run table and the record of each run are in
 `runs/index.rst`.
 
 ## Targets against results
@@ -31,15 +38,16 @@ levels to the same files and passed again, and every own check passes, so
 |---|---|---|---|
 | throughput | 32 symbols per cycle | 32.000 | sign-off bench `test=workload`, 81b5dc5 |
 | latency, `sym_in` to `sym_out` | at most 112 cycles | 111 (bench, RTL package and specification agree) | sign-off bench, 81b5dc5; `make check-latency`, tenth pass, 93153da |
-| symbol clock setup, SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps uncertainty | slice 0.0 ps (an entry latch that borrows); top +10.9 ps at SS, +123.9 ps at TT, +169.2 ps at FF | slice sign-off, fourth pass, 0091cfb; top sign-off, tenth pass, 93153da |
-| hold at FF | 8 ps uncertainty | slice +4.8 ps; top +4.5 ps (+9.5 ps at SS) | as above |
-| flat timing over both levels | no negative slack | setup 0.0 ps at SS (a borrowing latch; +1.9 ps at the tightest flop), hold +0.9 ps at FF, in every mode | `make own-checks`, tenth pass, 93153da |
+| symbol clock setup, SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps uncertainty | slice 0.0 ps (an entry latch that borrows); top +10.9 ps at SS, +123.9 ps at TT, +169.2 ps at FF on the old slice views; -26.8 ps at SS on the moved views (11 endpoints into slice 3) | slice sign-off, rebuilt slice, 47cd3a6; top sign-off, tenth pass, 93153da, and `--only slack,electrical` on the moved views at dda8489 |
+| hold at FF | 8 ps uncertainty | slice +11.5 ps; top +4.5 ps (+9.5 ps at SS) | as above |
+| flat timing over both levels | no negative slack | tenth pass: setup 0.0 ps at SS (a borrowing latch; +1.9 ps at the tightest flop), hold +0.9 ps at FF, in every mode; not run on the rebuilt slice, which waits for the rebuilt top | `make own-checks`, tenth pass, 93153da |
 | SLVT share | at most 32% of cells | slice 13.7%, top 13.1%, block 13.7% | `make own-checks`, tenth pass, 93153da |
-| slice utilization | 53% | 52.8% of the core, within the check's one point | `make check-utilization`, fourth slice, 0091cfb |
+| slice utilization | 53% | 53.0% of the core (rebuilt slice) | `make check-utilization`, rebuilt slice, 47cd3a6 |
 | plain channels between slices | at most 12 um | all six 11.976 um | `make check-channels`, tenth pass, 93153da |
-| static IR drop at 1.25 times power-virus power | 3% per rail, 1.9% top and 0.5% slice | slice 0.256% VDD, 0.250% VSS; top 1.313% VDD, 1.266% VSS | slice sign-off, 0091cfb; top sign-off, 93153da |
-| IR maps before and after hot-spot repair | | slice `runs/slice_ir_vdd.png` (994fb04) and `runs/slice_ir_vdd_fourth.png` (b97970e); top `runs/top_ir_vdd.png` (b213939) and `runs/top_ir_vdd_sixth.png` (2d9941e, the same hot spots as the tenth pass) | records `pass01_slice`, `pass04_slice`, `pass02_top_signoff`, `pass06_top` |
-| power virus | SRAMs at 1.5 mW each (estimate from an abstract model) | slice 33.007 mW; block 301.1 mW, each slice at 33.01 mW | slice sign-off, 0091cfb; top sign-off, 93153da |
+| static IR drop at 1.25 times power-virus power | 3% per rail, 1.9% top and 0.5% slice at the power-virus power | slice 0.224% VDD, 0.251% VSS; top 1.313% VDD, 1.266% VSS; block (1.313 + 0.224) x 1.25 = 1.92% VDD, (1.266 + 0.251) x 1.25 = 1.90% VSS | slice sign-off, rebuilt slice, 47cd3a6; top sign-off, tenth pass, 93153da (`runs/ir_repair.rst`) |
+| IR maps before and after hot-spot repair | one database, one scale | slice `runs/slice_ir_repair_{vdd,vss}_{before,after}.png`: the east-edge hot tiles 2.32 to 0.98 mV VDD at the stage's power; top `runs/top_ir_repair_*.png` on the tenth top: M8 straps move no hot spot by more than 0.17 mV (open) | repair stages, 4602c27 (slice, in `make`) and 2aa214a (top, `make top-ir-repair`, on the tenth top) |
+| timing views never more than 1 ps optimistic | setup and hold at every data port, SS and FF | slice: within 0.0 ps (rebuilt slice); top: within 0.0 ps (tenth top) | `check-views`, 47cd3a6 and 999dc98 (`runs/views_calibration.rst`) |
+| power virus | SRAMs at 1.5 mW each (estimate from an abstract model) | slice 33.042 mW (rebuilt); block 301.1 mW, each slice at 33.01 mW (tenth pass) | slice sign-off, 47cd3a6; top sign-off, 93153da |
 | idle standard-cell power | at most 15% of full load | block 1.2%; top 4.6% | `make own-checks`, tenth pass, 93153da |
 | scan | every chain shifts | slice 8 chains, 5,555 flops; top with its slices 8 chains, 50,892 flops | `make scan-shift-slice`, `make scan-shift-top`, tenth pass, 93153da |
 | clock-pin slew, own check | where the SDC limits clock-path transition | not applicable, no SDC sets such a limit | `make check-clock-slew`, tenth pass, 93153da |
@@ -49,7 +57,8 @@ levels to the same files and passed again, and every own check passes, so
 Power and IR figures rest on the SRAMs' abstract power model and are
 estimates. The tenth pass ran in a build clone whose tracked files equal
 93153da. Its ECO rounds are the eighth pass's (0b65c66), whose inputs have
-not changed since.
+not changed since. The rebuilt slice ran in a build clone at the stage
+inputs of 47cd3a6.
 
 ## Placed instances
 
@@ -72,34 +81,40 @@ specification fixes, remain at one spline evaluation per slice
 
 ## What is closed and what is open
 
-Closed: the whole sign-off of both levels, the bench at both levels,
-coverage (100% of lines at both levels, 99.6% of branches at the top and 100%
-at the slice), mutants (29 of 30 and 15 of 20 at the top, 27 of 30 and 16 of
-20 at the slice), the model's tests, the four-state reset run, and every own
-check on the tenth-pass layouts. `make signoff` has run end to end from a
-clean checkout and ends SIGNOFF PASS at both levels
-(`runs/clean_rebuild.rst`, `runs/make_signoff_464ee24.rst`).
+Closed: the slice's whole sign-off on its rebuilt layout, with its IR
+repair and a hold margin (`runs/slice_rebuild.rst`); timing views of both
+levels moved to their netlists at a shared slew budget, held by
+`check-views` (`runs/views_calibration.rst`); the bench at both levels with
+the request races of `doc/interface.rst` and a memory fault run; coverage
+(100% of lines and branches at both levels); mutants (29 of 30 and 17 of 20
+at the top, 28 of 30 and 17 of 20 at the slice, every slice survivor proved
+equal, `runs/mutants.rst`); the memory test on the final netlists with a
+fault in each register file (`runs/bist_final.rst`); the hand-off
+collection and the integration notes (`make handoff`,
+`doc/integration.rst`); the model's tests and the four-state reset run.
 
-Open:
+Open (`signoff/pending`):
 
-- The flat margins are thin: +1.9 ps of setup at slice 3's row_q[66] at SS
-  and +0.9 ps of hold at FF inside slice 4
-  (`runs/pass10_top_clock_swaps.rst`).
-- The timing views of both levels are optimistic as a parent times them.
-  `write_timing_model` leaves the 5% derate out of the input constraints, so
-  inputs read up to 26 ps (slice) and 53 ps (top) more slack at SS than the
-  netlists give, and outputs up to 26 ps more hold at the receiver
-  (`runs/view_probe.rst`). The top's sign-off reads the slices through these
-  views, so the block's timing rests on the flat-timing own check. Chip
-  integration should hold these figures as margins at the ports.
-- The slice views' input constraints are written at no input transition, and
-  a slew budget shared by both levels is not built
-  (`runs/pass09_top_vt_swap.rst`).
-- The die-area goals of the locked limits (d6eef20) came after the last
-  sign-off runs. The recorded die areas (18,896 and 225,027 um2) are within
-  them, but no whole sign-off has run against them.
-- `make signoff` takes about nine hours of stage time on this machine and
-  does not fit one session. It resumes from its stage stamps.
+- The top is not rebuilt on the rebuilt slice and its moved views. On them
+  the tenth top misses setup by 26.8 ps at SS (11 endpoints from
+  `west_data[450]` into slice 3) and the slew budget at 1,339 slice pins.
+  The rebuild from its floorplan has started; with the new views its clock
+  tree stage read -51.2 ps at SS on 43 endpoints, against -81.8 ps on 51 in
+  the tenth pass, before the repair that follows. `make signoff` takes about
+  nine hours and resumes from its stage stamps.
+- Flat timing and the other own checks over the block wait for the rebuilt
+  top, so the effect of the slice's hold margin on the flat hold is not yet
+  measured.
+- The top's hot-spot repair, M8 straps only, moves no hot spot by more than
+  0.17 mV: the drop lies in the channels' M1 and M2 rails and, at the slice
+  centres, in the solver's loading of a slice at one node a pin
+  (`runs/ir_repair.rst`). Its stage runs alone (`make top-ir-repair`) and the
+  finish does not read it. The top meets its share at sign-off's power.
+- The IR stages' own instance powers, from propagated RTL activity, read 40%
+  (slice) and 56% (top's own cells) over sign-off's gate-level figures.
+- Six mutants survive with a written reason only (top 15, 92, 104, 109;
+  slice 99, 100; `runs/mutants.rst`).
+- Release 1.0 waits for the rebuilt top's `make signoff`.
 
 ## RTL freeze
 
@@ -118,7 +133,7 @@ commit message.
 | `flow/` | synthesis set-up, SDC by level and mode, and the Tcl stages from floorplan to GDS |
 | `signoff/` | sign-off configurations of both levels, the locked limits and the pending list |
 | `scripts/` | the project's own checks, the view probe, the bump table writer, and the layout pictures and IR maps |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the run table (`passes.csv`, listed in `index.rst`), a record of each run that decided something, the sign-off figures (`signoff.csv`), layout pictures and IR maps |
 
 ## Tools
@@ -147,13 +162,17 @@ legalized slice. Build products go to `build/`.
 | `make` | both levels to GDS, with the hand-off views of both (`views-slice`, `views-top`) |
 | `make slice`, `make top` | one level to GDS and its views; the top ends with its routed ECO rounds (`flow/jtr_top/eco.sh`) and the threshold-swap stage (`flow/jtr_top/vt_swap.sh`) |
 | `make signoff` | both levels built, the whole sign-off of each with `--record` (figures in `runs/signoff.csv`), and the own checks |
-| `make own-checks` | scan shift through every chain, SLVT share, slice utilization, channels, clock-pin slew, latency, idle power, flat timing and the shift-mode hold exemption, on the final databases |
+| `make own-checks` | scan shift through every chain, SLVT share, slice utilization, channels, clock-pin slew, latency, idle power, flat timing, the shift-mode hold exemption and the views, on the final databases |
 | `make check-own-bad`, `make scan-shift-bad` | each own check on its broken case, which must fail |
 | `make top-bumps` | the top's bump table, written into `signoff/jtr_top.toml` |
-| `make probe-views` | each level's timing views against its own netlist timing (a measurement) |
+| `make probe-views`, `make check-views` | each level's late and early views against its own netlist timing; fails where a view is more than 1 ps optimistic |
+| `make ir-activity`, `make slice-ir-repair`, `make top-ir-repair` | the workload activity from the RTL bench, and each level's power-virus IR repair stage (the slice's runs in `make`) |
+| `make bist-rtl`, `make bist-final` | the memory test through the AHB-Lite port on the RTL and on the final netlists, fault-free and with each injected fault |
+| `make handoff` | both levels' hand-off files with a manifest and checksums in `build/handoff/` |
 
-The views are a LEF abstract and one Liberty view per corner, each corner
-written in a session of its own from the level's `views.sdc` without a
-driving cell. The netlist, SPEF and SDC come from the finish stage. During
+The views are a LEF abstract and a late and an early Liberty view per
+corner, each corner written in sessions of its own from the level's
+`views.sdc` without a driving cell and moved to the netlist's port slacks at
+the slew budget. The netlist, SPEF and SDC come from the finish stage. During
 `make signoff` the slice's sign-off runs on cores 8 to 14 while the top is
 built.
