@@ -109,3 +109,18 @@ proc ir_worst_where {points test} {
     }
     return $worst
 }
+
+# The supply shapes of both rails on one layer, as {net x0 y0 x1 y1} in database units.
+proc supply_boxes {layer_name} {
+    set boxes {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+                    lappend boxes [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    return $boxes
+}

@@ -75,19 +75,6 @@ puts [format "IR hot threshold %.3f mV, %d hot tiles" [expr {1e3 * $threshold}] 
 # so that it crosses an M6 strap of each net there, but stops 2 um short of a register file.
 # Pairs in one gap merge.
 set core [$block getCoreArea]
-proc supply_boxes {layer_name} {
-    set boxes {}
-    foreach net_name {VDD VSS} {
-        foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
-            foreach box [$swire getWires] {
-                if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
-                    lappend boxes [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                }
-            }
-        }
-    }
-    return $boxes
-}
 set m5 [supply_boxes M5]
 set pair_width 312
 set clearance [ord::microns_to_dbu 2.0]

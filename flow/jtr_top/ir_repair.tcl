@@ -44,19 +44,6 @@ for net in ("VDD", "VSS"):
     for layer, x, y in sources[net]:
         print(net, layer, round(x * 1000), round(y * 1000))
 } $::env(IR_SOURCES)]
-proc supply_boxes {layer_name} {
-    set boxes {}
-    foreach net_name {VDD VSS} {
-        foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
-            foreach box [$swire getWires] {
-                if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
-                    lappend boxes [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                }
-            }
-        }
-    }
-    return $boxes
-}
 set m9 [supply_boxes M9]
 set source_boxes {}
 foreach point [split $points \n] {
