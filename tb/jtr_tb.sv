@@ -1792,6 +1792,9 @@ module jtr_tb;
 
     // a tracking case whose only clamp is symbol 0 of its first pilot row
     run_case("clamp_first", 1'b0, 1'b0);
+
+    // and one whose only clamp is lane 3 of slice 4, at a rounding step of a flat trough
+    run_case("clamp_slice4", 1'b0, 1'b0);
   endtask
 
   // A wrong PILOT_X0 is written while enabled, one block after the first strobe, and the case's own word is
