@@ -1909,6 +1909,36 @@ module jtr_tb;
     reg_expect(BIST_RESULT_ADDRESS, BIST_FIELDS, bist_expected, "BIST_RESULT kept after traffic");
     source = SRC_RANDOM;
     run_bist();
+    if (!memory_fault) test_bist_lockstep();
+  endtask
+
+  // Every slice's test takes 5,422 cycles from the same start, so no read of BIST_RESULT may show some slices done
+  // and others not. The free-running status crossing takes a snapshot about every 17 clk_sym cycles, so each trial
+  // moves the start by two more clk_fab cycles against it, and every copy is read while the tests end. With the
+  // sign-off's seed, the second trial's snapshot falls in the cycle before the done bits are taken (probe run).
+  localparam int LOCKSTEP_TRIALS = 6;
+
+  task automatic test_bist_lockstep();
+    logic [31:0] value;
+    longint started;
+    int copies;
+    copies = 0;
+    for (int trial = 0; trial < LOCKSTEP_TRIALS; trial++) begin
+      wait_fab(2 * trial);
+      reg_write(BIST_ADDRESS, 32'h1, OKAY, "BIST.START for a lockstep trial");
+      started = cycle;
+      wait_sym_cycle(started + BIST_CYCLES - 40);
+      do begin
+        reg_read(BIST_RESULT_ADDRESS, value, "BIST_RESULT as the tests end");
+        copies++;
+        if (value[7:0] != 8'h00 && value[7:0] != 8'hFF)
+          fail($sformatf("BIST_RESULT reads done bits %b, but every slice's test ends in the same cycle", value[7:0]));
+      end while (value[7:0] != 8'hFF && cycle < started + BIST_CYCLES + 150);
+      if (value[7:0] != 8'hFF) fail("BIST_RESULT done bits not all set 150 cycles after the test's length");
+      if (value != bist_expected) fail($sformatf("BIST_RESULT reads %s after a lockstep trial", hex32(value)));
+    end
+    $display("bist: %0d trials, %0d reads of BIST_RESULT as the tests ended, no partial done bits", LOCKSTEP_TRIALS,
+             copies);
   endtask
 
   // SYMBOL RESET RUN
