@@ -283,12 +283,17 @@ Figures
      - 17 of 20
      - 100% (226)
      - 100% (50)
+   * - slice, 97d82ba
+     - 28 of 30
+     - 17 of 20
+     - 100% (226)
+     - 100% (50)
 
 Each row comes from ``signoff run ... --only bench,coverage,mutants -j 3``
 at that commit, where every bench run passed. The sign-off does not read
 our proofs, so top mutant 15 and slice mutants 3, 17 and 90 still count as
 survivors there. At 97d82ba the top's bench took 603 s with its build and
-the mutants 1,020 s.
+the mutants 1,020 s, the slice's 530 s and 621 s.
 
 Not done
 --------
