@@ -86,9 +86,8 @@ repair and a hold margin (`runs/slice_rebuild.rst`); timing views of both
 levels moved to their netlists at a shared slew budget, held by
 `check-views` (`runs/views_calibration.rst`); the bench at both levels with
 the request races of `doc/interface.rst` and a memory fault run; coverage
-(100% of lines and branches at both levels); mutants (29 of 30 and 17 of 20
-at the top, 28 of 30 and 17 of 20 at the slice, every slice survivor proved
-equal, `runs/mutants.rst`); the memory test on the final netlists with a
+(100% of lines and branches at both levels); mutants (29 of 30 and 19 of 20
+at the top, 28 of 30 and 17 of 20 at the slice, `runs/mutants.rst`); the memory test on the final netlists with a
 fault in each register file (`runs/bist_final.rst`); the hand-off
 collection and the integration notes (`make handoff`,
 `doc/integration.rst`); the model's tests and the four-state reset run.
@@ -112,8 +111,14 @@ Open (`signoff/pending`):
   finish does not read it. The top meets its share at sign-off's power.
 - The IR stages' own instance powers, from propagated RTL activity, read 40%
   (slice) and 56% (top's own cells) over sign-off's gate-level figures.
-- Six mutants survive with a written reason only (top 15, 92, 104, 109;
-  slice 99, 100; `runs/mutants.rst`).
+- Mutant survivors: slice 3, 17 and 90 are proved equal (sign-off does not
+  read the proofs); top 15 has a proof that leaves one case out; top 104
+  and slice 99 and 100 have written reasons only (`runs/mutants.rst`). The
+  check that catches top 92 rests on the bench's seed.
+- A probe of top mutant 15 found that a fall of `rst_sym_n` sets the
+  responder's request synchronizer at once, so a held configuration write is
+  applied again in the first cycle of a symbol reset. Whether this shows at
+  the ports is not known (`runs/mutants.rst`).
 - Release 1.0 waits for the rebuilt top's `make signoff`.
 
 ## RTL freeze
