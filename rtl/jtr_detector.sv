@@ -47,6 +47,17 @@ module jtr_detector
     end
   end
 
+  // PILOTS OF THE ROW
+  // The four pilot words are taken when the row starts, so all four passes derotate the row with one pattern and a
+  // write applied during them takes effect from the next row.
+  logic [4*LANES-1:0] row_pilots;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      row_pilots <= pilots;
+    end
+  end
+
   // DEROTATED SAMPLES
   // y[n] = x[n] a*[n] for the 16 symbols of the half row and the symbol before it. Each pilot is also kept as its
   // quadrant q, with a = sqrt(2) exp(j (pi/4 + q pi/2)).
@@ -68,10 +79,10 @@ module jtr_detector
                   : pass == 2'd1 ? row[SYMBOL_BITS*SECOND_HALF_SYMBOL +: 2*SAMPLE_BITS]
                   : pass == 2'd2 ? row[SYMBOL_BITS*FIRST_HALF_SYMBOL + 2*SAMPLE_BITS +: 2*SAMPLE_BITS]
                   : row[SYMBOL_BITS*SECOND_HALF_SYMBOL + 2*SAMPLE_BITS +: 2*SAMPLE_BITS];
-    assign pilot = pass == 2'd0 ? pilots[2*FIRST_HALF_SYMBOL +: 2]
-                 : pass == 2'd1 ? pilots[2*SECOND_HALF_SYMBOL +: 2]
-                 : pass == 2'd2 ? pilots[2*LANES + 2*FIRST_HALF_SYMBOL +: 2]
-                 : pilots[2*LANES + 2*SECOND_HALF_SYMBOL +: 2];
+    assign pilot = pass == 2'd0 ? row_pilots[2*FIRST_HALF_SYMBOL +: 2]
+                 : pass == 2'd1 ? row_pilots[2*SECOND_HALF_SYMBOL +: 2]
+                 : pass == 2'd2 ? row_pilots[2*LANES + 2*FIRST_HALF_SYMBOL +: 2]
+                 : row_pilots[2*LANES + 2*SECOND_HALF_SYMBOL +: 2];
     assign sample_i = PAIR_BITS'($signed(sample[SAMPLE_BITS-1:0]));
     assign sample_q = PAIR_BITS'($signed(sample[2*SAMPLE_BITS-1:SAMPLE_BITS]));
 
