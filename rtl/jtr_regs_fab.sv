@@ -108,7 +108,7 @@ module jtr_regs_fab
     .acknowledge (config_acknowledge)
   );
 
-  assign config_okay = state == PORT_WRITE_WAIT && sym_alive && config_done && !config_refused;
+  assign config_okay = state == PORT_WRITE_WAIT && config_done && !config_refused;
 
   always_ff @(posedge clk) begin
     if (state == PORT_WRITE_DATA) begin
@@ -140,11 +140,12 @@ module jtr_regs_fab
       end
       PORT_ERROR: state_next = PORT_ERROR_LAST;
       PORT_WRITE_DATA: state_next = PORT_WRITE_WAIT;
+      // A served write is answered by its outcome, also in the cycle in which the symbol side is seen in reset.
       PORT_WRITE_WAIT: begin
-        if (!sym_alive || (config_done && config_refused)) begin
+        if (config_done) begin
+          state_next = config_refused ? PORT_ERROR : PORT_READY;
+        end else if (!sym_alive) begin
           state_next = PORT_ERROR;
-        end else if (config_done) begin
-          state_next = PORT_READY;
         end
       end
       default: ;

@@ -3,7 +3,6 @@ module jtr_regs_sym
   import jtr_pkg::*;
 (
   input  logic                 clk,
-  input  logic                 rst_n,                  // synchronizer output, for the crossing synchronizers
   input  logic                 reset,
   input  logic                 config_clear,           // either reset
   // configuration crossing
@@ -66,7 +65,6 @@ module jtr_regs_sym
 
   jtr_cdc_responder u_config_responder (
     .clk         (clk),
-    .rst_n       (rst_n),
     .clear       (reset),
     .hold        (config_clear),
     .request     (config_request),
@@ -79,10 +77,10 @@ module jtr_regs_sym
                || (index == ADDR_BIST[5:2] && config_data[0] && (enable || bist_busy));
   assign apply = serve && !refuse;
 
+  // The outcome of the last served write has no reset: it holds still from the acknowledge until the next serve,
+  // through either reset, while the fabric side reads it.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      config_refused <= 1'b0;
-    end else if (serve) begin
+    if (serve) begin
       config_refused <= refuse;
     end
   end
@@ -186,7 +184,6 @@ module jtr_regs_sym
 
   jtr_cdc_responder u_status_responder (
     .clk         (clk),
-    .rst_n       (rst_n),
     .clear       (reset),
     .hold        (1'b0),
     .request     (status_request),

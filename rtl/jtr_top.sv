@@ -138,7 +138,6 @@ module jtr_top
 
   jtr_regs_sym u_regs_sym (
     .clk                (clk_sym),
-    .rst_n              (sym_reset_sync_n),
     .reset              (sym_reset),
     .config_clear       (config_clear),
     .config_request     (config_request),
