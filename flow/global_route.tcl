@@ -19,7 +19,8 @@ global_route -congestion_iterations 50 -congestion_report_file build/$level/repo
     -allow_congestion
 
 # A level's own step on the first global route's wires (flow/LEVEL/global_route.tcl), ahead of
-# repair.
+# repair. It may add to the test controls that the electrical repair frees.
+set test_ports {scan_en}
 if {[file exists flow/$level/global_route.tcl]} {
     source flow/$level/global_route.tcl
 }
@@ -33,9 +34,13 @@ if {[file exists flow/$level/global_route.tcl]} {
 # 0.24 ns target, so this repair keeps a margin of 40%. OpenSTA takes a slew limit on ports, clocks
 # and the design only, not on the enable's pins, so the margin holds for every net.
 estimate_parasitics -global_routing
-unset_case_analysis [get_ports scan_en]
+foreach port $test_ports {
+    unset_case_analysis [get_ports $port]
+}
 repair_design -slew_margin 40 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
+foreach port $test_ports {
+    set_case_analysis 0 [get_ports $port]
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/$level/reports/congestion_repair_design.rpt

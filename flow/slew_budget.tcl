@@ -5,3 +5,7 @@
 # the data pins, the broadcast coefficients and the symbol buses up to 645 ps.
 set data_slew_budget 100
 set clock_slew_budget 60
+
+# The test controls are constant in every mode, so they have no port slack to keep. They are held to
+# the kit's default_max_transition, the range of the cell tables behind them.
+set test_slew_budget 320

@@ -5,7 +5,8 @@ clock-to-output arcs hold the late path only. Where the views are optimistic, ea
 output arc is moved by the difference between the views' port slack and the netlist's
 (flow/view_slacks.tcl), rise and fall apart, so that the views give the netlist's slack where the
 slew budget makes each check worst, or less. Both views carry the same input checks and the budget
-as max_transition on the clock and data pins; the test controls, constant in every mode, get none.
+as max_transition on the clock and data pins, and the test controls, which have no port slack, get the
+test budget.
 The late view keeps late output arcs, the early view early ones. A second pass on the first pass's
 views takes out what the assumed derate of an arc left.
 
@@ -150,7 +151,7 @@ def write_view(raw, moves, timed, level, corner, arcs, budgets, clocks, path):
         direction = direction.group(1)
         if name in ("VDD", "VSS"):
             continue
-        budget = budgets["clock"] if name in clocks else budgets["data"] if name in timed else None
+        budget = budgets["clock"] if name in clocks else budgets["data"] if name in timed else budgets["test"]
         body = patch_pin(name, body, direction, moves, arcs, budget, used)
         text = text[:pin.start(3)] + body + text[pin.end(3):]
     wanted = {key for key in moves if key[1] in ("setup", "hold", arcs)}
@@ -175,6 +176,7 @@ def main():
     budgets = {
         "data": read_setting(budget_path, r"^set data_slew_budget (\S+)$", "data_slew_budget"),
         "clock": read_setting(budget_path, r"^set clock_slew_budget (\S+)$", "clock_slew_budget"),
+        "test": read_setting(budget_path, r"^set test_slew_budget (\S+)$", "test_slew_budget"),
     }
     late_derate = read_setting(sdc_path, r"^set_timing_derate -late -cell_delay -net_delay (\S+)$", "the late derate")
     early_derate = read_setting(sdc_path, r"^set_timing_derate -early -cell_delay -net_delay (\S+)$", "the early derate")

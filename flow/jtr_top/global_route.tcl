@@ -346,3 +346,8 @@ if {[llength $chains]} {
 # global-route wires keeps their nets marked stale, so the stage's first repair stopped with
 # EST-0104. An estimate on placement clears the marks, and the stage estimates on its wires again.
 estimate_parasitics -placement
+
+# TEST MODE
+# The slice views hold test_mode at every slice to the kit's 320 ps, as they hold scan_en, and
+# every mode holds it constant, so the electrical repair frees it too.
+lappend test_ports test_mode
