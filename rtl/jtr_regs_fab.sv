@@ -142,8 +142,10 @@ module jtr_regs_fab
       PORT_WRITE_DATA: state_next = PORT_WRITE_WAIT;
       // A served write is answered by its outcome, also in the cycle in which the symbol side is seen in reset.
       PORT_WRITE_WAIT: begin
-        if (config_done) begin
-          state_next = config_refused ? PORT_ERROR : PORT_READY;
+        if (config_done && config_refused) begin
+          state_next = PORT_ERROR;
+        end else if (config_done) begin
+          state_next = PORT_READY;
         end else if (!sym_alive) begin
           state_next = PORT_ERROR;
         end
