@@ -48,10 +48,11 @@ runs (view probe, IR maps, flat timing).
        diverge after one reset; a handshake cut in its third or fourth phase
        reads a stale acknowledge.
      - high
-     - Symbol writes complete on the acknowledge and end with ERROR when the
-       symbol side is or goes into reset; either reset clears the symbol
-       configuration and both copies; each handshake half restarts waiting
-       for the far side to read idle.
+     - Symbol writes complete on the acknowledge with their outcome, and end
+       with ERROR when the symbol side is in reset or goes into reset before
+       serving them; either reset clears the symbol configuration and both
+       copies; each handshake half restarts waiting for the far side to read
+       idle.
      - runs ``reset_sym``, ``reset_fab``, ``reset_both`` (reset swept across
        all four phases of both handshakes, access in the first cycle after
        each reset)

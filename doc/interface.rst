@@ -266,7 +266,8 @@ Where requests meet
      - takes effect from the next pilot row that the estimator starts on;
        order against a pilot row in flight is free (a pilot row is in
        flight from its cycle on ``sym_in_data`` until its coefficients reach
-       the slices 30 cycles later)
+       the slices 30 cycles later), and that row is estimated wholly with
+       the values from before the write or wholly with those after it
    * - write 1 to a sticky bit of ``STATUS`` in the cycle it is set again
      - the bit stays set (setting wins)
    * - write to a counter in the cycle it counts
@@ -280,9 +281,10 @@ Where requests meet
      - ERROR, nothing changes; a read taken earlier may return the copy's old
        value
    * - ``rst_sym_n`` asserted during a symbol write's wait states
-     - ERROR if the symbol side had not applied the write when the reset
-       reached it, OKAY if it had; either way the reset leaves the register
-       at its reset value and the write is never applied after the reset
+     - the write's own outcome if the symbol side had served it before the
+       reset reached it (OKAY when applied, ERROR when refused), ERROR if
+       not; either way the reset leaves the register at its reset value and
+       the write is never applied after the reset
    * - ``rst_fab_n`` asserted during a write's wait states
      - the transfer is abandoned by the bus; the symbol side drops or has
        applied it whole, and either reset clears the configuration anyway

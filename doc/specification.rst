@@ -83,8 +83,9 @@ Pilot symbols
 
 Pilot n (0 to 31) of polarization p is a[n] = (1 - 2 b0) + j (1 - 2 b1),
 where b0 and b1 are bits 2(n mod 16) and 2(n mod 16)+1 of register
-``PILOT_p0`` (n < 16) or ``PILOT_p1`` (n >= 16). The received pilot row gives
-x[n] = xi + j xq for symbol n of the row.
+``PILOT_p0`` (n < 16) or ``PILOT_p1`` (n >= 16). The estimator takes the
+four words when it starts a pilot row and derotates the whole row with that
+copy. The received pilot row gives x[n] = xi + j xq for symbol n of the row.
 
 For a pilot a, the product x a* = (xi ai + xq aq) + j (xq ai - xi aq) needs
 only sign changes, since ai and aq are +1 or -1.
@@ -531,6 +532,18 @@ before its request rises until the acknowledge has been seen, so the data
 paths are bounded by one ``clk_sym`` period with ``set_max_delay
 -ignore_clock_latency`` and have no hold check. No clock groups are used.
 
+On the symbol side a reset disarms both responders. Nothing is served while
+it lasts, and a request is served only after it has read low once after the
+reset. The request synchronizers and the acknowledges have no reset, and an
+acknowledge follows its request alone, in reset too. The data held for the
+way back (the refused flag of the last served write and the status
+snapshot) has no reset either and changes only when a request is served. The
+outcome of a served request therefore stays readable until the fabric side
+takes it or drops the request. The fabric side answers a served write by
+its outcome, even in the cycle in which it first sees the symbol side in
+reset, and answers a write not yet served with ERROR once it sees the
+reset.
+
 Resets
 ------
 
@@ -538,9 +551,11 @@ Both resets are active low, asserted asynchronously and released through a
 two-stage synchronizer in their own domain. Each side also sees the other's
 reset through a synchronizer.
 
-* ``rst_sym_n`` alone clears the whole symbol side and the slices, and
-  through its synchronizer on the fabric side also the fabric copy of the
-  symbol registers. ``RESET_CAUSE.SYM_RESET`` records it.
+* ``rst_sym_n`` alone clears the symbol side and the slices, and through
+  its synchronizer on the fabric side also the fabric copy of the symbol
+  registers. The crossings' request synchronizers, acknowledges and held
+  data are not cleared (see Crossings). ``RESET_CAUSE.SYM_RESET`` records
+  it.
 * ``rst_fab_n`` alone clears the register port. Through its synchronizer on
   the symbol side it also clears the symbol configuration, so the datapath
   is disabled and the two copies agree. ``RESET_CAUSE.FAB_RESET`` records
