@@ -220,9 +220,14 @@ is at most 49.1 ps at TT (sign-off's limit 60 ps).
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through a
-two-stage synchronizer in their own clock domain. A reset must be held for
-at least its minimum length below, counted in cycles of its running clock.
+Both resets are active low and asserted asynchronously. ``rst_sym_n`` is
+released through a two-stage synchronizer on ``clk_sym``. ``rst_fab_n`` is
+the bus's HRESETn and must be released synchronously to ``clk_fab``, as
+AHB-Lite specifies, within its 360 ps input budget. The register port's bus
+state takes it as a synchronous reset, and the register copies and the
+symbol side take it through a two-stage synchronizer on their own clock. A
+reset must be held for at least its minimum length below, counted in cycles
+of its running clock.
 
 .. list-table::
    :header-rows: 1
@@ -496,8 +501,9 @@ to a symbol register, so it completes with wait states.
    ``ENABLED`` (bit 8) is 0. A start while enabled ends with ERROR.
 #. Write ``BIST`` (0x00C) = 1. ``STATUS.BIST_BUSY`` (bit 9) goes high, and a
    second start or an enable while the test runs ends with ERROR.
-#. Read ``STATUS`` until ``BIST_BUSY`` is 0. The test takes 5,422
-   ``clk_sym`` cycles (4.93 us).
+#. Read ``STATUS`` until ``BIST_BUSY`` is 0. On the symbol side it is high
+   for 5,424 ``clk_sym`` cycles (4.93 us) from the edge that applies the
+   start.
 #. Read ``BIST_RESULT`` (0x030): bits 7 to 0 are done per slice and must
    all be 1, bits 23 to 8 are fail per register file (bit 8+2s is slice s,
    X; bit 9+2s is slice s, Y) and must all be 0.

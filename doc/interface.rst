@@ -75,9 +75,10 @@ Ports
    * - ``rst_fab_n``
      - in
      - 1
-     - async
+     - ``clk_fab``
      - north
-     - fabric reset (the bus's HRESETn), active low
+     - fabric reset (the bus's HRESETn), active low, asserted asynchronously
+       and released synchronously to ``clk_fab``
    * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hmastlock``, ``ahb_hready``, ``ahb_hwdata[31:0]``
      - in
      -
@@ -213,7 +214,10 @@ and reads return that copy.
      - [0] ``SYM_RESET``: the symbol side was reset; [1] ``FAB_RESET``: the
        fabric side was reset. The reset value holds after power-on;
        ``rst_fab_n`` alone sets ``FAB_RESET`` and leaves ``SYM_RESET`` as it
-       was
+       was. A read whose address phase is taken 6 ns (three ``clk_fab``
+       periods) or more after ``rst_sym_n`` falls returns ``SYM_RESET`` = 1.
+       A write of 1 clears it once the fabric side has seen the symbol side
+       leave reset
 
 Any other address, any size but a word (``ahb_hsize`` = 2) and any write to
 ``ID`` or ``BIST_RESULT`` end with an ERROR response and change nothing.
@@ -227,17 +231,24 @@ Reads of every register complete with no wait state. A write to a fabric
 register completes with no wait state. A write to a symbol register is held,
 crosses to ``clk_sym`` by a four-phase request and acknowledge handshake, and
 completes only when the symbol side acknowledges it: ``ahb_hreadyout`` stays
-low for its wait states (about eight ``clk_fab`` cycles). The symbol side
-applies the write in one ``clk_sym`` cycle, or refuses it, and the
-acknowledge carries the outcome: OKAY when applied, ERROR when refused.
+low for its wait states (five to eight ``clk_fab`` cycles at the rated
+clocks). The symbol side applies the write in one ``clk_sym`` cycle, or
+refuses it, and the acknowledge carries the outcome: OKAY when applied,
+ERROR when refused.
 
 The status fields (``STATUS``, counters, ``BIST_RESULT``) cross from
 ``clk_sym`` to the fabric copy by a second four-phase handshake that runs
 continuously, so a read sees the symbol side's state of at most 40
-``clk_fab`` cycles before.
+``clk_fab`` cycles before. After ``rst_fab_n`` rises, the status fields read
+0, apart from the effect of a symbol write made since, until the copy is
+first refreshed. With no symbol write in that time, the refresh comes within
+twelve ``clk_fab`` cycles of the rise.
 
 ERROR is the AHB-Lite two-cycle response: ``ahb_hresp`` high with
-``ahb_hreadyout`` low, then both high.
+``ahb_hreadyout`` low, then both high. An ERROR that the address phase
+decides (address, size, read-only register, symbol side in reset) has no
+wait state before it, apart from the hold of a transfer taken just after
+``rst_fab_n`` rises (below).
 
 Where requests meet
 -------------------
@@ -259,9 +270,11 @@ Where requests meet
    * - write ``CTRL.ENABLE`` = 0 in mid-traffic
      - ``sym_out_valid`` is low from the second rising edge of ``clk_sym``
        after the write completes; no stale valid leaves later
-   * - write ``CTRL.ENABLE`` = 1 again
+   * - write ``CTRL.ENABLE`` = 1 after a disable
      - framing waits for the next counted strobe; no output from before the
        disable leaves; no estimate from before it enters a knot
+   * - write ``CTRL.ENABLE`` = 1 while ``ENABLE`` is 1
+     - OKAY, nothing changes
    * - write ``GAIN`` or ``PILOT_*`` while enabled
      - takes effect from the next pilot row that the estimator starts on;
        order against a pilot row in flight is free (a pilot row is in
@@ -274,10 +287,14 @@ Where requests meet
      - the counter reads 0 afterwards (clearing wins)
    * - read of ``STATUS`` or a counter right after a write that clears it
      - returns the cleared value, unless an event has set it again since;
-       an event sets its sticky bit and counts in the same ``clk_sym`` cycle
-   * - any transfer to a symbol register whose address phase is taken three
-       or more ``clk_fab`` cycles after ``rst_sym_n`` falls, until the fabric
-       side has seen the symbol side leave reset
+       an event sets its sticky bit and counts at the same ``clk_sym`` edge,
+       which for the row on ``sym_in_data`` in cycle t is the edge that ends
+       cycle t + 2 for ``RESTART``, ``MISSING`` and ``INVALID_PILOT``, and
+       the edge that ends cycle t + 105 for ``CLAMP``
+   * - any transfer to a symbol register whose address phase is taken 6 ns
+       (three ``clk_fab`` periods) or more after ``rst_sym_n`` falls, until
+       the fabric side has seen the symbol side leave reset (at most 8 ns,
+       four ``clk_fab`` periods, after ``rst_sym_n`` rises)
      - ERROR, nothing changes; a read taken earlier may return the copy's old
        value
    * - ``rst_sym_n`` asserted during a symbol write's wait states
@@ -288,7 +305,8 @@ Where requests meet
    * - ``rst_fab_n`` asserted during a write's wait states
      - the transfer is abandoned by the bus; the symbol side drops or has
        applied it whole, and either reset clears the configuration anyway
-   * - a transfer in the first cycle after ``rst_fab_n`` rises
+   * - a transfer whose address phase is sampled at the first ``clk_fab``
+       edge after ``rst_fab_n`` rises
      - it is accepted and served like any other; ``ahb_hreadyout`` holds its
        data phase until the register port has left reset
    * - SRAM read and write on one address
@@ -298,9 +316,12 @@ Where requests meet
 Resets
 ------
 
-Each reset is asynchronous on assertion and released through a synchronizer
-in its own domain. Each side also sees the other side's reset through a
-synchronizer.
+Both resets are asserted asynchronously. ``rst_sym_n`` is released through
+a synchronizer on ``clk_sym``. ``rst_fab_n`` is released synchronously to
+``clk_fab``, as AHB-Lite's HRESETn, within its 360 ps input budget. The
+register port's bus state takes it as a synchronous reset, and the register
+copies and the symbol side take it through a synchronizer on their own
+clock. Each side also sees the other side's reset through a synchronizer.
 
 .. list-table::
    :header-rows: 1

@@ -60,20 +60,20 @@ The latency is L = 111 cycles: the result for input row r leaves on
 ``sym_out_data`` exactly L cycles after the row was on ``sym_in_data``.
 
 ``sym_out_valid`` in cycle t + L equals ``sym_in_valid`` in cycle t when
-input cycle t lies at or after the latest framing start, and the datapath
-stayed enabled and out of reset from that framing start through cycle t + L.
+input cycle t lies at or after the latest framing start up to cycle
+t + L - 2, and the datapath stayed enabled and out of reset from that
+framing start through cycle t + L.
 Otherwise it is low. ``sym_out_strobe`` is high, with ``sym_out_valid``, on
 the output of each counted strobe that framing accepts (the framing start
 and each later strobe at phase 0).
 
 A restart discards the valid flags of all earlier rows still in the delay
-line, so no output from before the restart leaves after it: the output of
-row t is discarded when a framing start falls in the cycles t + 1 to t + L.
-Within two cycles of that boundary the order is free, and the tests keep
-those rows without valid. Disabling the
-datapath, or a reset of either domain, clears the delay line within two
-cycles of ``clk_sym``. Data on ``sym_out_data`` is specified only in cycles
-with ``sym_out_valid`` high.
+line, so no output from before the restart leaves after it. The output of
+row t is discarded when a framing start falls in the cycles t + 1 to
+t + L - 2, and it leaves when the framing start falls in t + L - 1 or
+t + L. Disabling the datapath, or a reset of either domain, clears the delay
+line within two cycles of ``clk_sym``. Data on ``sym_out_data`` is specified
+only in cycles with ``sym_out_valid`` high.
 
 Estimator
 ---------
@@ -191,9 +191,9 @@ at most 24 times 8,192, so every g fits 20 bits.
 
 The fractional delay is mu = (g0 + 4096 + 16) >>> 5, in units of 2^-8
 symbol, clamped to [0, 255]. A clamped value sets the clamp sticky bit. The
-slices evaluate every lane of every row, valid or not, so ``CLAMP`` is set by
-any evaluation of a segment loaded after the framing start and before a
-later restart or disable.
+slices evaluate every lane of every row. ``CLAMP`` is set by every clamped
+evaluation of a row from the framing start on, valid or not. For a row whose
+output a restart, disable or reset discards, it may be set or not.
 The Farrow filter takes v = mu - 128, a signed 8-bit value, so v / 256 is
 tau rounded to 2^-8 symbol and limited to [-1/2, 127/256].
 
@@ -283,7 +283,7 @@ pilot amplitude of 48, one sample per symbol:
      - 51.6
      - 61.5
 
-The fixed-point rounding adds at most 0.55 LSB to the floating-point filter.
+The fixed-point rounding adds at most 0.57 LSB to the floating-point filter.
 At one sample per symbol the cubic interpolator itself limits the result: on
 the tracking case of the model's tests the error against the ideal samples
 falls from 13.3 LSB RMS before tracking to 9.1 LSB after it, against 8.8 LSB
@@ -547,8 +547,12 @@ reset.
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through a
-two-stage synchronizer in their own domain. Each side also sees the other's
+Both resets are active low and asserted asynchronously. ``rst_sym_n`` is
+released through a two-stage synchronizer on ``clk_sym``. ``rst_fab_n`` is
+released synchronously to ``clk_fab``, as AHB-Lite's HRESETn, within its
+360 ps input budget. The register port's bus state takes it as a synchronous
+reset, and the register copies and the symbol side take it through a
+two-stage synchronizer on their own clock. Each side also sees the other's
 reset through a synchronizer.
 
 * ``rst_sym_n`` alone clears the symbol side and the slices, and through
@@ -606,10 +610,11 @@ passes a lock-up latch on the launching clock.
 
 The memory test is one March C- controller per slice that tests both SRAMs
 at once, with seven data backgrounds (solid, then stripes of 1, 2, 4, 8, 16
-and 32 bits), each run true and inverted. It takes 5,422 ``clk_sym`` cycles
-from start to done. Step i reads word i and writes word i - 1, so the two
-SRAM ports never address the same word. It runs on the final netlist as one
-bench run.
+and 32 bits), each run true and inverted. Every slice's done rises 5,422
+``clk_sym`` edges after the edge that applies the START write, and the
+symbol side's ``BIST_BUSY`` falls two edges later, so it is high for 5,424
+cycles. Step i reads word i and writes word i - 1, so the two SRAM ports
+never address the same word. It runs on the final netlist as one bench run.
 
 Floorplan
 ---------

@@ -151,7 +151,7 @@ scheme = "reset"
 from = ["rst_fab_n"]
 to = ["u_fab_reset_sym_sync/*"]
 modes = ["func", "idle"]
-reason = "the bus reset is released on a fabric clock edge (interface, register port), so the fabric registers take it as a synchronous input; to the symbol clock it is asynchronous, and its release reaches the symbol side through a two-stage synchronizer"
+reason = "the bus reset is released synchronously to the fabric clock (interface, Resets: rst_fab_n is released synchronously to clk_fab, as AHB-Lite's HRESETn, within its 360 ps input budget), so the register port takes it as a synchronous input; to the symbol clock it is asynchronous, and its release reaches the symbol side through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "other"
