@@ -550,8 +550,8 @@ Both levels share a slew budget: at most 100 ps at a data input and 60 ps at
 a clock input, at every corner. Each check is exact at the slew within the
 budget that makes it worst, so the views hold only for drivers that keep to
 it. The views carry the budget as the ``max_transition`` of each clock and
-data pin; ``scan_en`` and ``test_mode`` are constant in every mode and carry
-none.
+data pin. ``scan_en`` and ``test_mode`` are constant in every mode and carry
+the kit's 320 ps ``default_max_transition``.
 
 The top's views listed here are those of the tenth top, moved at 999dc98.
 The top is being rebuilt on the slice's moved views (``signoff/pending``),

@@ -239,7 +239,10 @@ ERROR when refused.
 The status fields (``STATUS``, counters, ``BIST_RESULT``) cross from
 ``clk_sym`` to the fabric copy by a second four-phase handshake that runs
 continuously, so a read sees the symbol side's state of at most 40
-``clk_fab`` cycles before. After ``rst_fab_n`` rises, the status fields read
+``clk_fab`` cycles before while symbol writes leave two or more idle
+``clk_fab`` cycles between them. Each completed symbol write drops a
+snapshot that was requested before it, so a stream of symbol writes closer
+than that can hold off the refresh for as long as it lasts. After ``rst_fab_n`` rises, the status fields read
 0, apart from the effect of a symbol write made since, until the copy is
 first refreshed. With no symbol write in that time, the refresh comes within
 twelve ``clk_fab`` cycles of the rise.

@@ -145,7 +145,7 @@ QPSK with a raised-cosine roll-off of 0.2 at A = 48, G lay between 1,222 and
 2,177 over 20 random pilot patterns, so the gain must follow the pattern as
 well as the amplitude.
 
-Two limits of the detector remain. Its response and |c| both fall off for
+Two limits of the detector remain. Its response and the magnitude of c both fall off for
 large offsets, so an offset of 0.4 symbol reads about 0.27 with the
 small-offset gain. The knot error on the model's tracking case is 0.027
 symbol RMS.
@@ -247,7 +247,7 @@ row r+1 of slice 0.
 Interpolation error
 ~~~~~~~~~~~~~~~~~~~
 
-The cubic Lagrange error grows with |v| and is larger for positive v, where
+The cubic Lagrange error grows with the magnitude of v and is larger for positive v, where
 the point lies in the window's last interval. The model's tests measure it
 against exact resampling for QPSK with a raised-cosine roll-off of 0.2 at a
 pilot amplitude of 48, one sample per symbol:
@@ -457,7 +457,9 @@ worst: input setup and output hold with 100 ps on the data pins and a sharp
 clock, input hold and output setup with a sharp data edge and 60 ps on the
 clock. The views carry the budget as the ``max_transition`` of each clock
 and data pin, which the top's repair and sign-off hold. The test controls
-are constant in every mode and get none. The tenth top brought 25 to 85 ps
+(``scan_en``, ``test_mode``) are constant in every mode and have no port
+slack, so they carry the kit's 320 ps ``default_max_transition``, the range
+of the cell tables behind them. The tenth top brought 25 to 85 ps
 to the slice clock pins at SS and a median of 99 ps to the data pins, the
 broadcast coefficients and symbol buses up to 645 ps, so the budget asks the
 top for buffers on about half of the slice data pins.
