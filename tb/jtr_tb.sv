@@ -2051,7 +2051,46 @@ module jtr_tb;
     $display("reset_sym: %0d resets across the write, answered OKAY %0d, ERROR %0d", iteration, outcomes[OKAY],
              outcomes[ERROR]);
     if (outcomes[ABORTED] != 0) fail("a write was abandoned without rst_fab_n");
+    test_refused_under_reset(span);
     run_case("lanes", 1'b0, 1'b0);
+  endtask
+
+  // A write that the symbol side refuses is never applied, so a symbol reset in its wait states must end it with
+  // ERROR, and after the reset the datapath stays disabled and no memory test runs. The two kinds of refused write
+  // take turns while the reset steps by 0.125 ns, so each kind sees eight phases of every clk_fab cycle, from one
+  // cycle ahead of the address phase to one after the write would complete.
+  task automatic test_refused_under_reset(input real span);
+    string names [2] = '{"BIST.START while enabled", "CTRL.ENABLE while the memory test runs"};
+    logic [11:0] address;
+    real offset;
+    int kind;
+    int response;
+    int trials;
+    trials = 0;
+    for (offset = -FAB_PERIOD; offset <= span + FAB_PERIOD; offset += 0.125) begin
+      kind = trials % 2;
+      source = SRC_RANDOM;
+      quiet_from = NEVER;
+      if (kind == 0) begin
+        monitor_mode = MON_ANY;
+        reg_write(CTRL_ADDRESS, 32'h1, OKAY, "enable ahead of a refused write");
+        address = BIST_ADDRESS;
+      end else begin
+        monitor_mode = MON_NONE;
+        reg_write(BIST_ADDRESS, 32'h1, OKAY, "BIST.START ahead of a refused write");
+        address = CTRL_ADDRESS;
+      end
+      write_under_reset(address, 32'h1, offset + jitter(), 1'b0, response);
+      if (response != ERROR)
+        fail($sformatf("%s answered %s with rst_sym_n falling %0.2f ns into it", names[kind], response_name(response),
+                       offset));
+      monitor_mode = MON_NONE;
+      check_cleared(32'h1, 1'b1, 1'b1, $sformatf("after rst_sym_n %0.2f ns into a refused write of %s", offset,
+                                           names[kind]));
+      wait_sym_cycle(quiet_from + LATENCY + 20);
+      trials++;
+    end
+    $display("reset_sym: %0d refused writes cut by rst_sym_n, all answered ERROR", trials);
   endtask
 
   // FABRIC RESET RUN
