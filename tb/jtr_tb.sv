@@ -17,6 +17,10 @@ module jtr_tb;
   localparam int PILOT_TO_LOAD = 30;
   localparam int COUNT_LIMIT = 65535;
   localparam int WRITE_WAITS_LOW = 5;
+  localparam int SPLINE_EVALS = 1;
+  localparam int KNOT_MIN = -8192;
+  localparam int KNOT_MAX = 8191;
+  localparam int MU_MAX = 255;
 
   // REGISTER MAP
   localparam logic [11:0] ID_ADDRESS = 12'h000;
@@ -58,16 +62,19 @@ module jtr_tb;
   localparam int SRC_RANDOM = 1;
   localparam int SRC_CASE = 2;
   localparam int SRC_SCRIPTED = 3;
+  localparam int SRC_PILOTS = 4;
   localparam int MON_OFF = 0;
   localparam int MON_ANY = 1;
   localparam int MON_NONE = 2;
   localparam int MON_CASE = 3;
+  localparam int MON_KNOTS = 4;
   localparam int KNOT_MODEL = 0;
   localparam int KNOT_FREE = 1;
   localparam int KNOT_ZERO = 2;
   localparam int MAX_ROWS = 16384;
   localparam int HISTORY = 1024;
   localparam int MAX_BLOCKS = 1024;
+  localparam int MAX_WRITES = 512;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
   // DUT PORTS
@@ -182,6 +189,8 @@ module jtr_tb;
   int block_count = 0;
   int block_first [MAX_BLOCKS];  // first block of the framing
   longint block_knot_cycle [MAX_BLOCKS];  // input cycle of the pilot row that gives the block's knot
+  longint block_start_cycle [MAX_BLOCKS];
+  int block_source [MAX_BLOCKS];  // block whose pilot row gives the knot
 
   // OUTPUT MONITOR
   int monitor_mode = MON_OFF;
@@ -203,6 +212,23 @@ module jtr_tb;
   int segment_rows [3];  // checked against the model, not checked, checked as unchanged
   bit pilot_detour = 1'b0;  // the switch is a wrong PILOT_X0 and its repair, not GAIN 0
   int free_rows_differing = 0;
+
+  // OWN KNOTS
+  bit knot_check = 1'b0;  // output rows also checked against the bench's own knots
+  logic [31:0] reference_words [4];  // PILOT_X0, PILOT_X1, PILOT_Y0, PILOT_Y1 ahead of the first logged write
+  logic [15:0] reference_gain = '0;
+  logic [1023:0] stream_pilot_row = '0;
+  longint stream_start_cycle = 0;
+  int logged_writes = 0;
+  longint logged_first [MAX_WRITES];  // cycle in which the write was presented
+  longint logged_last [MAX_WRITES];  // cycle in which it completed, NEVER until then
+  logic [31:0] logged_words [MAX_WRITES][4];
+  logic [15:0] logged_gain [MAX_WRITES];
+  int block_knots [MAX_BLOCKS][4];  // knots the block's pilot row may give
+  int block_knot_count [MAX_BLOCKS];  // 0 until worked out
+  int knot_rows = 0;
+  int knots_in_flight = 0;
+  int knots_told_apart = 0;
 
   // BUS AND RESET STATE
   real sym_reset_time = 0.0;
@@ -680,6 +706,7 @@ module jtr_tb;
       fail($sformatf("output %0d of case %s differs from the model", out_count, case_name));
     end
     if (identity_check) check_identity(row_cycle);
+    if (knot_check) check_knots(row_cycle);
     if (lanes_check) begin
       check_lanes(row_cycle);
       check_lane_figures(history_row[history_index(row_cycle)]);
@@ -688,6 +715,247 @@ module jtr_tb;
     if (sym_out_strobe && first_strobe_out_cycle < 0) first_strobe_out_cycle = cycle;
     last_out_cycle = cycle;
     out_count++;
+  endtask
+
+  // OWN KNOT REFERENCE
+
+  // Knot of a pilot row by the specification's detector and fit. The first pass of each polarization takes symbols
+  // 0 to 15 and the pairs that end on them with first_words, and its second pass the other symbols and pairs with
+  // second_words, pilot 15 included. Two different word sets give the row that a pilot write between the passes
+  // would leave. A set bit 2n of a pilot word turns the real part of pilot n to -1, and bit 2n+1 its imaginary part.
+  function automatic int pilot_knot(input logic [1023:0] data, input logic [31:0] first_words [4],
+                                    input logic [31:0] second_words [4], input logic [15:0] gain);
+    logic [63:0] pilots;
+    int xi;
+    int xq;
+    int before_i;
+    int before_q;
+    int pilot_re;
+    int pilot_im;
+    int before_re;
+    int before_im;
+    longint z_re;
+    longint z_im;
+    longint s0_re;
+    longint s0_im;
+    longint s1_re;
+    longint s1_im;
+    longint correlation_re;
+    longint correlation_im;
+    longint r0;
+    longint r1;
+    longint w;
+    longint knot;
+    r0 = 0;
+    r1 = 0;
+    for (int polarization = 0; polarization < 2; polarization++) begin
+      s0_re = 0;
+      s0_im = 0;
+      s1_re = 0;
+      s1_im = 0;
+      correlation_re = 0;
+      correlation_im = 0;
+      before_i = 0;
+      before_q = 0;
+      for (int n = 0; n < LANES; n++) begin
+        pilots = {second_words[2 * polarization + 1], n < 16 ? first_words[2 * polarization]
+                                                             : second_words[2 * polarization]};
+        xi = int'($signed(data[32 * n + 16 * polarization +: 8]));
+        xq = int'($signed(data[32 * n + 16 * polarization + 8 +: 8]));
+        pilot_re = pilots[2 * n] ? -1 : 1;
+        pilot_im = pilots[2 * n + 1] ? -1 : 1;
+        correlation_re += xi * pilot_re + xq * pilot_im;
+        correlation_im += xq * pilot_re - xi * pilot_im;
+        if (n > 0) begin
+          before_re = pilots[2 * n - 2] ? -1 : 1;
+          before_im = pilots[2 * n - 1] ? -1 : 1;
+          z_re = (xi * before_re + xq * before_im) - (before_i * pilot_re + before_q * pilot_im);
+          z_im = (xq * before_re - xi * before_im) - (before_q * pilot_re - before_i * pilot_im);
+          s0_re += z_re;
+          s0_im += z_im;
+          s1_re += (2 * n - 32) * z_re;
+          s1_im += (2 * n - 32) * z_im;
+        end
+        before_i = xi;
+        before_q = xq;
+      end
+      r0 += s0_re * correlation_re + s0_im * correlation_im;
+      r1 += s1_re * correlation_re + s1_im * correlation_im;
+    end
+    w = (320 * r0 - 31 * r1) >>> 16;
+    knot = (w * longint'($signed(gain)) + 32768) >>> 16;
+    if (knot > KNOT_MAX) return KNOT_MAX;
+    if (knot < KNOT_MIN) return KNOT_MIN;
+    return int'(knot);
+  endfunction
+
+  // mu of a lane in row phase of the segment through knots m-1 to m+2. Lanes that the slice does not evaluate
+  // step from the evaluated lane below them along the chord.
+  function automatic int reference_mu(input int knots [4], input int phase, input int lane);
+    longint a0;
+    longint a1;
+    longint a2;
+    longint a3;
+    longint g;
+    longint t;
+    int slice_lane;
+    int evaluated;
+    int offset;
+    int mu;
+    a0 = 2 * knots[1];
+    a1 = knots[2] - knots[0];
+    a2 = 2 * knots[0] - 5 * knots[1] + 4 * knots[2] - knots[3];
+    a3 = -knots[0] + 3 * knots[1] - 3 * knots[2] + knots[3];
+    slice_lane = lane % 4;
+    evaluated = 0;
+    for (int j = 0; j < SPLINE_EVALS; j++)
+      if (4 * j / SPLINE_EVALS <= slice_lane) evaluated = 4 * j / SPLINE_EVALS;
+    offset = slice_lane - evaluated;
+    t = BLOCK_CYCLES * phase + lane - offset;
+    g = a2 + ((a3 * t + 512) >>> 10);
+    g = a1 + ((g * t + 512) >>> 10);
+    g = a0 + ((g * t + 512) >>> 10);
+    if (offset != 0) g = g + ((offset * 2 * longint'(knots[2] - knots[1]) + 512) >>> 10);
+    mu = int'((g + 4096 + 16) >>> 5);
+    if (mu < 0) return 0;
+    if (mu > MU_MAX) return MU_MAX;
+    return mu;
+  endfunction
+
+  // Knots that the pilot row of block source may give. The words that held before the row come from the last
+  // logged write completed before it, and each write that overlaps the row's flight, from its cycle on sym_in_data
+  // to PILOT_TO_LOAD cycles later, adds the words after it.
+  task automatic work_out_knots(input int source);
+    int index;
+    longint pilot_cycle;
+    int row;
+    int knot;
+    int sets;
+    int writes [8];  // logged writes whose words the row may take, -1 for the reference words
+    bit known;
+    logic [31:0] words [4];
+    logic [15:0] gain;
+    index = source % MAX_BLOCKS;
+    if (block_knot_count[index] != 0) return;
+    pilot_cycle = block_knot_cycle[index];
+    row = history_row[history_index(pilot_cycle)];
+    if (cycle - pilot_cycle >= HISTORY || row < 0)
+      fail($sformatf("the pilot row of cycle %0d is no longer held for its knot", pilot_cycle));
+    writes[0] = -1;
+    sets = 1;
+    for (int write = 0; write < logged_writes; write++) begin
+      if (logged_last[write] < pilot_cycle) writes[0] = write;
+      if (logged_first[write] <= pilot_cycle + PILOT_TO_LOAD && logged_last[write] >= pilot_cycle) begin
+        if (sets == 8) fail($sformatf("over seven writes overlap the pilot row of cycle %0d", pilot_cycle));
+        writes[sets] = write;
+        sets++;
+      end
+    end
+    for (int set = 0; set < sets; set++) begin
+      if (writes[set] < 0) begin
+        words = reference_words;
+        gain = reference_gain;
+      end else begin
+        words = logged_words[writes[set]];
+        gain = logged_gain[writes[set]];
+      end
+      knot = pilot_knot(in_rows[row][1023:0], words, words, gain);
+      known = 1'b0;
+      for (int choice = 0; choice < block_knot_count[index]; choice++)
+        if (block_knots[index][choice] == knot) known = 1'b1;
+      if (!known) begin
+        if (block_knot_count[index] == 4)
+          fail($sformatf("the pilot row of cycle %0d may give over four knots", pilot_cycle));
+        block_knots[index][block_knot_count[index]] = knot;
+        block_knot_count[index]++;
+      end
+    end
+    if (block_knot_count[index] > 1) knots_in_flight++;
+  endtask
+
+  // A row fits when every lane matches the Farrow filter at the delay of one choice of its four knots. Where all
+  // choices that fit agree on a knot, that knot is settled for the later rows.
+  task automatic check_knots(input longint row_cycle);
+    int block;
+    int phase;
+    int knot_block;
+    int sources [4];
+    int slot_of [4];
+    int slots;
+    int choice [4];
+    int first_fit [4];
+    bit agreed [4];
+    int total;
+    int fits;
+    int remaining;
+    int knots [4];
+    bit lanes_fit;
+    string offered;
+    block = history_block[history_index(row_cycle)];
+    if (block < 0) fail($sformatf("valid output in cycle %0d outside any block", cycle));
+    phase = int'(row_cycle - block_start_cycle[block % MAX_BLOCKS]);
+    slots = 0;
+    for (int position = 0; position < 4; position++) begin
+      knot_block = block - 1 + position;
+      if (knot_block < block_first[block % MAX_BLOCKS]) knot_block = block_first[block % MAX_BLOCKS];
+      if (knot_block >= block_count) fail($sformatf("output in cycle %0d needs knot %0d before its pilot row", cycle,
+                                                    knot_block));
+      knot_block = block_source[knot_block % MAX_BLOCKS];
+      slot_of[position] = -1;
+      for (int slot = 0; slot < slots; slot++)
+        if (sources[slot] == knot_block) slot_of[position] = slot;
+      if (slot_of[position] < 0) begin
+        sources[slots] = knot_block;
+        slot_of[position] = slots;
+        slots++;
+      end
+    end
+
+    total = 1;
+    for (int slot = 0; slot < slots; slot++) begin
+      work_out_knots(sources[slot]);
+      total *= block_knot_count[sources[slot] % MAX_BLOCKS];
+      agreed[slot] = 1'b1;
+    end
+    fits = 0;
+    for (int combination = 0; combination < total; combination++) begin
+      remaining = combination;
+      for (int slot = 0; slot < slots; slot++) begin
+        choice[slot] = remaining % block_knot_count[sources[slot] % MAX_BLOCKS];
+        remaining /= block_knot_count[sources[slot] % MAX_BLOCKS];
+      end
+      for (int position = 0; position < 4; position++)
+        knots[position] = block_knots[sources[slot_of[position]] % MAX_BLOCKS][choice[slot_of[position]]];
+      lanes_fit = 1'b1;
+      for (int lane = 0; lane < LANES && lanes_fit; lane++)
+        lanes_fit = lane_matches(row_cycle, lane, reference_mu(knots, phase, lane) - 128);
+      if (lanes_fit) begin
+        for (int slot = 0; slot < slots; slot++)
+          if (fits == 0) first_fit[slot] = choice[slot];
+          else if (choice[slot] != first_fit[slot]) agreed[slot] = 1'b0;
+        fits++;
+      end
+    end
+
+    if (fits == 0) begin
+      offered = "";
+      for (int position = 0; position < 4; position++) begin
+        knot_block = sources[slot_of[position]] % MAX_BLOCKS;
+        offered = {offered, position == 0 ? "{" : ", {"};
+        for (int choice_index = 0; choice_index < block_knot_count[knot_block]; choice_index++)
+          offered = {offered, choice_index == 0 ? "" : " ", $sformatf("%0d", block_knots[knot_block][choice_index])};
+        offered = {offered, "}"};
+      end
+      fail($sformatf("output in cycle %0d, row %0d of block %0d, fits none of the knots its pilot rows may give: %s",
+                     cycle, phase, block, offered));
+    end
+    for (int slot = 0; slot < slots; slot++)
+      if (block_knot_count[sources[slot] % MAX_BLOCKS] > 1 && agreed[slot]) begin
+        block_knots[sources[slot] % MAX_BLOCKS][0] = block_knots[sources[slot] % MAX_BLOCKS][first_fit[slot]];
+        block_knot_count[sources[slot] % MAX_BLOCKS] = 1;
+        knots_told_apart++;
+      end
+    knot_rows++;
   endtask
 
   task automatic check_timing(input longint row_cycle);
@@ -727,6 +995,10 @@ module jtr_tb;
         if (timing_check) check_timing(row_cycle);
         if (sym_out_valid) compare_output(row_cycle);
       end
+      MON_KNOTS: begin
+        if (timing_check) check_timing(row_cycle);
+        if (sym_out_valid) check_knots(row_cycle);
+      end
       default: begin
       end
     endcase
@@ -759,6 +1031,9 @@ module jtr_tb;
     previous = (block_count + MAX_BLOCKS - 1) % MAX_BLOCKS;
     block_first[block] = first ? block_count : block_first[previous];
     block_knot_cycle[block] = pilot_kept ? cycle : block_knot_cycle[previous];
+    block_start_cycle[block] = cycle;
+    block_source[block] = pilot_kept ? block_count : block_source[previous];
+    block_knot_count[block] = 0;
     block_count++;
   endfunction
 
@@ -819,6 +1094,20 @@ module jtr_tb;
       SRC_SCRIPTED: begin
         valid = !invalid_plan.exists(cycle);
         strobe = strobe_every_row || strobe_plan.exists(cycle);
+      end
+      SRC_PILOTS: begin
+        row = case_index;
+        if (row == 0) begin
+          case_start_cycle = cycle;
+          stream_start_cycle = cycle;
+        end
+        valid = 1'b1;
+        strobe = (cycle - stream_start_cycle) % BLOCK_CYCLES == 0;
+        if (strobe) data = stream_pilot_row;
+        else for (int word = 0; word < LANES; word++) data[32 * word +: 32] = $urandom();
+        if (row >= MAX_ROWS) fail("the pilot stream ran past the row store");
+        in_rows[row] = {2'b00, strobe, valid, data};
+        case_index++;
       end
       SRC_CASE: begin
         row = case_index;
@@ -954,6 +1243,9 @@ module jtr_tb;
     monitor_mode = MON_CASE;
     case_index = 0;
     case_done = 1'b0;
+    for (int word = 0; word < 4; word++) reference_words[word] = case_config[3 + word];
+    reference_gain = case_config[2][15:0];
+    logged_writes = 0;
     if (at == NEVER) source = SRC_CASE;
     else case_start_plan = at;
   endtask
@@ -1790,11 +2082,15 @@ module jtr_tb;
 
     test_pilot_detour();
 
-    // a tracking case whose only clamp is symbol 0 of its first pilot row
+    // a tracking case whose only clamp is symbol 0 of its first pilot row, and one whose only clamp is lane 3 of
+    // slice 4, at a rounding step of a flat trough, both also checked against the bench's own knots
+    knot_check = 1'b1;
     run_case("clamp_first", 1'b0, 1'b0);
-
-    // and one whose only clamp is lane 3 of slice 4, at a rounding step of a flat trough
     run_case("clamp_slice4", 1'b0, 1'b0);
+    knot_check = 1'b0;
+    $display("track: %0d rows of the clamp cases fit the bench's own knots", knot_rows);
+
+    test_pilot_writes();
   endtask
 
   // A wrong PILOT_X0 is written while enabled, one block after the first strobe, and the case's own word is
@@ -1819,6 +2115,162 @@ module jtr_tb;
              segment_rows[KNOT_MODEL], free_rows_differing, segment_rows[KNOT_FREE]);
     if (segment_rows[KNOT_MODEL] < 3 * BLOCK_CYCLES) fail("too few rows after the pilot detour");
     if (free_rows_differing == 0) fail("a wrong PILOT_X0 written while enabled changed no output");
+  endtask
+
+  // PILOT WRITES AGAINST PILOT ROWS
+
+  function automatic void latest_words(output logic [31:0] words [4]);
+    if (logged_writes == 0) words = reference_words;
+    else words = logged_words[logged_writes - 1];
+  endfunction
+
+  function automatic int distance(input int first, input int second);
+    return first > second ? first - second : second - first;
+  endfunction
+
+  task automatic log_write_start(input int word, input logic [31:0] value);
+    if (logged_writes >= MAX_WRITES) fail("too many logged writes");
+    logged_first[logged_writes] = cycle;
+    logged_last[logged_writes] = NEVER;
+    latest_words(logged_words[logged_writes]);
+    logged_words[logged_writes][word] = value;
+    logged_gain[logged_writes] = reference_gain;
+    logged_writes++;
+  endtask
+
+  // Random payload with the same pilot row in every block, framed from its first row.
+  task automatic start_pilot_stream();
+    @(posedge clk_sym);
+    out_count = 0;
+    case_start_cycle = NEVER;
+    framed = 1'b0;
+    frame_phase = 0;
+    block_count = 0;
+    gain_switch = 1'b0;
+    identity_check = 1'b0;
+    lanes_check = 1'b0;
+    knot_check = 1'b0;
+    timing_check = 1'b1;
+    frame_tracking = 1'b1;
+    monitor_mode = MON_KNOTS;
+    case_index = 0;
+    knot_rows = 0;
+    knots_in_flight = 0;
+    knots_told_apart = 0;
+    source = SRC_PILOTS;
+  endtask
+
+  // The writes are a whole number of clk_fab cycles apart, which is an odd number of clk_sym cycles within a small
+  // drift, so 32 writes in turn are applied once in each of the 32 cycles of a block. The writes toggle between two
+  // words, and a skipped slot after each 32 pairs the cycles with the other direction, so four rounds apply a
+  // change each way in every cycle of the block twice. The drift over all slots stays below one clk_sym cycle, so
+  // it can shift the cycles of at most one round.
+  localparam int PILOT_ROUNDS = 4;
+
+  task automatic pilot_write_sweep(input logic [11:0] address, input int word, input logic [31:0] changed,
+                                   input string name);
+    logic [31:0] original;
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic [31:0] old_words [4];
+    logic [31:0] new_words [4];
+    int old_knot;
+    int new_knot;
+    int mixed [2];
+    int slots;
+    int step_fab;
+    int step_sym;
+    int response;
+    int waits;
+    int writes;
+    int flight_before;
+    int told_before;
+    real step;
+    real drift;
+    real start;
+
+    // knots of both words, and of rows that would mix them
+    latest_words(old_words);
+    original = old_words[word];
+    new_words = old_words;
+    new_words[word] = changed;
+    old_knot = pilot_knot(stream_pilot_row, old_words, old_words, reference_gain);
+    new_knot = pilot_knot(stream_pilot_row, new_words, new_words, reference_gain);
+    mixed[0] = pilot_knot(stream_pilot_row, old_words, new_words, reference_gain);
+    mixed[1] = pilot_knot(stream_pilot_row, new_words, old_words, reference_gain);
+    $display("track: %s %s gives knot %0d, %s knot %0d, and a row that changed words between its passes %0d or %0d",
+             name, hex32(original), old_knot, hex32(changed), new_knot, mixed[0], mixed[1]);
+    foreach (mixed[i])
+      if (distance(mixed[i], old_knot) < 16 || distance(mixed[i], new_knot) < 16)
+        fail($sformatf("%s: a row that mixes the words cannot be told from either, which needs 16 knot units", name));
+
+    // write step
+    slots = PILOT_ROUNDS * (BLOCK_CYCLES + 1) - 1;
+    step_fab = 0;
+    for (int fab_cycles = 9; fab_cycles <= 64 && step_fab == 0; fab_cycles++) begin
+      step_sym = int'(fab_cycles * FAB_PERIOD / sym_period);
+      drift = fab_cycles * FAB_PERIOD - step_sym * sym_period;
+      if (step_sym % 2 == 1 && (drift < 0.0 ? -drift : drift) * slots < sym_period) step_fab = fab_cycles;
+    end
+    if (step_fab == 0) fail($sformatf("no write step sweeps the block at clk_sym %0.3f ns", sym_period));
+    step = step_fab * FAB_PERIOD;
+    flight_before = knots_in_flight;
+    told_before = knots_told_apart;
+
+    writes = 0;
+    @(negedge clk_fab);
+    start = now_ns();
+    for (int slot = 0; slot < slots; slot++) begin
+      if (slot % (BLOCK_CYCLES + 1) == BLOCK_CYCLES) continue;
+      if (now_ns() > start + slot * step) fail($sformatf("%s write %0d missed its slot", name, writes));
+      #(start + slot * step - now_ns());
+      value = writes % 2 == 0 ? changed : original;
+      log_write_start(word, value);
+      ahb_transfer(1'b1, address, value, WORD, 1'b1, response, unused, waits);
+      bus_idle();
+      logged_last[logged_writes - 1] = cycle;
+      if (response != OKAY) fail($sformatf("%s write %0d in mid-traffic answered %s", name, writes,
+                                           response_name(response)));
+      writes++;
+    end
+    if (logged_words[logged_writes - 1][word] != original)
+      fail($sformatf("%s sweep did not end on its first word", name));
+
+    // every knot in flight waits for its rows
+    wait_sym(LATENCY + 4 * BLOCK_CYCLES);
+    reg_expect(address, ALL_BITS, original, {name, " after the sweep"});
+    $display("track: %0d writes of %s, %0d clk_sym cycles apart, %0d pilot rows in flight, %0d of them told apart",
+             writes, name, step_sym, knots_in_flight - flight_before, knots_told_apart - told_before);
+    if (knots_told_apart == told_before) fail($sformatf("%s sweep told no knot in flight apart", name));
+  endtask
+
+  // The pilot row of case lanes and its registers, with PILOT_X0 and then PILOT_Y0 written in every cycle of the
+  // block. Each pilot row must give the knot of the words before a write or after it, and never one of the rows
+  // that derotate with one word in one pass and the other in the next. The new words were chosen so that such a row
+  // differs from both patterns by at least 93 knot units for PILOT_X0 and 34 for PILOT_Y0.
+  task automatic test_pilot_writes();
+    load_case("lanes");
+    stream_pilot_row = in_rows[first_strobe_row][1023:0];
+    monitor_mode = MON_NONE;
+    source = SRC_QUIET;
+    program_case(1'b0);
+    for (int word = 0; word < 4; word++) reference_words[word] = case_config[3 + word];
+    reference_gain = case_config[2][15:0];
+    logged_writes = 0;
+    enable_datapath("enable for the pilot writes");
+    start_pilot_stream();
+    wait_sym(LATENCY + 4 * BLOCK_CYCLES);
+    if (knot_rows == 0) fail("no output from the pilot stream");
+    pilot_write_sweep(PILOT_X0_ADDRESS, 0, 32'h0CBB_DBF0, "PILOT_X0");
+    pilot_write_sweep(PILOT_Y0_ADDRESS, 2, 32'hB0EC_E3D1, "PILOT_Y0");
+    source = SRC_QUIET;
+    wait_sym(LATENCY + 8);
+    $display("track: %0d rows of the pilot stream fit their knots", knot_rows);
+    reg_write(CTRL_ADDRESS, 32'h0, OKAY, "disable after the pilot writes");
+    frame_tracking = 1'b0;
+    quiet_from = cycle + 2;
+    monitor_mode = MON_NONE;
+    reg_poll(STATUS_ADDRESS, ENABLED_BIT, '0, "STATUS.ENABLED after the pilot writes");
   endtask
 
   // IDENTITY RUN
