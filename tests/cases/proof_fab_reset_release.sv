@@ -141,7 +141,6 @@ module proof_fab_reset_release #(
 
   jtr_cdc_responder u_config_responder (
     .clk         (clk_sym),
-    .rst_n       (sym_reset_sync_n),
     .clear       (sym_reset),
     .hold        (config_clear),
     .request     (config_request),
@@ -151,7 +150,6 @@ module proof_fab_reset_release #(
 
   jtr_cdc_responder u_config_responder_early (
     .clk         (clk_sym),
-    .rst_n       (sym_reset_sync_n),
     .clear       (sym_reset),
     .hold        (config_clear_early),
     .request     (config_request),
@@ -162,8 +160,8 @@ module proof_fab_reset_release #(
   // PROPERTIES
   // Both copies serve in the same cycles and acknowledge alike, and config_clear differs only in a cycle after one
   // in which both were high, so the configuration registers and the delay line's clear (config_clear or not
-  // ENABLE) see the same values. The check starts once the first rst_sym_n has ended, because the copies' own
-  // flops start apart until that reset clears them.
+  // ENABLE) see the same values. The check starts once the first rst_sym_n has ended. The copies' own flops have
+  // no reset and start apart, and they agree once the request, which the first rst_fab_n drops, has read low.
   logic config_clear_before;
   logic config_clear_early_before;
   logic settled = 1'b0;
