@@ -158,10 +158,11 @@ module proof_fab_reset_release #(
   );
 
   // PROPERTIES
-  // Both copies serve in the same cycles and acknowledge alike, and config_clear differs only in a cycle after one
-  // in which both were high, so the configuration registers and the delay line's clear (config_clear or not
-  // ENABLE) see the same values. The check starts once the first rst_sym_n has ended. The copies' own flops have
-  // no reset and start apart, and they agree once the request, which the first rst_fab_n drops, has read low.
+  // Both copies serve in the same cycles and acknowledge alike, within a symbol reset too, and config_clear differs
+  // only in a cycle after one in which both were high, so the configuration registers and the delay line's clear
+  // (config_clear or not ENABLE) see the same values. The check starts once the first rst_sym_n has ended. The
+  // copies' own flops have no reset and start apart, and they agree once the request, which the first rst_fab_n
+  // drops, has read low.
   logic config_clear_before;
   logic config_clear_early_before;
   logic settled = 1'b0;
@@ -176,7 +177,7 @@ module proof_fab_reset_release #(
   end
 
   always @* begin
-    if (settled && sym_reset_sync_n && !sym_reset) begin
+    if (settled) begin
       assert (serve == serve_early);
       assert (config_acknowledge == acknowledge_early);
       if (config_clear != config_clear_early) assert (config_clear_before && config_clear_early_before);
