@@ -167,7 +167,8 @@ runs (view probe, IR maps, flat timing).
      - high
      - A slew budget shared by both levels, 100 ps at data pins and 60 ps at
        the clock pin; each check is read at the budget's worst slew, and the
-       views carry the budget as ``max_transition``.
+       views carry the budget as ``max_transition``, with the kit's 320 ps
+       on the test controls, which have no port slack.
      - the top's sign-off (electrical, on the slice pins); ``check-views``
    * - 18
      - The IR maps before and after hot-spot repair came from different

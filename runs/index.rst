@@ -1,10 +1,11 @@
 Runs
 ====
 
-Both levels have been built in ten layout passes. The slice was signed off
-in the fourth pass and has not changed since. The top was signed off in the
-ninth pass and again in the tenth, whose layout is the one handed off, and a
-clean ``make signoff`` has rebuilt both levels to the same files.
+Both levels have been built in eleven layout passes. The slice was signed
+off in the fourth pass, rebuilt with its IR repair after the tenth, and
+signed off again in the eleventh. The top was signed off in the ninth pass
+and again in the tenth, whose layout predates the RTL mends of the
+eleventh. The eleventh top stopped at global route.
 
 Run table
 ---------
@@ -126,6 +127,10 @@ Records
    * - ``slice_rebuild.rst``
      - slice rebuilt with its IR repair, a hold margin and moved views
      - SIGNOFF PASS; hold +11.3 ps at the finish stage
+   * - ``pass11_rtl_mends.rst``
+     - two RTL mends with their bench tests, the test controls' slew, both
+       levels rebuilt from synthesis
+     - slice SIGNOFF PASS as before; top stopped at global route (hold -878 ps)
 
 Pictures and maps
 -----------------

@@ -140,21 +140,16 @@ high, where ``ENABLE`` is already 0 and the delay line is cleared in both::
 
     cd tests/cases && sby -f proof_fab_reset_release.sby
 
-Task ``minimum`` ends PASS (abc pdr). Task ``short`` allows a fabric reset
-that spans no ``clk_fab`` edge and fails at step 39, as it must, because a
-request then survives the reset. Task ``reach`` covers a write served after
-a fabric reset (step 24), so the assumptions leave the handshake room to
-work.
-
-The proof leaves out the cycle in which a symbol reset starts. If
-``rst_sym_n`` falls in the one cycle in which only the early copy has
-released ``config_clear``, the request synchronizer's asynchronous set
-makes the early copy serve the held write at the first edge of the reset,
-while the design's hold masks it. The design does the same whenever a
-symbol reset starts without a fabric reset (cover reached in a scratch
-variant of the miter): the held write is applied at the first
-``clk_sym`` edge of the reset and cleared at the next. We did not show
-that this cycle is invisible at the ports.
+At fc53115 the responder's request synchronizer has no reset, and the
+miter checks both copies in every cycle, the first cycle of a symbol reset
+included (commit 72cd850). Task ``minimum`` ends PASS (abc pdr). Task
+``short`` allows a fabric reset that spans no ``clk_fab`` edge and fails at
+step 40, as it must, because a request then survives the reset. Task
+``reach`` covers a write served after a fabric reset (step 37), so the
+assumptions leave the handshake room to work. With the responder from
+before fc53115, whose synchronizer the symbol reset set at once, the same
+miter fails at step 27: the early copy served the held write again in the
+first cycle of a symbol reset. That is the behaviour that fc53115 removed.
 
 Counters at their top
 ---------------------
@@ -183,12 +178,17 @@ Survivors
      - change
      - reason it survives
    * - top 104
-     - the status acknowledge is held high while a request waits unserved
-     - It differs only just after a symbol reset, when the synchronizer's
-       reset value reads a request. The acknowledge then rises for at most
-       two cycles while the fabric side is still held by ``sym_alive``, so
-       at most the first snapshot after the reset is later, which stays
-       within the 40 ``clk_fab`` cycles that reads may lag.
+     - the status responder acknowledges whenever the synchronized request
+       is high outside a reset, served or not
+     - At fc53115 the responder is disarmed by a symbol reset, so the
+       mutant differs only after a symbol reset while the fabric side's
+       request from before it is still high. The acknowledge then rises
+       without a new snapshot, and the fabric side may copy the snapshot
+       taken before the reset, which is the symbol side's state of at most
+       40 ``clk_fab`` cycles before, until ``sym_alive`` falls and clears
+       the copy. This is a reading of the RTL. It has not been proved, and
+       the reason written for the mutant before fc53115 (the
+       synchronizer's reset value) no longer applies.
    * - slice 99
      - the SRAM read enable stays high through the memory test
      - The extra reads change no SRAM cell and no checked read, since each
@@ -298,13 +298,9 @@ the mutants 1,020 s, the slice's 530 s and 621 s.
 Not done
 --------
 
-- No proof for top 104. It differs at the ports only in when the first
-  snapshot after a symbol reset arrives, which the specification leaves
-  free within 40 ``clk_fab`` cycles, so no bench check can catch it either.
-- The proof for top 15 leaves out the first cycle of a symbol reset that
-  starts in the cycle after a fabric reset's release, where the early copy
-  serves the held write again. The sign-off does not read the proof, so
-  top 15 still counts as a survivor there.
+- No proof for top 104, whose reason above is a reading of the RTL.
+- The sign-off does not read the proof for top 15, so top 15 still counts
+  as a survivor there.
 - The lockstep check that catches top 92 relies on the sign-off's seed
   placing a snapshot in the right cycle. It is not a check for every seed.
 - Gate-level simulation was not run with the new runs.

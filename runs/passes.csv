@@ -126,3 +126,7 @@ top,tenth on moved views,sign-off (slack and electrical only),-26.8,-110.4,+4.54
 top,trial on moved views,clock tree (scratch),-64.3,not recorded,+10.0,not routed,not routed,not recorded,,,999dc98,slice_rebuild.rst,"tenth slice's moved views; 1,797 slew buffers at repair"
 top,rebuild,clock tree,-51.2,not recorded,+10.0,not routed,not routed,not recorded,,,47cd3a6,slice_rebuild.rst,"1,793 slew buffers at repair, 1,045 hold buffers"
 top,rebuild,global route (first try),not recorded,not recorded,not recorded,4 (M4),,not recorded,,,47cd3a6,slice_rebuild.rst,"GRT-0116 stopped the stage; first route then allowed its congestion"
+slice,11,sign-off,0.0,0.0,+11.452,,routing 0; drc passes,9074.6,own standard cells (sign-off),,3a6cdc2,pass11_rtl_mends.rst,"SIGNOFF PASS, 28 checks; figures as at 47cd3a6"
+top,11,synthesis,not timed,not timed,not timed,not routed,not routed,not recorded,,,3a6cdc2,pass11_rtl_mends.rst,"41,637 cells, 6,596 flops"
+top,11,clock tree,-69.1,-17103.0,not recorded,not routed,not routed,not recorded,,,3a6cdc2,pass11_rtl_mends.rst,"5,147 hold buffers; 1,665 slew buffers at repair"
+top,11,global route,not recorded,not recorded,-878.3,not recorded,,not recorded,,,3a6cdc2,pass11_rtl_mends.rst,"stopped in hold repair after 2 h 20 min; 2,234 slew buffers"

@@ -78,12 +78,11 @@ if {$jtr_mode eq "shift"} {
     set status_word [get_cells {u_regs_sym/status_* u_regs_sym/config_refused*}]
     set_false_path -hold -from $status_word -through $functional_inputs -to [get_clocks clk_fab]
 
-    # A synchronizer's first stage with an asynchronous reset is in no chain and takes its D pin in
-    # shift as well, from a chain flop of the other side as it shifts. That value is part of no
-    # chain, and the second stage takes an early capture as it takes a metastable one, so their
-    # hold check goes in shift too, as the crossing's scheme stands in every mode. Flat timing of
-    # the third pass found the request into u_regs_sym's first stage 342 ps short there. The first
-    # stages without a reset are mux-scan flops and capture nothing at D in shift.
+    # The synchronizers' first stages have an asynchronous reset, so they are in no chain and take
+    # their D pin in shift as well, from a chain flop of the other side as it shifts. That value is
+    # part of no chain, and the second stage takes an early capture as it takes a metastable one,
+    # so their hold check goes in shift too, as the crossing's scheme stands in every mode. Flat
+    # timing of the third pass found the request into u_regs_sym's first stage 342 ps short there.
     set_false_path -hold -to [get_pins -hierarchical {*_sync/first_stage*/D}]
 }
 if {$jtr_mode ne "shift"} {

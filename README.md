@@ -18,19 +18,18 @@ The picture is the routed top of the tenth pass, drawn by
 seventh pass (950465d), because the later passes change nothing that shows
 at this scale.
 
-The slice is signed off again on its rebuilt layout (SIGNOFF PASS, 28 checks, at
-47cd3a6's files, `runs/slice_rebuild.rst`). The
-rebuild added a power-virus IR hot-spot repair stage, a hold margin in its
-ECO rounds for the flat timing, and timing views moved to its netlist at a
-slew budget that both levels share (`runs/slice_rebuild.rst`,
-`runs/ir_repair.rst`, `runs/views_calibration.rst`). The top is not signed
-off on the rebuilt slice. Its last whole sign-off (SIGNOFF PASS, 30 checks,
-tenth pass, 93153da) read the slices through views that were up to 26 ps
-optimistic at their inputs, and on the moved views the tenth top misses
-setup by 26.8 ps and the slew budget at 1,339 slice pins. Its rebuild from
-the floorplan on the new views has started and does not fit this session
-(`signoff/pending`). The run table and the record of each run are in
-`runs/index.rst`.
+Two RTL faults at the register port and the estimator were mended in the
+eleventh pass (e3e7e45, fc53115), with a bench test for each, and the slice
+views now hold the test controls to the kit's 320 ps
+(`runs/pass11_rtl_mends.rst`). The slice, whose RTL did not change, was
+rebuilt from synthesis and is signed off again (SIGNOFF PASS, 28 checks, at
+3a6cdc2's files, every figure as before). The top is not signed off on the
+mended RTL. Its rebuild reached global route, where hold repair started at
+-878 ps on a clock-skew fault that is not yet understood, and was stopped.
+Its last whole sign-off (SIGNOFF PASS, 30 checks, tenth pass, 93153da)
+predates the mends and read the slices through views that were up to 26 ps
+optimistic at their inputs (`signoff/pending`). The run table and the
+record of each run are in `runs/index.rst`.
 
 ## Targets against results
 
@@ -54,8 +53,10 @@ the floorplan on the new views has started and does not fit this session
 | slice size | about 26,000 cells (estimate) | 66,718 cells after synthesis | slice sign-off, 0091cfb |
 | top size | about 15,000 cells (estimate) | 41,650 cells after synthesis, 39,637 at sign-off without buffers and ties | top sign-off, 93153da |
 
-Power and IR figures rest on the SRAMs' abstract power model and are
-estimates. The tenth pass ran in a build clone whose tracked files equal
+Every top and block figure from a layout is the tenth pass's, whose RTL
+predates the mends of e3e7e45 and fc53115. Slice figures hold for the
+eleventh pass too. Power and IR figures rest on the SRAMs' abstract power
+model and are estimates. The tenth pass ran in a build clone whose tracked files equal
 93153da. Its ECO rounds are the eighth pass's (0b65c66), whose inputs have
 not changed since. The rebuilt slice ran in a build clone at the stage
 inputs of 47cd3a6.
@@ -81,44 +82,56 @@ specification fixes, remain at one spline evaluation per slice
 
 ## What is closed and what is open
 
-Closed: the slice's whole sign-off on its rebuilt layout, with its IR
-repair and a hold margin (`runs/slice_rebuild.rst`); timing views of both
+Closed: the two RTL faults of the eleventh pass, a row estimated with two
+pilot patterns and a refused write answered OKAY in a symbol reset, each
+with a bench test that fails on the RTL before the mend
+(`runs/pass11_rtl_mends.rst`); the slice's whole sign-off on its rebuilt
+layout, with its IR repair and a hold margin, again at 3a6cdc2's files
+(`runs/slice_rebuild.rst`, `runs/pass11_rtl_mends.rst`); timing views of both
 levels moved to their netlists at a shared slew budget, held by
 `check-views` (`runs/views_calibration.rst`); the bench at both levels with
 the request races of `doc/interface.rst` and a memory fault run; coverage
 (100% of lines and branches at both levels); mutants (29 of 30 and 19 of 20
 at the top, 28 of 30 and 17 of 20 at the slice, `runs/mutants.rst`); the memory test on the final netlists with a
-fault in each register file (`runs/bist_final.rst`); the hand-off
+fault in each register file on the tenth pass's netlists
+(`runs/bist_final.rst`); the hand-off
 collection and the integration notes (`make handoff`,
 `doc/integration.rst`); the model's tests and the four-state reset run.
 
 Open (`signoff/pending`):
 
-- The top is not rebuilt on the rebuilt slice and its moved views. On them
-  the tenth top misses setup by 26.8 ps at SS (11 endpoints from
-  `west_data[450]` into slice 3) and the slew budget at 1,339 slice pins.
-  The rebuild from its floorplan has started; with the new views its clock
-  tree stage read -51.2 ps at SS on 43 endpoints, against -81.8 ps on 51 in
-  the tenth pass, before the repair that follows. `make signoff` takes about
-  nine hours and resumes from its stage stamps.
-- Flat timing and the other own checks over the block wait for the rebuilt
-  top, so the effect of the slice's hold margin on the flat hold is not yet
-  measured.
+- The top is not rebuilt on the mended RTL. The eleventh pass's top came
+  through synthesis, placement and the clock tree (setup -69.1 ps at SS on
+  65 endpoints, 5,147 hold buffers against 1,045 before), and its global
+  route stage's hold repair started at -878.3 ps, at the scan input of
+  `u_regs_fab/copy_enable` from another `clk_fab` register of its chain.
+  The stage was stopped. The top's sign-off, the flat timing and the other
+  own checks over the block, and the memory test on the final netlists
+  wait for it. `make signoff` resumes from the stage stamps.
+- The top's ECO rounds (`flow/jtr_top/eco.sh`, `eco.tcl`) and threshold
+  swaps (`flow/jtr_top/vt_swap.sh`) were written for the tenth top, whose
+  layout they ran on at 0b65c66 and 93153da. They remain in `make top`
+  until the rebuilt top shows which of them it still needs.
 - The top's hot-spot repair, M8 straps only, moves no hot spot by more than
   0.17 mV: the drop lies in the channels' M1 and M2 rails and, at the slice
   centres, in the solver's loading of a slice at one node a pin
   (`runs/ir_repair.rst`). Its stage runs alone (`make top-ir-repair`) and the
-  finish does not read it. The top meets its share at sign-off's power.
+  finish does not read it. The top met its share at sign-off's power.
 - The IR stages' own instance powers, from propagated RTL activity, read 40%
   (slice) and 56% (top's own cells) over sign-off's gate-level figures.
-- Mutant survivors: slice 3, 17 and 90 are proved equal (sign-off does not
-  read the proofs); top 15 has a proof that leaves one case out; top 104
-  and slice 99 and 100 have written reasons only (`runs/mutants.rst`). The
-  check that catches top 92 rests on the bench's seed.
-- A probe of top mutant 15 found that a fall of `rst_sym_n` sets the
-  responder's request synchronizer at once, so a held configuration write is
-  applied again in the first cycle of a symbol reset. Whether this shows at
-  the ports is not known (`runs/mutants.rst`).
+- Mutant survivors: slice 3, 17 and 90 are proved equal and top 15 has a
+  proof that now covers the first cycle of a symbol reset too (sign-off
+  does not read proofs); top 104 and slice 99 and 100 have written reasons
+  only, and top 104's is a reading of the mended responder that has not
+  been proved (`runs/mutants.rst`). The check that catches top 92 rests on
+  the bench's seed.
+- The status copy refreshes within 40 `clk_fab` cycles only while symbol
+  writes leave two or more idle `clk_fab` cycles between them. Each
+  completed write drops a snapshot requested before it, so a stream of
+  writes one idle cycle apart held off the refresh for 2,731 cycles in a
+  scratch bench outside the repository on fc53115's RTL. The interface
+  states the condition. The RTL is not changed.
+- Gate-level simulation was not run with the new bench runs.
 - Release 1.0 waits for the rebuilt top's `make signoff`.
 
 ## RTL freeze
