@@ -268,6 +268,11 @@ Figures
      - 19 of 20
      - 100% (723)
      - 100% (229)
+   * - top, 72cd850
+     - 29 of 30
+     - 19 of 20
+     - 100% (725)
+     - 100% (231)
    * - slice, d6eef20
      - 27 of 30
      - 16 of 20
@@ -288,9 +293,17 @@ Figures
      - 17 of 20
      - 100% (226)
      - 100% (50)
+   * - slice, 72cd850
+     - 28 of 30
+     - 17 of 20
+     - 100% (226)
+     - 100% (50)
 
 Each row comes from ``signoff run ... --only bench,coverage,mutants -j 3``
-at that commit, where every bench run passed. The sign-off does not read
+at that commit, where every bench run passed; the rows at 72cd850 come from
+``make check`` in a clean clone, after the RTL mends of e3e7e45 and
+fc53115. There the top's survivors are 15 and 104, and the sign-off proved
+one more mutant in each draw equal by itself. The sign-off does not read
 our proofs, so top mutant 15 and slice mutants 3, 17 and 90 still count as
 survivors there. At 97d82ba the top's bench took 603 s with its build and
 the mutants 1,020 s, the slice's 530 s and 621 s.
