@@ -1202,6 +1202,14 @@ module jtr_tb;
     wait_sym(8);
   endtask
 
+  task automatic disable_and_settle(input string what);
+    reg_write(CTRL_ADDRESS, 32'h0, OKAY, {"disable after ", what});
+    frame_tracking = 1'b0;
+    quiet_from = cycle + 2;
+    monitor_mode = MON_NONE;
+    reg_poll(STATUS_ADDRESS, ENABLED_BIT, '0, {"STATUS.ENABLED after ", what});
+  endtask
+
   task automatic prepare_case(input string name);
     monitor_mode = MON_NONE;
     source = SRC_QUIET;
@@ -1209,6 +1217,13 @@ module jtr_tb;
     program_case(1'b0);
     clear_status();
     enable_datapath({"enable for ", name});
+  endtask
+
+  // The case's pilot words and gain, which the bench's own knots start from.
+  task automatic take_case_words();
+    for (int word = 0; word < 4; word++) reference_words[word] = case_config[3 + word];
+    reference_gain = case_config[2][15:0];
+    logged_writes = 0;
   endtask
 
   task automatic start_case(input bit identity, input bit lanes, input longint at = NEVER);
@@ -1243,9 +1258,7 @@ module jtr_tb;
     monitor_mode = MON_CASE;
     case_index = 0;
     case_done = 1'b0;
-    for (int word = 0; word < 4; word++) reference_words[word] = case_config[3 + word];
-    reference_gain = case_config[2][15:0];
-    logged_writes = 0;
+    take_case_words();
     if (at == NEVER) source = SRC_CASE;
     else case_start_plan = at;
   endtask
@@ -1933,11 +1946,7 @@ module jtr_tb;
     wait_fab(STATUS_DELAY_CYCLES + 4);
     reg_read(STATUS_ADDRESS, value, "STATUS after a clearing write of CLAMP");
     kept = value[3];
-    reg_write(CTRL_ADDRESS, 32'h0, OKAY, "disable after a clamp trial");
-    frame_tracking = 1'b0;
-    quiet_from = cycle + 2;
-    monitor_mode = MON_NONE;
-    reg_poll(STATUS_ADDRESS, ENABLED_BIT, '0, "STATUS.ENABLED after a clamp trial");
+    disable_and_settle("a clamp trial");
   endtask
 
   // Setting wins for CLAMP as for the framing bits, so its clamp must survive from the same row of the write on.
@@ -2254,9 +2263,7 @@ module jtr_tb;
     monitor_mode = MON_NONE;
     source = SRC_QUIET;
     program_case(1'b0);
-    for (int word = 0; word < 4; word++) reference_words[word] = case_config[3 + word];
-    reference_gain = case_config[2][15:0];
-    logged_writes = 0;
+    take_case_words();
     enable_datapath("enable for the pilot writes");
     start_pilot_stream();
     wait_sym(LATENCY + 4 * BLOCK_CYCLES);
@@ -2266,11 +2273,7 @@ module jtr_tb;
     source = SRC_QUIET;
     wait_sym(LATENCY + 8);
     $display("track: %0d rows of the pilot stream fit their knots", knot_rows);
-    reg_write(CTRL_ADDRESS, 32'h0, OKAY, "disable after the pilot writes");
-    frame_tracking = 1'b0;
-    quiet_from = cycle + 2;
-    monitor_mode = MON_NONE;
-    reg_poll(STATUS_ADDRESS, ENABLED_BIT, '0, "STATUS.ENABLED after the pilot writes");
+    disable_and_settle("the pilot writes");
   endtask
 
   // IDENTITY RUN
