@@ -1,3 +1,18 @@
+# INCREMENTAL ROUTES KEEP THE RESISTANCE-AWARE MODE
+# The router takes the mode afresh at each call, so an incremental route after a repair rerouted
+# every clock net whose sinks detailed placement had moved in the plain mode, on M2 and M3. In the
+# eleventh pass the u_regs_fab copy registers then came out about 900 ps late at FF after the
+# first electrical repair, and hold repair began at -878.3 ps on their scan inputs (the same path
+# met hold by +18.2 ps on the clock tree stage's database). Every incremental route of the top's
+# stage therefore ends in the resistance-aware mode too.
+rename global_route global_route_one_mode
+proc global_route {args} {
+    if {"-end_incremental" in $args && "-resistance_aware" ni $args} {
+        lappend args -resistance_aware
+    }
+    global_route_one_mode {*}$args
+}
+
 # CLOCK NETS ACROSS A SLICE
 # The top has no horizontal layer over a slice, so a clock net from one side of a slice to the
 # other within its row is routed round it, largely on M2 and M3, while the clock-tree stage
