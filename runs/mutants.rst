@@ -151,6 +151,68 @@ before fc53115, whose synchronizer the symbol reset set at once, the same
 miter fails at step 27: the early copy served the held write again in the
 first cycle of a symbol reset. That is the behaviour that fc53115 removed.
 
+Top mutant 104 holds the serve condition of the status responder's
+acknowledge at 1 (``rtl/jtr_cdc_responder.sv`` line 33), so the
+acknowledge rises whenever the synchronized request is high outside a
+symbol reset, served or not. With ``hold`` tied low it differs from the
+design only where the request reads high after a reset has disarmed the
+responder and before anything has acknowledged it. That needs a request
+that a symbol reset catches unserved and that still reads high once the
+reset has ended. The fabric side drops its request at the third
+``clk_fab`` edge after it first samples the ready flag low, and raises a
+new one only once it has seen the flag high again, which the end of the
+reset brings. The question is therefore whether that drop reaches the
+responder's synchronizer before the reset ends.
+
+The miter ``tests/cases/proof_status_acknowledge.sv`` uses the clocks and
+resets of the proof of top 15, with one assumption more: three ``clk_fab``
+periods (6.0 ns) hold at most seven rising ``clk_sym`` edges. It contains
+the symbol reset synchronizer and ready flag, the fabric reset
+synchronizer, ``sym_alive`` and the status initiator as ``jtr_top`` connects
+them, the real responder, and the changed responder written out from the
+sign-off's mutated netlist. The status initiator's inputs do not depend on
+configuration writes, so every bus sequence is covered. From the end of the
+first ``rst_sym_n`` both copies must serve and acknowledge alike in every
+cycle::
+
+    cd tests/cases && sby -f proof_status_acknowledge.sby
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - change to the assumptions
+     - result
+   * - ``minimum``
+     - none
+     - PASS (abc pdr, 4 s)
+   * - ``short``
+     - ``rst_sym_n`` of at least 6 ``clk_sym`` edges
+     - FAIL at step 67
+   * - ``slow``
+     - up to nine ``clk_sym`` edges in three ``clk_fab`` periods, the
+       model of the proof of top 15
+     - FAIL at step 67
+   * - ``reach``
+     - cover
+     - a request read high and unacknowledged in a symbol reset (step
+       35), a snapshot copied after a symbol reset (step 45)
+
+Both counterexamples follow the same path. Two symbol resets are one
+``clk_sym`` cycle apart, the fabric side samples the ready flag high in
+that cycle and raises its request late in the second reset, and the
+request still reads high when the second reset ends. Seven edges of reset,
+or eight edges in three ``clk_fab`` periods, still pass, so the proof
+keeps one ``clk_sym`` edge of margin on each. The proof
+is of the acknowledge and the serve, not of the ports. Outside the
+assumptions the difference does reach the ports: in a scratch lockstep
+bench (the design beside the sign-off's mutated netlist, same inputs,
+every port compared, not committed), 40 seeds with 14,049 symbol resets
+of 8 cycles, 4,082 of them in pairs up to four cycles apart, and 3,993
+fabric resets gave no difference. Resets of 5 cycles (8 of 10 seeds) or a
+4.0 ns ``clk_fab`` (10 of 10) made ``STATUS`` read the snapshot from before
+the reset.
+
 Counters at their top
 ---------------------
 
@@ -177,18 +239,6 @@ Survivors
    * - level, mutant
      - change
      - reason it survives
-   * - top 104
-     - the status responder acknowledges whenever the synchronized request
-       is high outside a reset, served or not
-     - At fc53115 the responder is disarmed by a symbol reset, so the
-       mutant differs only after a symbol reset while the fabric side's
-       request from before it is still high. The acknowledge then rises
-       without a new snapshot, and the fabric side may copy the snapshot
-       taken before the reset, which is the symbol side's state of at most
-       40 ``clk_fab`` cycles before, until ``sym_alive`` falls and clears
-       the copy. This is a reading of the RTL. It has not been proved, and
-       the reason written for the mutant before fc53115 (the
-       synchronizer's reset value) no longer applies.
    * - slice 99
      - the SRAM read enable stays high through the memory test
      - The extra reads change no SRAM cell and no checked read, since each
@@ -304,16 +354,21 @@ at that commit, where every bench run passed; the rows at 72cd850 come from
 ``make check`` in a clean clone, after the RTL mends of e3e7e45 and
 fc53115. There the top's survivors are 15 and 104, and the sign-off proved
 one more mutant in each draw equal by itself. The sign-off does not read
-our proofs, so top mutant 15 and slice mutants 3, 17 and 90 still count as
-survivors there. At 97d82ba the top's bench took 603 s with its build and
-the mutants 1,020 s, the slice's 530 s and 621 s.
+our proofs, so top mutants 15 and 104 and slice mutants 3, 17 and 90 still
+count as survivors there. ``signoff run signoff/jtr_top.toml --only
+mutants -j 1`` at 64323d2 gives the top's figures of 72cd850 again, with
+the same survivors, in 2,912 s. At 97d82ba the top's bench took 603 s with
+its build and the mutants 1,020 s, the slice's 530 s and 621 s.
 
 Not done
 --------
 
-- No proof for top 104, whose reason above is a reading of the RTL.
-- The sign-off does not read the proof for top 15, so top 15 still counts
-  as a survivor there.
+- The sign-off does not read the proofs for top 15 and top 104, so both
+  still count as survivors there.
+- The proof for top 104 holds ``test_mode`` low. In test mode the symbol
+  reset ends two ``clk_sym`` edges sooner, which its one edge of margin
+  does not cover. The interface keeps ``test_mode`` low in functional
+  operation.
 - The lockstep check that catches top 92 relies on the sign-off's seed
   placing a snapshot in the right cycle. It is not a check for every seed.
 - Gate-level simulation was not run with the new runs.

@@ -119,12 +119,11 @@ Open (`signoff/pending`):
   finish does not read it. The top met its share at sign-off's power.
 - The IR stages' own instance powers, from propagated RTL activity, read 40%
   (slice) and 56% (top's own cells) over sign-off's gate-level figures.
-- Mutant survivors: slice 3, 17 and 90 are proved equal and top 15 has a
-  proof that now covers the first cycle of a symbol reset too (sign-off
-  does not read proofs); top 104 and slice 99 and 100 have written reasons
-  only, and top 104's is a reading of the mended responder that has not
-  been proved (`runs/mutants.rst`). The check that catches top 92 rests on
-  the bench's seed.
+- Mutant survivors: slice 3, 17 and 90 and top 104 are proved equal, and
+  top 15 has a proof that now covers the first cycle of a symbol reset too
+  (sign-off does not read proofs). Top 104's proof holds `test_mode` low.
+  Slice 99 and 100 have written reasons only (`runs/mutants.rst`). The
+  check that catches top 92 rests on the bench's seed.
 - The status copy refreshes within 40 `clk_fab` cycles only while symbol
   writes leave two or more idle `clk_fab` cycles between them. Each
   completed write drops a snapshot requested before it, so a stream of
